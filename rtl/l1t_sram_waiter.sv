@@ -1,0 +1,27 @@
+// Waiter SRAM wrapper
+
+module l1t_sram_waiter (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          chip_enable,
+  input  logic          write_enable,
+  input  logic [5:0]    address,
+  input  logic [255:0]  write_data,
+  output logic [255:0]  read_data
+);
+
+  // Keep the macro idle during shift
+  logic macro_enable;
+
+  assign macro_enable = chip_enable & ~scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
