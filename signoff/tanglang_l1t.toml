@@ -1,0 +1,27 @@
+include = [
+  "signoff/tanglang_l1t.limits.toml",
+  "signoff/constraints.toml",
+  "signoff/power_$variant.toml",
+]
+name = "tanglang_l1t-$variant"
+design = "design.json"
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/flow/results/asap7/tanglang_l1t/base/1_synth.v"
+def = "build/flow/results/asap7/tanglang_l1t/base/6_final.def"
+gds = "build/flow/results/asap7/tanglang_l1t/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
