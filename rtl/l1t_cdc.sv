@@ -1,0 +1,255 @@
+// APB and core clock crossings
+
+module l1t_cdc #(
+  parameter int MSHR_ENTRIES = 128
+) (
+  input  logic        pclk,
+  input  logic        apb_reset_n,
+  input  logic        control_count_enable,
+  input  logic [7:0]  control_mshr_limit,
+  input  logic        control_write,
+  input  logic        access_request,
+  input  logic        access_write,
+  input  logic [3:0]  access_select,
+  input  logic        access_write_bit,
+  output logic        access_done,
+  output logic        access_error,
+  output logic [47:0] access_read_data,
+  input  logic        clk,
+  input  logic        core_reset_n,
+  output logic        cfg_counter_enable,
+  output logic [7:0]  cfg_mshr_limit,
+  output logic        core_access_start,
+  output logic        core_access_write,
+  output logic [3:0]  core_access_select,
+  output logic        core_access_write_bit,
+  input  logic [47:0] core_read_data
+);
+
+  localparam logic [7:0] MSHR_ENTRIES_VALUE = 8'(MSHR_ENTRIES);
+
+  // APB side
+  logic        core_alive;
+  logic        core_alive_q;
+  logic        config_acknowledge;
+  logic        access_acknowledge;
+  logic [7:0]  limit_clamped;
+  logic        config_start;
+  logic        config_pending_q;
+  logic        config_request_q;
+  logic        config_count_enable_q;
+  logic [7:0]  config_mshr_limit_q;
+  logic        access_pending_q;
+  logic        access_request_q;
+  logic        access_write_q;
+  logic [3:0]  access_select_q;
+  logic        access_write_bit_q;
+  logic        access_done_q;
+  logic        access_error_q;
+  logic [47:0] response_q;
+
+  // Core side
+  logic        apb_alive;
+  logic        config_request;
+  logic        access_request_seen;
+  logic        config_capture;
+  logic        access_capture;
+  logic        config_acknowledge_q;
+  logic        cfg_count_enable_q;
+  logic [7:0]  cfg_mshr_limit_q;
+  logic        access_taken_q;
+  logic        access_acknowledge_q;
+  logic        core_access_start_q;
+  logic        core_access_write_q;
+  logic [3:0]  core_access_select_q;
+  logic        core_access_write_bit_q;
+  logic [47:0] snapshot_q;
+
+  // Synchronize into pclk
+  l1t_sync u_core_reset_view (
+    .clk (pclk),
+    .d   (core_reset_n),
+    .q   (core_alive)
+  );
+
+  l1t_sync u_config_acknowledge_sync (
+    .clk (pclk),
+    .d   (config_acknowledge_q),
+    .q   (config_acknowledge)
+  );
+
+  l1t_sync u_access_acknowledge_sync (
+    .clk (pclk),
+    .d   (access_acknowledge_q),
+    .q   (access_acknowledge)
+  );
+
+  // Clamp the MSHR limit
+  always_comb begin
+    if (control_mshr_limit == 8'd0) begin
+      limit_clamped = 8'd1;
+    end else if (control_mshr_limit > MSHR_ENTRIES_VALUE) begin
+      limit_clamped = MSHR_ENTRIES_VALUE;
+    end else begin
+      limit_clamped = control_mshr_limit;
+    end
+  end
+
+  // Send the configuration
+  // A send is queued after every register write, after an APB reset and whenever the core is seen
+  // entering reset, so the core always ends up with the registers' values.
+  assign config_start = config_pending_q & ~config_request_q & ~config_acknowledge;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      core_alive_q     <= 1'b0;
+      config_pending_q <= 1'b1;
+      config_request_q <= 1'b0;
+    end else begin
+      core_alive_q     <= core_alive;
+      config_pending_q <= control_write | (core_alive_q & ~core_alive) | (config_pending_q & ~config_start);
+      if (config_start) begin
+        config_request_q <= 1'b1;
+      end else if (config_acknowledge) begin
+        config_request_q <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the configuration while it crosses
+  always_ff @(posedge pclk) begin
+    if (config_start) begin
+      config_count_enable_q <= control_count_enable;
+      config_mshr_limit_q   <= limit_clamped;
+    end
+  end
+
+  // Hold the access request
+  always_ff @(posedge pclk) begin
+    if (access_request) begin
+      access_write_q     <= access_write;
+      access_select_q    <= access_select;
+      access_write_bit_q <= access_write_bit;
+    end
+  end
+
+  // Run the access handshake, abandoning it while the core is in reset
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      access_pending_q <= 1'b0;
+      access_request_q <= 1'b0;
+      access_done_q    <= 1'b0;
+      access_error_q   <= 1'b0;
+    end else begin
+      access_done_q  <= 1'b0;
+      access_error_q <= 1'b0;
+      if (access_request) begin
+        access_pending_q <= 1'b1;
+      end else if (!core_alive & (access_pending_q | access_request_q)) begin
+        access_pending_q <= 1'b0;
+        access_request_q <= 1'b0;
+        access_done_q    <= 1'b1;
+        access_error_q   <= 1'b1;
+      end else if (access_request_q & access_acknowledge) begin
+        access_request_q <= 1'b0;
+        access_done_q    <= 1'b1;
+      end else if (access_pending_q & ~access_request_q & ~access_acknowledge) begin
+        access_pending_q <= 1'b0;
+        access_request_q <= 1'b1;
+      end
+    end
+  end
+
+  // Take the snapshot once it is acknowledged
+  always_ff @(posedge pclk) begin
+    if (access_request_q & access_acknowledge & core_alive) begin
+      response_q <= snapshot_q;
+    end
+  end
+
+  assign access_done      = access_done_q;
+  assign access_error     = access_error_q;
+  assign access_read_data = response_q;
+
+  // Synchronize into clk
+  l1t_sync u_apb_reset_view (
+    .clk (clk),
+    .d   (apb_reset_n),
+    .q   (apb_alive)
+  );
+
+  l1t_sync u_config_request_sync (
+    .clk (clk),
+    .d   (config_request_q),
+    .q   (config_request)
+  );
+
+  l1t_sync u_access_request_sync (
+    .clk (clk),
+    .d   (access_request_q),
+    .q   (access_request_seen)
+  );
+
+  // Capture the configuration
+  assign config_capture = config_request & apb_alive & ~config_acknowledge_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      config_acknowledge_q <= 1'b0;
+      cfg_count_enable_q <= 1'b1;
+      cfg_mshr_limit_q   <= MSHR_ENTRIES_VALUE;
+    end else begin
+      config_acknowledge_q <= config_request & apb_alive;
+      if (config_capture) begin
+        cfg_count_enable_q <= config_count_enable_q;
+        cfg_mshr_limit_q   <= config_mshr_limit_q;
+      end
+    end
+  end
+
+  assign cfg_counter_enable   = cfg_count_enable_q;
+  assign cfg_mshr_limit       = cfg_mshr_limit_q;
+
+  // Capture the access and answer it
+  assign access_capture = access_request_seen & apb_alive & ~access_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      access_taken_q       <= 1'b0;
+      access_acknowledge_q <= 1'b0;
+      core_access_start_q  <= 1'b0;
+    end else begin
+      access_taken_q       <= access_request_seen & apb_alive;
+      access_acknowledge_q <= (core_access_start_q | access_acknowledge_q) & access_taken_q;
+      core_access_start_q  <= access_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_capture) begin
+      core_access_write_q     <= access_write_q;
+      core_access_select_q    <= access_select_q;
+      core_access_write_bit_q <= access_write_bit_q;
+    end
+  end
+
+  // Hold the snapshot until the next access
+  always_ff @(posedge clk) begin
+    if (core_access_start_q) begin
+      snapshot_q <= core_read_data;
+    end
+  end
+
+  assign core_access_start     = core_access_start_q;
+  assign core_access_write     = core_access_write_q;
+  assign core_access_select    = core_access_select_q;
+  assign core_access_write_bit = core_access_write_bit_q;
+
+  // Keep the limit in range
+  always_ff @(posedge clk) begin
+    if (core_reset_n) begin
+      assert ((cfg_mshr_limit_q >= 8'd1) && (cfg_mshr_limit_q <= MSHR_ENTRIES_VALUE));
+    end
+  end
+
+endmodule
