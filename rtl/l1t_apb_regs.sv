@@ -136,7 +136,7 @@ module l1t_apb_regs #(
       waiting_q        <= 1'b1;
       write_q          <= apb_pwrite;
       access_index_q   <= counter_index;
-      access_counter_q <= core_select[3] == 1'b0;
+      access_counter_q <= ~core_select[3];
     end else if (transfer_start) begin
       ready_q     <= 1'b1;
       error_q     <= ~apb_side;

@@ -245,7 +245,7 @@ module l1t_cdc #(
   assign core_access_select    = core_access_select_q;
   assign core_access_write_bit = core_access_write_bit_q;
 
-  // Keep the limit in range
+  // Check the limit range
   always_ff @(posedge clk) begin
     if (core_reset_n) begin
       assert ((cfg_mshr_limit_q >= 8'd1) && (cfg_mshr_limit_q <= MSHR_ENTRIES_VALUE));

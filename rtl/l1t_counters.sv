@@ -42,7 +42,7 @@ module l1t_counters (
   assign clear_counters   = access_start & access_write & access_write_bit & (access_select == SELECT_COUNTER_CLEAR);
   assign clear_fill_error = access_start & access_write & access_write_bit & (access_select == SELECT_STATUS);
 
-  // Count enabled events, a clear wins
+  // Count enabled events
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!core_reset_n || clear_counters) begin
@@ -53,7 +53,7 @@ module l1t_counters (
     end
   end
 
-  // Hold the fill error, a new error wins over its clear
+  // Hold the fill error until cleared
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fill_error_q <= 1'b0;

@@ -9,7 +9,7 @@ module l1t_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // Assert at once, release after two edges
+  // Release after two edges
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       stage1_q <= 1'b0;

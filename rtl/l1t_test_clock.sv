@@ -56,7 +56,7 @@ module l1t_test_clock (
     .gated_clk   (pclk_group3)
   );
 
-  // One group at most a shift edge
+  // Check one group per shift edge
   always_ff @(posedge clk) begin
     if (scan_en) begin
       assert ((group_enable_q & (group_enable_q - 4'd1)) == 4'd0);
