@@ -1,0 +1,958 @@
+Tanglang-L1T specification
+==========================
+
+Tanglang-L1T is the unified texture and L1 data cache of one GPU compute unit,
+hardened as one level, ``tanglang_l1t``, in ASAP7. It holds 64 KB in 512 lines
+of 128 bytes, as 128 sets of 4 ways, and each line has four 32-byte sectors
+with their own valid bits. The cache is read-only and is kept coherent by
+invalidate requests from the load-store unit. The core runs at 1.2 GHz
+(833 ps at SS, 0.63 V, 100 C) and the APB side at 100 MHz.
+
+What you see at the ports and registers is specified in the Tanglang-L1T
+interface document. This document specifies how the block meets it, with the
+floorplan, clocking and budgets.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - Item
+     - Target
+     - Source of the figure
+   * - Capacity, organization
+     - 64 KB, 128 sets x 4 ways, 128-byte lines, 4 sectors
+     - requirement
+   * - Core clock at SS
+     - 833 ps
+     - requirement
+   * - Sustained workload
+     - at least 0.8 requests a cycle
+     - bench figure ``sustained_rpc``
+   * - Hit latency
+     - at most 7 cycles
+     - bench figure ``hit_latency_max``
+   * - Fill to first waiter
+     - at most 6 cycles
+     - bench figure ``fill_latency_max``
+   * - MSHR entries
+     - 128 (legal 48 to 160)
+     - parameter ``MSHR_ENTRIES``
+   * - Cells
+     - about 85,000, about 15,000 um2
+     - estimate, measured at first synthesis
+   * - Macros
+     - 22, 29,418 um2
+     - macro views
+   * - Core outline
+     - about 356 x 198 um at 63% utilization
+     - derived below, fixed at RTL freeze
+   * - Insertion delay
+     - at most 380 ps in both modes
+     - requirement
+   * - Static IR drop
+     - at most 2.4% at the power window's load
+     - derived below
+   * - SLVT cells, hold buffers
+     - at most 35% of cells, under 7% of cell area
+     - requirement
+
+Organization
+------------
+
+A 42-bit physical address gives the line address ``line[34:0]`` = PA[41:7],
+the set ``line[6:0]`` and the 28-bit tag ``line[34:7]``. A request names a line
+and, for each of its 32 threads, a word offset in it. The sectors that a load
+needs are the sectors (``offset[4:3]``) of its active threads.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 10 20 7 15 48
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Arrangement
+   * - Tags
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - one row per set; pair p holds ways 2p and 2p+1, 32 bits each (28 tag
+       bits, 4 bits written as zero)
+   * - Data
+     - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - column c (0 to 7) holds bytes 16c to 16c+15 of a line, the half is
+       ``set[0]``, the macro address is ``{set[6:1], way}``
+   * - Waiters
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - 256 entries of 216 used bits (mask, offsets, destination, needed
+       sectors); slot id is ``{bank, row}``
+
+Every macro is single-ported with no write mask and sits behind a wrapper that
+disables it (``ce_in`` low) while ``scan_en`` is high. The macros have a
+typical-only timing view, so their paths carry a 10% derate and every figure
+that rests on them is an estimate.
+
+Sector s of a line is columns 2s and 2s+1 of its half. A fill always writes
+``fill_data[127:0]`` into an even column and ``fill_data[255:128]`` into an
+odd one, so the write data needs no multiplexer.
+
+.. list-table:: State held in flops
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - State
+     - Bits
+     - Use
+   * - Sector valid
+     - 2,048
+     - 4 per line; lookup, fill and invalidate update it in one cycle
+   * - Way lock
+     - 512
+     - 1 per line, set from allocation until the entry frees
+   * - Pseudo-LRU
+     - 384
+     - 3 per set, a binary tree over the four ways
+   * - Waiter next pointers
+     - 2,048
+     - 8 per waiter slot
+   * - Waiter free map
+     - 256
+     - 1 per waiter slot
+   * - MSHR entries
+     - 65 per entry
+     - fields in the table under MSHR entries
+
+Request pipeline
+----------------
+
+A request is accepted at edge 0. Each stage is named by the edge at which its
+register or macro captures.
+
+.. list-table:: Request pipeline
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Edge
+     - Work
+   * - Q
+     - 0
+     - Request register. A one-entry skid register in front of it takes the
+       request accepted at a stall edge, so ``req_ready`` can come from a flop.
+       ``req_ready`` is low while the skid register is full.
+   * - T
+     - 1
+     - The tag macros read the set. The line is compared with every MSHR entry
+       and the match vector is registered. The set's sector-valid, lock and LRU
+       bits are registered from their next state.
+   * - C
+     - 2
+     - Tag compare and sector check, the MSHR merge-or-allocate decision and
+       its update, victim choice, waiter slot choice and link update, tag write
+       queueing.
+   * - D
+     - 3
+     - A hit or late hit reads the columns of its needed sectors in its half.
+       A merge or allocation writes its waiter entry.
+   * - R
+     - 4
+     - Response register, next to the north pins.
+
+A hit takes 4 cycles from acceptance to ``rsp_valid`` when nothing stalls. The
+only stalls of Q, T and C are a replay and a first-waiter deadline, each one
+cycle (see Fill buffer and replay and Drain engine). C commits its decision at
+the edge at which the request leaves C, so a stalled request is decided again
+in the next cycle with the state of that cycle.
+
+Bypasses
+~~~~~~~~
+
+C's decision is exact through three bypasses, and there are no others.
+
+* Allocation bypass. C compares the line with the entry allocated since the
+  request's match vector was registered, which the vector cannot contain, so
+  back-to-back misses to one line merge. The bypass register holds that entry
+  until the request leaves C, so a stall does not lose it.
+* State bypass. T registers the set's valid, lock and LRU bits from their next
+  state, so every update made at the T edge is included. While a request waits
+  in C, every update of those bits (fill, free, lock, invalidate) is applied to
+  the copy held for it. C qualifies the match vector by each entry's current
+  valid, dropped and draining flags.
+* Fill bypass. The sector check and the received masks seen in C include the
+  fill that F2 writes at the same edge.
+
+The match vector in T compares the line with each entry's line field only
+where the entry's valid flag was set before the T edge. An entry allocated at
+that edge can still hold the line of its previous use, so it may match only
+through the allocation bypass.
+
+Classification in C
+~~~~~~~~~~~~~~~~~~~
+
+A way matches when its tag equals the line's tag, the way is not locked and it
+holds at least one valid sector. Locked ways never match on their tag, because
+a victim way keeps its old tag until the new one is written. They are reached
+through the MSHR entry instead. Tags read after reset are not trusted either,
+which the all-clear sector bits ensure. Rows are checked in the order below and
+the first that applies decides.
+
+.. list-table:: Classification of a load in C
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Class
+     - Condition
+     - Action
+   * - Retry
+     - any retry condition below
+     - the request leaves C for the retry queue
+   * - Late hit
+     - an entry for the line exists, is not dropped and has received every
+       needed sector
+     - reads the entry's way in D like a hit
+   * - Merge
+     - an entry for the line exists
+     - takes a waiter slot and is appended to the entry's list; needed sectors
+       not yet requested are added to the requested mask and sent in a new miss
+       with the same id
+   * - Hit
+     - no entry, a way matches and every needed sector is valid
+     - reads the way in D and updates the LRU bits
+   * - Allocate on the resident way
+     - no entry, a way matches, a needed sector is invalid
+     - a new entry takes the way and locks it; received = the way's valid
+       sectors, requested = those plus the missing needed sectors, which the
+       first miss requests; the tag is already written
+   * - Allocate a victim
+     - no entry and no way matches
+     - the victim's valid bits are cleared and it is locked, a new entry and
+       waiter slot are taken, the tag write is queued, and a miss for the
+       needed sectors is queued
+
+The victim is the lowest-numbered unlocked way that holds no valid sector, or
+else the pseudo-LRU way among the unlocked ways. Hits, late hits and
+allocations point the set's LRU tree away from the way that they use. A line is therefore never
+held in two ways, and a valid line is evicted only when every unlocked way of
+its set is in use.
+
+A load retries in C when any of the following holds:
+
+* the matched entry is dropped;
+* the matched entry is named by the fill in F2 in the same cycle;
+* the matched entry is draining (complete) and the load needs a sector that it
+  has not received;
+* the load must allocate and no entry below the MSHR limit is free;
+* the load must allocate a victim and every way of the set is locked;
+* the load needs a waiter slot and no slot is free outside the bank that the
+  drain reads in the D cycle of that load;
+* the load needs a miss and the miss queue (8 entries) is full.
+
+An invalidate of a line clears the valid bits of the line's way, which is the
+way of the line's entry if there is one, and otherwise the matching way. It
+marks the line's entry dropped. An invalidate of the whole cache clears every
+valid bit and marks every entry dropped in one cycle. Invalidates have no
+retry condition.
+
+Retry queue and withheld cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retry queue has six entries and records each load's cause. An entry
+becomes eligible again at the first event that can clear its cause (a fill, an
+entry freeing, a drained response, a miss sent). Eligible entries re-enter Q
+oldest first, each in a cycle made free by holding ``req_ready`` low. Requests
+behind a retried load go on, so a retry never delays a hit. ``req_ready`` is
+also low while the free entries of the queue are fewer than the requests in
+the skid register, Q, T and C.
+
+The block holds ``req_ready`` low for one cycle for the reasons below. A cycle
+that is withheld for a D slot or a tag write leaves Q empty. It takes effect
+at the first edge at which the skid register is empty, and neither the skid
+register nor the retry queue loads Q at that edge. The empty slot frees the
+tag macros at the following T edge and the data macros three edges later, so
+one slot can serve a tag write and a drained response together.
+
+.. list-table:: Withheld cycles, highest priority first
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Use
+     - Withheld when
+   * - First waiter of a completed entry
+     - F1 finds that its fill completes an entry, unless an empty slot already
+       reaches D by fill plus 5
+   * - Tag write
+     - the pending tag-write queue (4 entries) holds 3 writes, or an entry
+       whose tag is unwritten has no waiter left to drain
+   * - Starved drained response
+     - the drain's next response has missed 8 D slots
+   * - Retry re-entry
+     - an entry of the retry queue is eligible
+
+Tag writes
+~~~~~~~~~~
+
+The tag of a victim allocation is written in a cycle in which T does not read
+the tag macros, which is an empty Q slot or a stall edge. Pending writes wait
+in a queue of four. A tag row holds two ways and the macro has no write mask,
+so each write carries the whole row. Three rules keep the row exact:
+
+* Every tag write to a row also updates the copy of that row held by every
+  other pending write.
+* Every tag write also updates the row held for the request in C, in its first
+  cycle and while it is stalled, before that row is copied into a new pending
+  write. A new pending write created at the edge of a write to the same row
+  includes that write.
+* An entry frees only after its tag is written, and the withheld cycle in the
+  table above makes sure that it never waits for that.
+
+The second rule closes this case. Ways 0 and 1 share a row {P, R}. Miss A
+takes way 0 and its write is pending. Miss B to another line of the set reads
+the row at edge 1 and gets {P, R}. A's tag is written at edge 2, the edge at
+which B takes way 1 in C. Without the rule B's pending write is {P, B}, which
+puts P back over A's data.
+
+MSHR entries
+~~~~~~~~~~~~
+
+.. list-table:: MSHR entry fields
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - entry in use
+   * - line
+     - 35
+     - line address, compared by every request in T
+   * - way
+     - 2
+     - way of the line, locked from allocation until the entry frees
+   * - requested
+     - 4
+     - sectors requested from L2, plus the sectors valid at allocation
+   * - received
+     - 4
+     - sectors filled, plus the sectors valid at allocation
+   * - head, tail
+     - 8 + 8
+     - first and last waiter slot of the entry's list
+   * - dropped
+     - 1
+     - set by an invalidate; the entry serves its waiters but sets no valid
+       bit, and loads of its line retry
+   * - draining
+     - 1
+     - received equals requested; the entry is in the drain queue
+   * - tag_written
+     - 1
+     - the way's tag holds the entry's line
+
+The entry's id is its index. Allocation takes the lowest free index below the
+limit min(max(MSHR_LIMIT, 1), ``MSHR_ENTRIES``), so lowering the limit lets
+entries above it finish and keeps them free afterwards.
+
+Fill path
+---------
+
+.. list-table:: Fill pipeline
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Edge
+     - Work
+   * - F0
+     - 0
+     - fill register
+   * - F1
+     - 1
+     - the entry's fields are read by ``fill_id`` and registered as they stand
+       after edge 1; F1 also decides whether the fill will complete the entry
+   * - F2
+     - 2
+     - the sector's two columns are written or the fill is buffered; the
+       sector valid bit is set unless the entry is dropped; the received mask
+       is updated; the entry completes when received equals requested
+   * - D slot
+     - 3 to 5
+     - the first waiter's response is read through D, at edge 5 at the latest
+
+F1 registers the fields from their next state, so F2 sees every update made
+at the F1 edge. That covers a merge decided at that edge, an invalidate that
+sets the dropped flag, and the previous fill of the same entry in F2, whose
+received bit a second fill must see. To keep C's decision off F1's path, F1
+registers the current fields together with the one C update and the one F2
+update of that edge, and F2 combines them. F2 sets the valid bit only if the
+live dropped flag is clear and no invalidate of the line is in C at the same
+edge, so an invalidate always beats a fill of its line.
+
+F2 drops the fill, and pulses event 7 and the FILL_ERROR pulse, when the id
+names no valid entry, or the sector is not in requested, or it is already in
+received. Because C retries a load whose entry is in F2, no merge changes the
+masks of that entry in the same cycle.
+
+Fill buffer and replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+The data macros serve one read and one fill write a cycle. A fill meets a read
+only when its two columns are among the columns that the read takes from its
+half at the same edge. The fill then waits in a one-entry fill buffer, and is
+written at the first edge at which its columns are free. A read of the
+buffered line takes those columns from the buffer, so the buffer can be written
+in that same cycle.
+
+A fill that arrives in F2 while the buffer is full is handled as follows:
+
+* if the buffered fill's columns are free at that edge, the buffered fill is
+  written and the new one enters the buffer or is written directly;
+* otherwise the buffered fill is written in the read's place, the new fill
+  enters the buffer, and the read replays, reading again at the next edge while
+  Q, T and C stall for one cycle (event 5).
+
+With at most one fill in four cycles, a read replays at most once.
+
+Drain engine and D slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A complete entry joins the drain queue. The drain sends one response for each
+waiter, in list order. Each drained response reads the waiter's payload from
+its waiter macro and the whole half of the entry's way from the data macros,
+because the needed sectors arrive with the payload in the same cycle. The way
+stays locked until the list is empty, so every waiter reads the same data. The
+entry frees at the edge at which its last waiter takes D.
+
+Each D edge serves one of the following, in this order of priority:
+
+1. the replay of the read that was in D;
+2. a first waiter at its deadline, which takes D at fill plus 5 and stalls Q,
+   T and C for one cycle;
+3. a hit or late hit leaving C;
+4. a drained response, first waiters in completion order before the next
+   waiter of the entry at the head of the drain queue.
+
+A merge, allocation, invalidate or retry leaving C does not read the data
+macros, so its D slot is free for the drain. Each waiter macro serves one
+access a cycle. The waiter slot chosen in C avoids the bank that the drain
+reads at the D edge of that load, and a waiter is read no earlier than the
+cycle after it is written.
+
+The deadline in rule 2 is reached only when a replay has taken the slot that
+the withheld cycle made. The replay is caused by the completing fill, and the
+first waiter's read of that line forwards the fill from the buffer, so the
+buffer is empty again after it. The next fill therefore cannot replay, and a
+deadline stall is never followed by a second one from the next fill.
+
+A drained response other than a first waiter is protected by a wait counter.
+It counts the D edges at which that response was ready and got no slot. When it
+reaches 8, ``req_ready`` is low in the next cycle and the empty slot is
+reserved for the drain.
+
+Latency and throughput
+----------------------
+
+.. list-table:: Latency bounds with at most one fill in four cycles
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Path
+     - Cycles
+     - Derivation
+   * - Hit, no stall
+     - 4
+     - Q 0, T 1, C 2, D 3, R 4
+   * - Hit, worst case
+     - 6
+     - one cycle in the skid register after a stall, and one replay
+   * - Hit, bound at the ports
+     - 7
+     - the specification's limit, one cycle of margin for a deadline stall
+   * - Fill to first waiter
+     - 4 to 6
+     - F0 0, F1 1, F2 2, D at 3 to 5, R at 4 to 6
+   * - Drained response, wait for D
+     - at most 16
+     - slots missed at edges e to e+7, ``req_ready`` low after e+8, the
+       empty slot in Q at e+9 and in D at e+12, plus 1 for a full skid
+       register, 2 for a replay and a deadline stall, and 1 for a first waiter
+       taking the slot
+   * - Gap between drained responses
+     - at most 17
+     - one cycle for the list step plus the wait above
+
+The skid register fills only at a stall edge, and stalls are a replay or a
+deadline stall. A hit that waits in the skid register after one stall can meet
+at most one more, because fills are four cycles apart and a deadline stall
+empties the fill buffer. The pipeline model is meant to confirm the 6-cycle
+worst case. The bound at the ports is left at the limit of 7.
+
+The sustained workload allocates a new line every 16 cycles (four sectors at
+one fill in four cycles). Per new line about one cycle goes to its tag write
+and at most one to its first waiter, and the two often share one empty slot.
+Replays are rare with the fill buffer, because a buffered fill is written at
+the first of four reads that leaves its half. That leaves about
+1 - 2/16 = 0.875, so about 0.87 requests a cycle against the limit of 0.8.
+
+The tag macros have one port, so the rate can never exceed one minus the new
+lines allocated per cycle. With one-sector misses to new lines and one fill in
+four cycles, a new line comes every four cycles and the rate is at most
+1 - 1/4 = 0.75. This is a property of the design, and the bench reports it.
+
+.. list-table:: MSHR sizing
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Entries in flight
+     - Derivation
+   * - Full-line misses at one fill a cycle
+     - 128
+     - 512-cycle round trip x 1 sector a cycle / 4 sectors
+   * - Sustained workload
+     - 32
+     - 512 cycles / 16 cycles a line
+   * - Smallest legal size
+     - 48
+     - covers the sustained workload, a third less area
+   * - Largest legal size
+     - 160
+     - ids fit in 8 bits
+
+Units
+-----
+
+One module a file. Cell counts are first estimates at 128 entries.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Module
+     - Function
+     - Cells
+   * - ``l1t_mshr``
+     - entries, comparators, allocate, merge, complete, free
+     - 40,000
+   * - ``l1t_lookup``
+     - Q to C, decision, retry queue, replay, skid register
+     - 9,000
+   * - ``l1t_sector_state``
+     - sector valid, way lock and pseudo-LRU flops with their updates
+     - 9,000
+   * - ``l1t_tag_array``
+     - tag wrappers, compare, pending tag writes
+     - 1,500
+   * - ``l1t_data_array``
+     - data wrappers, address and enable select, fill buffer, half
+       multiplexers
+     - 6,000
+   * - ``l1t_waiter_store``
+     - waiter wrappers, free map, next pointers, append
+     - 7,000
+   * - ``l1t_drain``
+     - drain queue, list walk, first-waiter deadline, wait counter
+     - 2,000
+   * - ``l1t_response``
+     - D and R slot arbitration, response register
+     - 4,000
+   * - ``l1t_miss_queue``
+     - miss FIFO of 8 entries
+     - 700
+   * - ``l1t_fill_in``
+     - fill register and checks
+     - 500
+   * - ``l1t_apb_regs``, ``l1t_counters``, ``l1t_cdc``
+     - APB3 slave, registers, eight 48-bit counters, crossings
+     - 3,500
+   * - ``l1t_test_clock``
+     - shift phase counter and group clock gates
+     - 50
+   * - wrappers
+     - ``l1t_clock_gate``, ``l1t_sync``, ``l1t_reset_sync``, three SRAM
+       wrappers
+     - 
+
+About 85,000 cells are expected, about 18,500 of them flops. The MSHR is about
+half the logic, which is why 48 entries cut the size by about a third. The
+first synthesis counts the cells, and ``MSHR_ENTRIES`` is then set to come
+nearest 85,000.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+   :widths: 14 28 12 46
+
+   * - Mode
+     - Clock
+     - Period
+     - Notes
+   * - func
+     - ``clk``
+     - 833 ps
+     - core; capture is timed in this mode
+   * - func
+     - ``pclk``
+     - 10 ns
+     - APB, asynchronous to ``clk``
+   * - shift
+     - ``clk``, ``pclk``
+     - 2.5 ns
+     - both driven by the chip's test clock controller, in phase
+   * - shift
+     - ``clk_g0`` to ``clk_g3``, ``pclk_g3``
+     - 10 ns
+     - generated at the group gates, group g on edge 4k+g
+
+Setup uncertainty is 25 ps and hold uncertainty 10 ps in both modes, with 5%
+OCV. Insertion delay is at most 380 ps in both modes, to match the adjacent
+units.
+
+``l1t_test_clock`` holds a two-bit phase counter on the ungated ``clk``. It
+counts while ``scan_en`` is high and is cleared while it is low, with no reset.
+The four group gates ``u_group_gate[g]`` on ``clk`` and ``u_pclk_gate`` on
+``pclk`` (group 3) are open on every edge while ``scan_en`` is low, and in
+shift only in their own phase. In the RTL the top feeds each unit from one
+group clock, and the layout then moves every sink to the gate of its strip.
+
+Port budgets count from the mean clock arrival at the port registers, as the
+adjacent units' clocks do, so insertion delay cancels. The port registers must
+then be clocked within about 40 ps of that mean (sign-off allows 5% of the
+period, 41.7 ps). Q, the skid register and R lie in the north strip across all
+four groups, so the tree must balance the four group gates against each other.
+
+.. list-table:: Insertion delay budget at SS (estimate)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Segment
+     - Delay
+     - Note
+   * - East clock pin to the four group gates
+     - 130 ps
+     - gates placed together near the core centre
+   * - Group gate
+     - 50 ps
+     - ``ICGx1_ASAP7_75t_R`` and its output buffer
+   * - Gate to the sinks of one strip
+     - 170 ps
+     - about 4,600 flops and up to 6 macros a strip
+   * - Total, margin
+     - 350 ps, 30 ps
+     - limit 380 ps
+
+Crossings between ``clk`` and ``pclk`` use ``l1t_sync`` and a qualified
+handshake in ``l1t_cdc``. Every crossing path is bounded by a maximum delay of
+one core period.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+``l1t_reset_sync`` (two flops) in their own domain. The logic behind them uses a
+synchronous reset from ``core_reset_n`` and ``apb_reset_n``. While the core is
+in reset, ``req_ready``, ``rsp_valid`` and ``miss_valid`` are low and fills are
+ignored. While the APB side is in reset, the core keeps its configuration. Each
+side sees the other's reset through ``l1t_sync`` and abandons a handshake in
+flight, and each side sends or takes the configuration again when the other
+leaves reset. The minimum length of either reset is 4 ``pclk`` periods (40 ns),
+which the interface document derives from the crossing. The macros are not
+reset, and no state depends on their contents after reset because every
+sector valid bit is cleared.
+
+Scan
+----
+
+Scan is inserted after synthesis. The layout moves each sink to its strip's
+group gate and then stitches the chains by location.
+
+.. list-table:: Scan structure
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Rule
+   * - Chains
+     - 24, six for each group, ``scan_in[i]`` to ``scan_out[i]``
+   * - Groups
+     - group g is the flops of the g-th of four vertical strips, west to east
+   * - Strip edges
+     - set at the quartiles of the scan flops' x positions, moved so that every
+       functional clock gate's flops stay in one strip
+   * - Shift
+     - group g shifts on edge 4k+g of the 400 MHz pins, so each chain shifts
+       at 100 MHz
+   * - Balance
+     - chain lengths within 2% of each other, about 770 flops each
+   * - Share per edge
+     - at most 30% of the scan flops on any edge, 25% by design
+   * - Lockup latch
+     - between the ``pclk`` and ``clk`` segments of a chain (APB flops are in
+       group 3)
+   * - Not scanned
+     - the phase counter and both reset synchronizers
+   * - Clock gates
+     - functional clock gates take ``scan_en`` on their test enable
+   * - Macros
+     - disabled while ``scan_en`` is high
+   * - Capture
+     - timed as func
+
+In shift every path from group g to group h launches and captures at least one
+2.5 ns edge apart, so hold across groups is not critical. Hold within a group
+is met at the fast corner by the chain order and by hold buffers.
+
+Floorplan
+---------
+
+Utilization counts cells and macros over the core, as the sign-off figure
+does. The macro area is checked against the macro sizes:
+
+* tags 2 x 16.72 x 21.6 = 722.3 um2;
+* data 16 x 16.72 x 84.0 = 22,471.7 um2;
+* waiters 4 x 33.25 x 46.8 = 6,224.4 um2;
+* total 29,418.4 um2.
+
+With about 15,000 um2 of cells, the core needs (15,000 + 29,418) / 0.63 =
+70,505 um2. At 1.8 to 1 that is a height of sqrt(70,505 / 1.8) = 197.9 um and
+a width of 356.2 um, so the core is about 356 x 198 um with the long edges
+north and south. The outline is fixed at RTL freeze from the measured cell
+area. Every 1,000 um2 of cells more adds about 1,590 um2 of core, which is
+2.2 um of height and 4.0 um of width at the same ratio.
+
+.. list-table:: Floorplan bands, north to south
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Band
+     - Height
+     - Contents
+   * - North strip
+     - about 15 um
+     - Q, skid and R registers, half multiplexers; response data pins above
+       their column pair, request and metadata pins over the middle
+   * - Data row
+     - 84 um
+     - 16 data macros in 8 pairs; the two halves of a column face a shared
+       channel of 6 to 10 um with their pins (one mirrored), pairs abut back to
+       back, read-data end to the north; 315 to 348 um wide
+   * - Middle band
+     - about 50 um
+     - tag macros at the centre below the data row, two waiter macros on each
+       side with pins facing the logic, lookup, sector state and drain logic
+   * - South band
+     - about 49 um
+     - MSHR file across the width, miss queue and fill register at the south
+       pins
+   * - East edge
+     - 
+     - clock, reset, APB and scan pins, with the APB, counters and test clock
+       unit beside them
+
+The data row leaves 8 to 41 um of the 356 um width for halos and the end
+channels. The south band holds about 7,000 um2 of MSHR cells in about
+17,400 um2, and the middle band about 5,000 um2 of cells in the 10,850 um2
+left by its macros. Macro halos, blockages in narrow channels and taps in every
+short row are the floorplan script's job.
+
+Pins
+~~~~
+
+Pins on the north and south edges use the vertical layers M5 (48 nm track
+pitch) and M7 (64 nm), and pins on the east edge the horizontal layers M4
+(48 nm) and M6 (64 nm). Taking every other track, a north or south edge of
+356 um offers 3,708 M5 and 2,781 M7 pin sites, and the east edge of 198 um
+offers 2,062 M4 and 1,546 M6 sites.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 12 40 10 14 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+     - Sites used
+   * - North
+     - response 1,236 and ``rsp_valid``, request 249, ``req_valid``,
+       ``req_ready``
+     - 1,488
+     - 239 nm
+     - 23% of 6,489
+   * - South
+     - miss 47, ``miss_valid``, ``miss_ready``, fill 266, ``fill_valid``
+     - 316
+     - 1.13 um
+     - 5% of 6,489
+   * - East
+     - 4 clock and reset, APB 81, ``scan_en``, ``scan_in``, ``scan_out``
+     - 134
+     - 1.48 um
+     - 4% of 3,608
+   * - West
+     - none
+     - 0
+     - 
+     - 
+
+The north edge is the dense one. Each column pair is about 41 um wide and
+carries its 128 data pins at 323 nm. The 464 request and metadata pins are
+spread over the middle four pairs (about 166 um), which raises the pitch there
+to 170 nm, or 340 nm on each of M5 and M7. That is about 7 M5 tracks or 5 M7
+tracks a pin, so the edge fits with room for the router to reach the pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 rails, M5 and M6 straps that cross the macros' M4 supply pins,
+and straps on M7, M8 and M9. Signals route on M1 to M7. The bumps lie on a
+50 um grid over the die, VDD and VSS alternating as a checkerboard, which gives
+about 7 x 4 = 28 sites, 14 for each rail. No point is farther than 50 um from a
+bump of the same rail. The bumps are the supply sources on M9 for sign-off.
+
+Timing budgets
+--------------
+
+The budgets below are at SS with an 833 ps period. A flop has about 90 ps
+clock-to-output and 25 ps setup (RVT at SS, light load). A macro has 218 ps
+clock-to-output and 50 ps setup in its typical view, which the 10% derate turns
+into 240 ps and 55 ps. About 10 ps is set aside for OCV on the clock paths
+that are not shared. The logic and wire budget is the rest of the period less
+25 ps of setup uncertainty, divided by 1.05 for the 5% late derate.
+
+.. list-table:: Stage budgets at SS
+   :header-rows: 1
+   :widths: 12 34 16 16 22
+
+   * - Stage
+     - Path
+     - Launch, capture
+     - Logic and wire
+     - Main load
+   * - Q
+     - request pins (375 ps outside) to Q and skid
+     - 375, 25
+     - 379 ps
+     - input buffers, skid multiplexer
+   * - T
+     - Q to the tag macro address
+     - 90, 55
+     - 622 ps
+     - about 100 um of wire
+   * - T
+     - Q line to the match vector
+     - 90, 25
+     - 650 ps
+     - 4,480 comparator inputs, 35-bit compare
+   * - C
+     - tag macro to the decision registers
+     - 240, 25
+     - 508 ps
+     - 4 x 28-bit compare, classification, update enables
+   * - D
+     - C to the data and waiter macro inputs
+     - 90, 55
+     - 622 ps
+     - address and enable to 16 macros across 330 um
+   * - R
+     - data macro to R
+     - 240, 25
+     - 508 ps
+     - half and buffer multiplexers, 15 um of wire
+   * - R out
+     - R to response pins (330 ps outside)
+     - 90, 330
+     - 360 ps
+     - output buffers
+   * - F0
+     - fill pins (420 ps outside) to F0
+     - 420, 25
+     - 336 ps
+     - input buffers
+   * - F1
+     - F0 id to the F1 field registers
+     - 90, 25
+     - 650 ps
+     - 128-to-1 selection of the entry fields
+   * - F2
+     - F1 to the data macro inputs and the entry masks
+     - 90, 55
+     - 622 ps
+     - conflict check, address select, 100 um to the data row
+
+C is the tight stage. A first estimate of its decision at RVT was about
+860 ps. It must be restructured so that only the tag compare and the
+final selection follow the macro, with every term that depends on the match
+vector, the entry flags and the set state computed from registered values in
+parallel, and with LVT cells on what remains. F1 once read the MSHR straight
+into the data macro address (about 980 ps), which is why F1 registers the
+fields and F2 writes.
+
+Hold into the macros
+~~~~~~~~~~~~~~~~~~~~
+
+The macros need about 50 ps of hold at every corner, 55 ps with the derate,
+and the hold uncertainty adds 10 ps. A flop at FF gives about 32 ps of
+clock-to-output after the 5% early derate. Each macro input therefore needs
+about 33 ps of path plus any lateness of the macro clock over the launching
+flop. The block has 3,410 macro inputs (data 16 x 138, tags 2 x 73, waiters
+4 x 264). At three ``BUFx2`` (0.073 um2 each) on every input, hold buffers take
+746 um2, 5.0% of the cell area, under the 7% limit. To keep below that, you
+should clock the macros no later than their launching flops, which the tree
+builder can do with a small negative offset at the macro clock pins.
+
+Power and IR drop
+-----------------
+
+Static IR drop must stay under 3% at 1.25 times the heaviest load of each mode.
+The drop is linear in the load, so the limit at the heaviest load itself is
+3% / 1.25 = 2.4%, and sign-off holds the power window to that. The heaviest
+func load is a hit offered every cycle with a fill arriving every cycle, which
+the workload run contains as its power window. The heaviest shift load is
+random data through every chain.
+
+Each data macro counts 2.5 mW and each other macro 1.0 mW at one access a
+cycle, scaled by its access rate in the window. In the func window a full-line
+hit reads the eight macros of one half and a fill writes two, so the data
+macros take at most 10 x 2.5 = 25 mW. The tag macros are both read every cycle
+(2 mW) and the waiter macros take at most one write and one read a cycle
+(2 mW), for at most about 29 mW of macro power. The cells' power comes from
+the simulated activity of the same window. In shift the macros are disabled.
+
+The block is one level, so the whole budget is its own. The drop in the
+package and bumps belongs to the chip and adds to it.
+
+Protocol models
+---------------
+
+The model results are given in this section once the models have run.
+
+The message model has one set of two ways, two lines, two MSHR entries, three
+waiters and two sectors a line, with invalidates and fills in any order. A
+message that a state does not expect is an error. It is meant to check that
+every load gets exactly one response with data no older than its last
+invalidate, that a line is in at most one way, that no two entries hold one
+line or one way, and that nothing deadlocks.
+
+The pipeline model has stages Q to R, F0 to F2 and the drain, with every table
+(tag rows of two ways, single-port waiter and data macros, the fill buffer, the
+retry queue, the pending tag writes) and only the bypasses, retries, replays
+and priorities of this document. It is meant to check the same properties,
+that no macro takes two accesses in a cycle, both latency bounds and the
+drain wait at one fill in four cycles, and everything else at one fill a
+cycle. The five cases below are its first targets, each with a directed bench
+case:
+
+* a tag write that meets a new pending write to the same row;
+* a fill in F1 when an invalidate or an earlier fill of its entry updates it;
+* a merge into an entry allocated at the T edge for another line;
+* a stall while the allocation bypass is in use;
+* a stream of hits while a drain list has several waiters.
