@@ -681,7 +681,8 @@ group gate and then stitches the chains by location.
    * - Item
      - Rule
    * - Chains
-     - 24, six for each group, ``scan_in[i]`` to ``scan_out[i]``
+     - 24, ``scan_in[i]`` to ``scan_out[i]``, chain i in group i / 6
+       (integer)
    * - Groups
      - group g is the flops of the g-th of four vertical strips, west to east
    * - Strip edges
