@@ -62,15 +62,20 @@ source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
-proc set_port_budget {direction clock budget ports} {
-  set_${direction}_delay {*}$clock -max $budget $ports
-  set_${direction}_delay {*}$clock -min 0 $ports
+proc set_port_budget {direction clock budget ports args} {
+  set_${direction}_delay {*}$clock {*}$args -max $budget $ports
+  set_${direction}_delay {*}$clock {*}$args -min 0 $ports
 }
 
 # Scan
-# scan_en has no case analysis here, so that the flow repairs hold on the shift paths.
-set_port_budget input $shift_clock 1000 [get_ports {scan_en scan_in*}]
+# scan_en has no case analysis here, so that the flow repairs hold on the shift paths. The tester drives
+# the scan ports in step with both shift clocks, and group 3 chains hold pclk registers, so every scan
+# port is timed against pclk as well.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_port_budget input $shift_clock 1000 $scan_inputs
+set_port_budget input $apb_clock 1000 $scan_inputs -add_delay
 set_port_budget output $shift_clock 1000 [get_ports scan_out*]
+set_port_budget output $apb_clock 1000 [get_ports scan_out*] -add_delay
 
 # Hold the functional ports to the scan budget
 # The neighbours shift on the same clocks, so every other port gets 1 ns as well and no path is left untimed.

@@ -35,3 +35,54 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# Resets
+# Each side's reset is asserted at once and released through the reset synchronizer of its own clock.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so in shift the raw resets still reach only them"
+
+# Handshakes between pclk and clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_request_q*", "u_cdc.access_request_q*"]
+reason = "handshake requests from pclk, each held high until its acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_acknowledge_q*", "u_cdc.access_acknowledge_q*"]
+reason = "handshake acknowledges from clk, each a level that follows its synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2_q*", "u_apb_reset_sync.stage2_q*"]
+reason = "each side sees the other side's synchronized reset, a level of at least 4 pclk periods"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_count_enable_q*", "u_cdc.config_mshr_limit_q*", "u_cdc.access_write_q*", "u_cdc.access_select_q*", "u_cdc.access_write_bit_q*"]
+reason = "configuration and access fields held on pclk from the request to the acknowledge, loaded on clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_q*"]
+reason = "the 48-bit snapshot held on clk until the next access, loaded on pclk under the synchronized acknowledge"
+
+# Shift phase into the pclk gate
+
+[[crossing]]
+scheme = "other"
+from = ["u_test_clock.phase_q*"]
+to = ["u_test_clock.pclk_enable_q*"]
+modes = ["shift"]
+reason = "in shift the test clock controller drives clk and pclk in phase, and the shift SDC times this path as one 2.5 ns period"
