@@ -1,0 +1,216 @@
+Tanglang-L1T design review
+==========================
+
+The plan of the block was reviewed against the requirements by working
+concrete cases through it: area and pins against the floorplan, budgets across
+stages and corners, the clock and power plans, and the pipeline's hazards. Each
+row gives the failing case, its severity, the fix now in the specification (or
+the reason for none), and the test or run meant to cover it. Rows 17 to 23
+come from a later reading of the plan, and no run was made to find them.
+
+No model, bench run or sign-off run named below has passed yet, so each is
+marked planned. Bench runs are named by their ``+test`` value.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - T took the set's valid, lock and LRU bits before C had updated them.
+       Two back-to-back misses to one set picked the same victim, a load just
+       after an invalidate of its line hit stale data, and a load stalled on a
+       locked set never saw it unlock.
+     - T captures those bits from their next state and C qualifies the match
+       vector by each entry's current flags. A load that cannot proceed
+       retries through T.
+     - pipeline model (planned); ``directed`` (planned)
+   * - 2
+     - serious
+     - A sector miss on a resident line took a pseudo-LRU victim, so the line
+       sat in two ways and a two-way match encoded to a third way.
+     - Allocate on the resident way, keep its valid sectors and request only
+       the missing ones.
+     - message model, one way a line (planned); ``directed``, sector 0 then
+       sectors 0 and 1 of one line (planned)
+   * - 3
+     - serious
+     - Two allocations in ways 0 and 1 of one set each wrote the other way's
+       old tag back, because a tag row holds two ways and has no write mask.
+     - Every write carries the whole row and updates the row copy of every
+       other pending write.
+     - pipeline model (planned); ``directed``, ways 0 and 1 then both evicted
+       lines (planned)
+   * - 4
+     - serious
+     - Tag writes had no cycles in the throughput budget. One-sector misses to
+       new lines at one fill in four cycles are capped at 0.75 by the single
+       tag port.
+     - Tag writes use cycles with no lookup, made by holding ``req_ready`` low
+       when needed. The sustained workload uses full-line loads and the 0.75
+       cap is stated.
+     - ``workload``, ``sustained_rpc`` (planned); ``narrow`` reports its rate
+       (planned)
+   * - 5
+     - serious
+     - A single line buffer served every completion. A second completion during
+       a drain overwrote it, and the next fill overwrote the fill register
+       that it read.
+     - No line buffer. Each drained response reads the entry's locked way
+       through D, and F1 registers the entry's fields.
+     - ``directed``, back-to-back fills of two entries with merged lists
+       (planned)
+   * - 6
+     - serious
+     - The first waiter needed a free response slot, and making one delayed
+       hits already accepted.
+     - On completion ``req_ready`` is held low one cycle unless a free D slot
+       reaches D by fill plus 5.
+     - pipeline model latency properties (planned); ``workload``,
+       ``fill_latency_max`` and ``hit_latency_max`` (planned)
+   * - 7
+     - serious
+     - A miss's waiter write and a drain's waiter read could meet on one
+       single-port waiter macro.
+     - One access per macro a cycle. The slot chosen in C avoids the bank that
+       the drain reads, and a waiter is read no earlier than the cycle after
+       its write.
+     - pipeline model (planned); wrapper assertion of one access a cycle
+       (planned)
+   * - 8
+     - serious
+     - A merge that added a sector met the entry's completing fill. The entry
+       freed, the merged load got unfilled columns, and the late fill hit a
+       reused id.
+     - Masks are updated together, a load whose entry is in F2 retries, and an
+       invalidate beats a fill of its line in one cycle.
+     - pipeline model (planned); ``directed`` (planned)
+   * - 9
+     - serious
+     - A way stayed locked only until its tag was written, so a pending entry's
+       way could be taken as a victim.
+     - The way is locked from allocation until the entry frees.
+     - message model, one way an entry (planned)
+   * - 10
+     - serious
+     - A stall in C held every accepted hit behind it, for up to an L2 round
+       trip behind a dropped entry or a full MSHR at 48 entries.
+     - Six-entry retry queue, re-entry in withheld cycles, and response order
+       across requests declared free.
+     - ``stalls`` at MSHR limit 48 with a 512-cycle L2, ``hit_latency_max``
+       (planned); ``directed``, invalidate a pending line, load it, then hits
+       (planned)
+   * - 11
+     - serious
+     - Four fills of one line in consecutive cycles replayed a hit four times
+       (8 cycles). At one fill a cycle no bound exists, because a half cannot
+       serve a full-line read and a sector write in one cycle.
+     - One-entry fill buffer with forwarding. The bounds hold at one fill in
+       four cycles, and the maxima at one fill a cycle are reported.
+     - pipeline model at one fill in four (planned); ``random`` at one fill a
+       cycle reports the maxima (planned)
+   * - 12
+     - serious
+     - Hit latency left out the wait in a two-entry skid buffer and came to 8
+       cycles.
+     - One-entry skid register with ``req_ready`` low while it is full, at
+       most one skid cycle and one replay, 6 cycles.
+     - pipeline model (planned); ``workload`` (planned)
+   * - 13
+     - serious
+     - The IR limit was applied at the sustained workload's power, about two
+       thirds of the heaviest func load.
+     - A power window with a hit offered and a fill arriving every cycle, held
+       to 2.4%.
+     - sign-off power and IR on that window, ``ir_drop_pct`` at most 2.4 in
+       both modes (planned)
+   * - 14
+     - minor
+     - F1's MSHR read into the data macro address (about 980 ps at RVT) and
+       C's decision (about 860 ps) exceed the period.
+     - F1 registers the fields before the write. C is restructured and closed
+       with LVT where needed, judged at placement.
+     - placed timing at SS (planned)
+   * - 15
+     - minor
+     - Output budgets looked unmeetable with 380 ps of insertion.
+     - None needed. Budgets count from the mean clock arrival at the port
+       registers, so insertion cancels, and those registers are held within
+       about 40 ps of the mean.
+     - sign-off timing, ``sdc`` and ``clocks`` checks (planned)
+   * - 16
+     - minor
+     - The platform's 256x128 model ORs each write into the old word, so a
+       simulation returns the victim's bytes after every replacement.
+     - The project's macro model replaces the word, as the macro does.
+     - bench data check on line replacement in ``random`` (planned)
+   * - 17
+     - serious
+     - Ways 0 and 1 share a row {P, R}. Miss A takes way 0 with its tag write
+       pending. Miss B to another line of the set reads {P, R} at edge 1, A's
+       tag is written at edge 2, and at that edge B takes way 1 and queues
+       {P, B}, putting P back over A's data.
+     - Every tag write also updates the row held for the request in C, during
+       stalls too, before that row is copied into a new pending write.
+     - pipeline model (planned); ``directed``, A and B as above, then load A
+       (planned)
+   * - 18
+     - serious
+     - F1 registered an entry's fields before an invalidate set its dropped
+       flag, so the fill made a sector valid one cycle after its line was
+       invalidated. A second fill to one entry in the next cycle missed the
+       first one's received bit in the same way.
+     - F1 registers the fields from their next state, as T does, and F2 also
+       uses the live dropped flag.
+     - pipeline model (planned); ``directed``, invalidate one cycle after a
+       fill, and a repeated fill (planned)
+   * - 19
+     - serious
+     - T compared the old line field of a free entry, so a load merged into an
+       entry just allocated for another line.
+     - T qualifies each comparison by the entry's valid flag before the edge,
+       so a new entry matches only through the allocation bypass.
+     - pipeline model (planned); ``directed``, miss to line X right after an
+       entry that held X is reused (planned)
+   * - 20
+     - serious
+     - A one-cycle stall made the second of two back-to-back misses decide a
+       cycle late, after the allocation bypass had moved on, so it allocated a
+       second entry for the line.
+     - The allocation bypass holds the entry allocated since the load's match
+       vector was registered until C advances, and every fill, free and lock
+       update during a stall is applied to the state held for C.
+     - pipeline model (planned); ``directed``, two misses to one line with a
+       replay between them (planned)
+   * - 21
+     - serious
+     - A steady stream of hits took every D slot, so every waiter after the
+       first starved.
+     - When the next drained response has missed 8 D slots, ``req_ready`` is
+       held low one cycle to make one. A drained response then waits at most
+       16 cycles.
+     - pipeline model (planned); ``stalls``, hits every cycle behind a long
+       waiter list (planned)
+   * - 22
+     - serious
+     - A completing fill that met a full fill buffer caused a replay, which
+       pushed the empty slot made for the first waiter from fill plus 5 to
+       fill plus 6, a fill latency of 7.
+     - At fill plus 5 the first waiter takes D and Q, T and C stall one cycle.
+       Its read forwards the buffered fill, so the buffer is empty afterwards
+       and the next fill cannot repeat this.
+     - pipeline model fill latency at one fill in four (planned); ``directed``
+       (planned)
+   * - 23
+     - serious
+     - A victim way keeps its old tag until the new one is written, and tags
+       are not reset. A load of the evicted line, or of a line whose tag two
+       ways happened to hold after reset, matched a way that it does not own.
+     - A way matches only when it is unlocked and holds a valid sector. Locked
+       ways are reached through the MSHR entry.
+     - message model (planned); ``reset_core`` then loads (planned)
