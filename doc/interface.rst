@@ -606,13 +606,15 @@ Bits that the table does not name read 0 and ignore writes.
      - A read takes a snapshot of all 48 bits of counter i and returns bits
        31:0.
    * - COUNTERi_HI
-     - Returns bits 47:32 of the snapshot taken by the most recent LO read,
-       whichever counter it read. Read LO and then HI of the same counter.
+     - Returns bits 47:32 of the snapshot taken by the most recent read of
+       COUNTERi_LO, or 0 if there was none since the APB reset.
 
 A write to CONTROL or MSHR_LIMIT reaches the core through a qualified crossing.
-The core uses the new value at most 8 ``clk`` cycles after the ``pclk`` edge
-that completes the write. A request accepted before then, or retried across
-that time, may see either value.
+The core uses the new value at most 8 ``pclk`` periods (80 ns) after the
+``pclk`` edge that completes the write. A request accepted before then, or
+retried across that time, may see either value. After a core reset the core
+uses COUNT_ENABLE 1 and LIMIT ``MSHR_ENTRIES`` until the register values
+arrive, within the same time after the core leaves reset.
 
 Access timing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,13 +630,13 @@ Access timing and errors
      - 0
      - normal, or ``apb_pslverr`` for an unlisted address
    * - Core-side register, core out of reset
-     - 1 to 4
+     - 2 to 8
      - normal
    * - Core-side register, core seen in reset by the APB domain
-     - 0
+     - 2 to 4
      - ``apb_pslverr``, read data 0, no effect
    * - Core-side register, core reset asserted during the access
-     - 1 to 4
+     - 2 to 8
      - ``apb_pslverr``, read data 0, the effect is not defined
    * - Any register, APB domain in reset
      - held until release
