@@ -379,11 +379,9 @@ answered one after another, in the order in which they merged.
 
 The sustained workload offers a load every cycle, each needing all four
 sectors of its line, while L2 returns one fill every fourth cycle after a
-512-cycle round trip. A new line is then allocated every 16 cycles. About one
-cycle in 16 goes to the new line's tag write and at most one to its first
-waiter, so about 0.87 loads a cycle are accepted. With loads that each need
-one sector of a new line, the single tag port caps the rate at one minus the
-lines allocated per cycle, so one fill in four cycles gives at most 0.75.
+512-cycle round trip, so a new line is allocated every 16 cycles. The
+one-sector figure is for loads that each need one sector of a new line, with
+the same L2. The specification derives both rates.
 
 ``req_ready`` is low in a cycle that the block withholds for one of the
 following, and accepted requests are never delayed by it:
