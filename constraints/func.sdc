@@ -50,6 +50,11 @@ set_port_budget input $core_clock 420 [get_ports fill_*]
 set_port_budget input $apb_clock 4000 [get_ports -filter "direction == input" apb_*]
 set_port_budget output $apb_clock 4000 [get_ports -filter "direction == output" apb_*]
 
+# Scan outputs
+# Nothing samples scan_out in func. It keeps the share of the cycle that the scan budget takes in shift
+# (1 ns of 2.5 ns), so the chain ends stay timed.
+set_port_budget output $core_clock 333.3 [get_ports scan_out*]
+
 # Bound the asynchronous resets
 # rst_n and presetn come without a clock and reach only the clear pins of their reset synchronizers.
 # The assertion is bounded by one core period and the removal check is dropped, because the release is

@@ -36,6 +36,13 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Scan outputs in func
+# Nothing samples scan_out in func. It keeps the 40% of the cycle that the scan budget takes in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+output_ns = [0.0, 0.3333]
+
 # Resets
 # Each side's reset is asserted at once and released through the reset synchronizer of its own clock.
 
