@@ -16,6 +16,7 @@ module l1t_apb_regs #(
   output logic        control_count_enable,
   output logic [7:0]  control_mshr_limit,
   output logic        control_write,
+  input  logic        core_available,
   output logic        access_request,
   output logic        access_write,
   output logic [3:0]  access_select,
@@ -39,11 +40,8 @@ module l1t_apb_regs #(
   localparam logic [31:0] ID_VALUE           = {24'h4C3154, MSHR_ENTRIES_VALUE};
 
   logic        transfer_start;
-  logic        access_phase;
   logic        transfer_done;
   logic        counter_range;
-  logic [2:0]  counter_index;
-  logic        counter_high;
   logic        core_side;
   logic        apb_side;
   logic [3:0]  core_select;
@@ -54,35 +52,31 @@ module l1t_apb_regs #(
   logic [31:0] read_data_q;
   logic        waiting_q;
   logic        write_q;
-  logic [2:0]  access_index_q;
-  logic        access_counter_q;
+  logic        counter_read_q;
   logic        count_enable_q;
   logic [7:0]  mshr_limit_q;
-  logic [15:0] counter_high_q [8];
+  logic [15:0] counter_high_q;
 
   // Start on the first cycle of psel
   // An access phase without a setup phase starts a transfer as well, because a transfer begun
   // in the last cycles of a reset must still complete.
   assign transfer_start = apb_psel & ~ready_q & ~waiting_q;
-  assign access_phase   = apb_psel & apb_penable;
-  assign transfer_done  = access_phase & ready_q;
+  assign transfer_done  = apb_psel & apb_penable & ready_q;
 
   // Decode the address
   assign counter_range = (apb_paddr[11:6] == ADDRESS_COUNTER_BASE[11:6]) & (apb_paddr[1:0] == 2'b00);
-  assign counter_index = apb_paddr[5:3];
-  assign counter_high  = apb_paddr[2];
 
   always_comb begin
     core_side      = 1'b0;
     apb_side       = 1'b0;
     core_select    = SELECT_STATUS;
     apb_read_value = 32'd0;
-    if (counter_range & ~counter_high) begin
+    if (counter_range & ~apb_paddr[2]) begin
       core_side   = 1'b1;
-      core_select = {1'b0, counter_index};
+      core_select = {1'b0, apb_paddr[5:3]};
     end else if (counter_range) begin
       apb_side       = 1'b1;
-      apb_read_value = {16'd0, counter_high_q[counter_index]};
+      apb_read_value = {16'd0, counter_high_q};
     end else begin
       case (apb_paddr)
         ADDRESS_ID: begin
@@ -111,16 +105,22 @@ module l1t_apb_regs #(
     end
   end
 
-  // Answer APB-side and unmapped addresses at once, core-side ones on the handshake
+  // Send core-side accesses to the crossing
+  assign access_request   = transfer_start & core_side & core_available;
+  assign access_write     = apb_pwrite;
+  assign access_select    = core_select;
+  assign access_write_bit = apb_pwdata[0];
+
+  // Answer at once, or when the core side answers
+  // A core-side access while the core is seen in reset is answered at once with an error.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      ready_q          <= 1'b0;
-      error_q          <= 1'b0;
-      read_data_q      <= 32'd0;
-      waiting_q        <= 1'b0;
-      write_q          <= 1'b0;
-      access_index_q   <= 3'd0;
-      access_counter_q <= 1'b0;
+      ready_q        <= 1'b0;
+      error_q        <= 1'b0;
+      read_data_q    <= 32'd0;
+      waiting_q      <= 1'b0;
+      write_q        <= 1'b0;
+      counter_read_q <= 1'b0;
     end else if (transfer_done) begin
       ready_q     <= 1'b0;
       error_q     <= 1'b0;
@@ -132,15 +132,14 @@ module l1t_apb_regs #(
         waiting_q   <= 1'b0;
         read_data_q <= (write_q | access_error) ? 32'd0 : access_read_data[31:0];
       end
-    end else if (transfer_start & core_side) begin
-      waiting_q        <= 1'b1;
-      write_q          <= apb_pwrite;
-      access_index_q   <= counter_index;
-      access_counter_q <= ~core_select[3];
+    end else if (access_request) begin
+      waiting_q      <= 1'b1;
+      write_q        <= apb_pwrite;
+      counter_read_q <= ~apb_pwrite & ~core_select[3];
     end else if (transfer_start) begin
       ready_q     <= 1'b1;
       error_q     <= ~apb_side;
-      read_data_q <= apb_pwrite ? 32'd0 : apb_read_value;
+      read_data_q <= (apb_pwrite | ~apb_side) ? 32'd0 : apb_read_value;
     end
   end
 
@@ -148,24 +147,9 @@ module l1t_apb_regs #(
   assign apb_pready  = ready_q;
   assign apb_pslverr = error_q;
 
-  // Request a core-side access
-  always_ff @(posedge pclk) begin
-    if (!apb_reset_n) begin
-      access_request   <= 1'b0;
-      access_write     <= 1'b0;
-      access_select    <= 4'd0;
-      access_write_bit <= 1'b0;
-    end else begin
-      access_request <= transfer_start & core_side;
-      if (transfer_start & core_side) begin
-        access_write     <= apb_pwrite;
-        access_select    <= core_select;
-        access_write_bit <= apb_pwdata[0];
-      end
-    end
-  end
-
   // Write the configuration registers
+  // The write is taken in the first cycle of the transfer, so the crossing can start at the edge
+  // that completes it.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       count_enable_q <= 1'b1;
@@ -173,11 +157,11 @@ module l1t_apb_regs #(
       control_write  <= 1'b0;
     end else begin
       control_write <= 1'b0;
-      if (transfer_done & apb_pwrite & (apb_paddr == ADDRESS_CONTROL)) begin
+      if (transfer_start & apb_pwrite & (apb_paddr == ADDRESS_CONTROL)) begin
         count_enable_q <= apb_pwdata[0];
         control_write  <= 1'b1;
       end
-      if (transfer_done & apb_pwrite & (apb_paddr == ADDRESS_MSHR_LIMIT)) begin
+      if (transfer_start & apb_pwrite & (apb_paddr == ADDRESS_MSHR_LIMIT)) begin
         mshr_limit_q  <= apb_pwdata[7:0];
         control_write <= 1'b1;
       end
@@ -187,14 +171,12 @@ module l1t_apb_regs #(
   assign control_count_enable = count_enable_q;
   assign control_mshr_limit   = mshr_limit_q;
 
-  // Keep the high half of each counter snapshot
+  // Keep the high half of the last counter snapshot
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      for (int i = 0; i < 8; i++) begin
-        counter_high_q[i] <= 16'd0;
-      end
-    end else if (waiting_q & access_done & access_counter_q & ~write_q & ~access_error) begin
-      counter_high_q[access_index_q] <= access_read_data[47:32];
+      counter_high_q <= 16'd0;
+    end else if (waiting_q & access_done & counter_read_q & ~access_error) begin
+      counter_high_q <= access_read_data[47:32];
     end
   end
 

@@ -8,6 +8,7 @@ module l1t_cdc #(
   input  logic        control_count_enable,
   input  logic [7:0]  control_mshr_limit,
   input  logic        control_write,
+  output logic        core_available,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [3:0]  access_select,
@@ -30,31 +31,26 @@ module l1t_cdc #(
 
   // APB side
   logic        core_alive;
-  logic        core_alive_q;
-  logic        config_acknowledge;
   logic        access_acknowledge;
   logic [7:0]  limit_clamped;
-  logic        config_start;
+  logic        config_send;
   logic        config_pending_q;
-  logic        config_request_q;
+  logic        config_toggle_q;
   logic        config_count_enable_q;
   logic [7:0]  config_mshr_limit_q;
-  logic        access_pending_q;
   logic        access_request_q;
+  logic        access_armed_q;
   logic        access_write_q;
   logic [3:0]  access_select_q;
   logic        access_write_bit_q;
-  logic        access_done_q;
-  logic        access_error_q;
-  logic [47:0] response_q;
 
   // Core side
   logic        apb_alive;
-  logic        config_request;
+  logic        config_toggle;
   logic        access_request_seen;
   logic        config_capture;
   logic        access_capture;
-  logic        config_acknowledge_q;
+  logic        config_seen_q;
   logic        cfg_count_enable_q;
   logic [7:0]  cfg_mshr_limit_q;
   logic        access_taken_q;
@@ -72,17 +68,13 @@ module l1t_cdc #(
     .q   (core_alive)
   );
 
-  l1t_sync u_config_acknowledge_sync (
-    .clk (pclk),
-    .d   (config_acknowledge_q),
-    .q   (config_acknowledge)
-  );
-
   l1t_sync u_access_acknowledge_sync (
     .clk (pclk),
     .d   (access_acknowledge_q),
     .q   (access_acknowledge)
   );
+
+  assign core_available = core_alive;
 
   // Clamp the MSHR limit
   always_comb begin
@@ -95,30 +87,25 @@ module l1t_cdc #(
     end
   end
 
-  // Send the configuration
-  // A send is queued after every register write, after an APB reset and whenever the core is seen
-  // entering reset, so the core always ends up with the registers' values.
-  assign config_start = config_pending_q & ~config_request_q & ~config_acknowledge;
+  // Send the configuration with a toggle
+  // No acknowledge is awaited, so every write reaches the core within a few clk cycles. The held
+  // value changes at most once per APB transfer (two pclk cycles), long after the core has taken it.
+  assign config_send = control_write | config_pending_q;
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      core_alive_q     <= 1'b0;
       config_pending_q <= 1'b1;
-      config_request_q <= 1'b0;
+      config_toggle_q  <= 1'b0;
     end else begin
-      core_alive_q     <= core_alive;
-      config_pending_q <= control_write | (core_alive_q & ~core_alive) | (config_pending_q & ~config_start);
-      if (config_start) begin
-        config_request_q <= 1'b1;
-      end else if (config_acknowledge) begin
-        config_request_q <= 1'b0;
+      config_pending_q <= 1'b0;
+      if (config_send) begin
+        config_toggle_q <= ~config_toggle_q;
       end
     end
   end
 
-  // Hold the configuration while it crosses
   always_ff @(posedge pclk) begin
-    if (config_start) begin
+    if (config_send) begin
       config_count_enable_q <= control_count_enable;
       config_mshr_limit_q   <= limit_clamped;
     end
@@ -134,42 +121,29 @@ module l1t_cdc #(
   end
 
   // Run the access handshake, abandoning it while the core is in reset
+  // A new request may rise before the last acknowledge has fallen, because the request stays low
+  // for at least two pclk cycles. The armed flag ignores that stale acknowledge.
+  assign access_done      = access_request_q & (~core_alive | (access_acknowledge & access_armed_q));
+  assign access_error     = access_request_q & ~core_alive;
+  assign access_read_data = snapshot_q;
+
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      access_pending_q <= 1'b0;
       access_request_q <= 1'b0;
-      access_done_q    <= 1'b0;
-      access_error_q   <= 1'b0;
+      access_armed_q   <= 1'b0;
     end else begin
-      access_done_q  <= 1'b0;
-      access_error_q <= 1'b0;
       if (access_request) begin
-        access_pending_q <= 1'b1;
-      end else if (!core_alive & (access_pending_q | access_request_q)) begin
-        access_pending_q <= 1'b0;
-        access_request_q <= 1'b0;
-        access_done_q    <= 1'b1;
-        access_error_q   <= 1'b1;
-      end else if (access_request_q & access_acknowledge) begin
-        access_request_q <= 1'b0;
-        access_done_q    <= 1'b1;
-      end else if (access_pending_q & ~access_request_q & ~access_acknowledge) begin
-        access_pending_q <= 1'b0;
         access_request_q <= 1'b1;
+      end else if (access_done) begin
+        access_request_q <= 1'b0;
+      end
+      if (access_done) begin
+        access_armed_q <= 1'b0;
+      end else if (~access_acknowledge) begin
+        access_armed_q <= 1'b1;
       end
     end
   end
-
-  // Take the snapshot once it is acknowledged
-  always_ff @(posedge pclk) begin
-    if (access_request_q & access_acknowledge & core_alive) begin
-      response_q <= snapshot_q;
-    end
-  end
-
-  assign access_done      = access_done_q;
-  assign access_error     = access_error_q;
-  assign access_read_data = response_q;
 
   // Synchronize into clk
   l1t_sync u_apb_reset_view (
@@ -178,10 +152,10 @@ module l1t_cdc #(
     .q   (apb_alive)
   );
 
-  l1t_sync u_config_request_sync (
+  l1t_sync u_config_toggle_sync (
     .clk (clk),
-    .d   (config_request_q),
-    .q   (config_request)
+    .d   (config_toggle_q),
+    .q   (config_toggle)
   );
 
   l1t_sync u_access_request_sync (
@@ -191,24 +165,26 @@ module l1t_cdc #(
   );
 
   // Capture the configuration
-  assign config_capture = config_request & apb_alive & ~config_acknowledge_q;
+  // A core reset alone keeps the configuration, so only a reset of both sides restores the
+  // reset values, which are also the APB registers' own.
+  assign config_capture = apb_alive & (config_toggle ^ config_seen_q);
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      config_acknowledge_q <= 1'b0;
+    config_seen_q <= config_toggle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n & !apb_alive) begin
       cfg_count_enable_q <= 1'b1;
       cfg_mshr_limit_q   <= MSHR_ENTRIES_VALUE;
-    end else begin
-      config_acknowledge_q <= config_request & apb_alive;
-      if (config_capture) begin
-        cfg_count_enable_q <= config_count_enable_q;
-        cfg_mshr_limit_q   <= config_mshr_limit_q;
-      end
+    end else if (config_capture) begin
+      cfg_count_enable_q <= config_count_enable_q;
+      cfg_mshr_limit_q   <= config_mshr_limit_q;
     end
   end
 
-  assign cfg_counter_enable   = cfg_count_enable_q;
-  assign cfg_mshr_limit       = cfg_mshr_limit_q;
+  assign cfg_counter_enable = cfg_count_enable_q;
+  assign cfg_mshr_limit     = cfg_mshr_limit_q;
 
   // Capture the access and answer it
   assign access_capture = access_request_seen & apb_alive & ~access_taken_q;
