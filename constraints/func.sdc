@@ -50,9 +50,10 @@ set_port_budget input $core_clock 420 [get_ports fill_*]
 set_port_budget input $apb_clock 4000 [get_ports -filter "direction == input" apb_*]
 set_port_budget output $apb_clock 4000 [get_ports -filter "direction == output" apb_*]
 
-# Scan outputs
-# Nothing samples scan_out in func. It keeps the share of the cycle that the scan budget takes in shift
-# (1 ns of 2.5 ns), so the chain ends stay timed.
+# Scan data
+# The scan ports carry no functional data. They keep the share of the cycle that the scan budget takes
+# in shift (1 ns of 2.5 ns), so the chain ends stay timed and no port is left without a delay.
+set_port_budget input $core_clock 333.3 [get_ports scan_in*]
 set_port_budget output $core_clock 333.3 [get_ports scan_out*]
 
 # Bound the asynchronous resets

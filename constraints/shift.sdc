@@ -10,7 +10,7 @@ create_clock -name pclk -period 2500 [get_ports pclk]
 # The pattern is matched against the full name, so the hierarchical and the flattened netlists both serve.
 proc group_gate_output {pattern} {
   set found {}
-  foreach cell [get_cells -hierarchical *] {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     if {[regexp "u_test_clock\\W+${pattern}\\W+u_icg\$" [get_full_name $cell]]} {
       lappend found [get_pins -of_objects $cell -filter "direction == output"]
     }

@@ -36,11 +36,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Scan outputs in func
-# Nothing samples scan_out in func. It keeps the 40% of the cycle that the scan budget takes in shift.
+# Scan data in func
+# The scan ports carry no functional data. They keep the 40% of the cycle that the scan budget takes in shift.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.3333]
 output_ns = [0.0, 0.3333]
 
 # Resets
