@@ -63,13 +63,13 @@ reason = "the reset synchronizers stay out of the scan chains, so in shift the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_request_q*", "u_cdc.access_request_q*"]
-reason = "handshake requests from pclk, each held high until its acknowledge is seen"
+from = ["u_cdc.config_toggle_q*", "u_cdc.access_request_q*"]
+reason = "from pclk: the configuration toggle, which flips once a send, and the access request, held high until its acknowledge is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_acknowledge_q*", "u_cdc.access_acknowledge_q*"]
-reason = "handshake acknowledges from clk, each a level that follows its synchronized request"
+from = ["u_cdc.access_acknowledge_q*"]
+reason = "from clk: the access acknowledge, a level that follows the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +79,7 @@ reason = "each side sees the other side's synchronized reset, a level of at leas
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_count_enable_q*", "u_cdc.config_mshr_limit_q*", "u_cdc.access_write_q*", "u_cdc.access_select_q*", "u_cdc.access_write_bit_q*"]
-reason = "configuration and access fields held on pclk from the request to the acknowledge, loaded on clk under the synchronized request"
+reason = "configuration and access fields held on pclk from the toggle or request onwards, loaded on clk under the synchronized toggle or request"
 
 [[crossing]]
 scheme = "qualified"
