@@ -16,7 +16,6 @@ module l1t_apb_regs #(
   output logic        control_count_enable,
   output logic [7:0]  control_mshr_limit,
   output logic        control_write,
-  input  logic        core_available,
   output logic        access_request,
   output logic        access_write,
   output logic [3:0]  access_select,
@@ -53,9 +52,10 @@ module l1t_apb_regs #(
   logic        waiting_q;
   logic        write_q;
   logic        counter_read_q;
+  logic [2:0]  counter_index_q;
   logic        count_enable_q;
   logic [7:0]  mshr_limit_q;
-  logic [15:0] counter_high_q;
+  logic [15:0] counter_high_q [8];
 
   // Start on the first cycle of psel
   // An access phase without a setup phase starts a transfer as well, because a transfer begun
@@ -76,7 +76,7 @@ module l1t_apb_regs #(
       core_select = {1'b0, apb_paddr[5:3]};
     end else if (counter_range) begin
       apb_side       = 1'b1;
-      apb_read_value = {16'd0, counter_high_q};
+      apb_read_value = {16'd0, counter_high_q[apb_paddr[5:3]]};
     end else begin
       case (apb_paddr)
         ADDRESS_ID: begin
@@ -106,21 +106,21 @@ module l1t_apb_regs #(
   end
 
   // Send core-side accesses to the crossing
-  assign access_request   = transfer_start & core_side & core_available;
+  assign access_request   = transfer_start & core_side;
   assign access_write     = apb_pwrite;
   assign access_select    = core_select;
   assign access_write_bit = apb_pwdata[0];
 
   // Answer at once, or when the core side answers
-  // A core-side access while the core is seen in reset is answered at once with an error.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      ready_q        <= 1'b0;
-      error_q        <= 1'b0;
-      read_data_q    <= 32'd0;
-      waiting_q      <= 1'b0;
-      write_q        <= 1'b0;
-      counter_read_q <= 1'b0;
+      ready_q         <= 1'b0;
+      error_q         <= 1'b0;
+      read_data_q     <= 32'd0;
+      waiting_q       <= 1'b0;
+      write_q         <= 1'b0;
+      counter_read_q  <= 1'b0;
+      counter_index_q <= 3'd0;
     end else if (transfer_done) begin
       ready_q     <= 1'b0;
       error_q     <= 1'b0;
@@ -133,9 +133,10 @@ module l1t_apb_regs #(
         read_data_q <= (write_q | access_error) ? 32'd0 : access_read_data[31:0];
       end
     end else if (access_request) begin
-      waiting_q      <= 1'b1;
-      write_q        <= apb_pwrite;
-      counter_read_q <= ~apb_pwrite & ~core_select[3];
+      waiting_q       <= 1'b1;
+      write_q         <= apb_pwrite;
+      counter_read_q  <= ~apb_pwrite & ~core_select[3];
+      counter_index_q <= core_select[2:0];
     end else if (transfer_start) begin
       ready_q     <= 1'b1;
       error_q     <= ~apb_side;
@@ -171,12 +172,14 @@ module l1t_apb_regs #(
   assign control_count_enable = count_enable_q;
   assign control_mshr_limit   = mshr_limit_q;
 
-  // Keep the high half of the last counter snapshot
+  // Keep the high half of each counter snapshot
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      counter_high_q <= 16'd0;
+      for (int i = 0; i < 8; i++) begin
+        counter_high_q[i] <= 16'd0;
+      end
     end else if (waiting_q & access_done & counter_read_q & ~access_error) begin
-      counter_high_q <= access_read_data[47:32];
+      counter_high_q[counter_index_q] <= access_read_data[47:32];
     end
   end
 

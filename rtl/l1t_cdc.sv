@@ -8,7 +8,6 @@ module l1t_cdc #(
   input  logic        control_count_enable,
   input  logic [7:0]  control_mshr_limit,
   input  logic        control_write,
-  output logic        core_available,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [3:0]  access_select,
@@ -40,6 +39,7 @@ module l1t_cdc #(
   logic [7:0]  config_mshr_limit_q;
   logic        access_request_q;
   logic        access_armed_q;
+  logic        access_error_q;
   logic        access_write_q;
   logic [3:0]  access_select_q;
   logic        access_write_bit_q;
@@ -73,8 +73,6 @@ module l1t_cdc #(
     .d   (access_acknowledge_q),
     .q   (access_acknowledge)
   );
-
-  assign core_available = core_alive;
 
   // Clamp the MSHR limit
   always_comb begin
@@ -123,18 +121,20 @@ module l1t_cdc #(
   // Run the access handshake, abandoning it while the core is in reset
   // A new request may rise before the last acknowledge has fallen, because the request stays low
   // for at least two pclk cycles. The armed flag ignores that stale acknowledge.
-  assign access_done      = access_request_q & (~core_alive | (access_acknowledge & access_armed_q));
-  assign access_error     = access_request_q & ~core_alive;
+  assign access_done      = access_error_q | (access_request_q & access_acknowledge & access_armed_q & core_alive);
+  assign access_error     = access_error_q;
   assign access_read_data = snapshot_q;
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       access_request_q <= 1'b0;
       access_armed_q   <= 1'b0;
+      access_error_q   <= 1'b0;
     end else begin
+      access_error_q <= access_request_q & ~core_alive;
       if (access_request) begin
         access_request_q <= 1'b1;
-      end else if (access_done) begin
+      end else if (access_done | ~core_alive) begin
         access_request_q <= 1'b0;
       end
       if (access_done) begin

@@ -18,6 +18,7 @@ module l1t_counters (
   localparam logic [3:0] SELECT_COUNTER_CLEAR = 4'd9;
 
   logic        clear_counters;
+  logic        clear_counters_q;
   logic        clear_fill_error;
   logic [7:0]  event_q;
   logic        fill_error_pulse_q;
@@ -42,10 +43,19 @@ module l1t_counters (
   assign clear_counters   = access_start & access_write & access_write_bit & (access_select == SELECT_COUNTER_CLEAR);
   assign clear_fill_error = access_start & access_write & access_write_bit & (access_select == SELECT_STATUS);
 
+  // Register the clear to keep it off the increment path
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      clear_counters_q <= 1'b0;
+    end else begin
+      clear_counters_q <= clear_counters;
+    end
+  end
+
   // Count enabled events
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (!core_reset_n || clear_counters) begin
+      if (!core_reset_n || clear_counters_q) begin
         count_q[i] <= 48'd0;
       end else if (cfg_counter_enable & event_q[i]) begin
         count_q[i] <= count_q[i] + 48'd1;
