@@ -1,0 +1,50 @@
+# Layout settings for tanglang_l1t
+
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Design
+export DESIGN_NAME     = tanglang_l1t
+export DESIGN_NICKNAME = tanglang_l1t
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
+
+# Libraries: three thresholds, slow and fast corners, the macros' typical view in both
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+macro_names            = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Cells the layout may not use
+# The platform sets this list plainly, so it is overridden here. DFFHQx4 has no scan twin, and the
+# scan flops stay free so that repair can size them after the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# Floorplan: die and core, derived in the floorplan run record
+export DIE_AREA  = 0 0 360.72 202.50
+export CORE_AREA = 2.16 2.16 358.56 200.34
+export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
+export TAPCELL_TCL         = $(flow_dir)/tapcell.tcl
+export PDN_TCL             = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL        = $(flow_dir)/bumps.tcl
+
+# Pins: vertical layers on the north and south edges, horizontal on the east
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+export IO_PLACER_V          = M5 M7
+export IO_PLACER_H          = M4 M6
+export PLACE_PINS_ARGS      = -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+
+# Routing layers: signals on M2 to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_reports.tcl

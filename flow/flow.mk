@@ -1,0 +1,70 @@
+# Synthesis, floorplan and placement targets
+
+ifndef TOOLS_MK_INCLUDED
+include $(CURDIR)/tools/tools.mk
+endif
+
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tanglang_l1t/base
+SYNTH_OUT_DIR = $(FLOW_WORK)/synth
+FLOW_NETLIST  = $(SYNTH_OUT_DIR)/tanglang_l1t.v
+FLOW_SDC     ?= $(CURDIR)/constraints/func.sdc
+FLOW_THREADS ?= 8
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Leave the sizing parameter empty to build the RTL's own value
+MSHR_ENTRIES ?=
+
+# Cells barred in synthesis; the layout's own list is in flow/config.mk
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SYNTH_MACROS   = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+
+# Keep the flow from rebuilding the netlist that synthesis wrote
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(FLOW_SDC) \
+            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) $(PNR_MAKE_ARGS) \
+            -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place floorplan-clean place-clean flow-clean
+
+synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_OUT_DIR)
+	SYNTH_TOP=tanglang_l1t SYNTH_OUT_DIR=$(SYNTH_OUT_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_MACROS="$(SYNTH_MACROS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_PARAMETERS="$(if $(MSHR_ENTRIES),MSHR_ENTRIES=$(MSHR_ENTRIES))" \
+	$(SYNTH_RUN) > $(SYNTH_OUT_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT_DIR)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_OUT_DIR)/synth.log
+
+# Hand the netlist to the flow as its synthesis result
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
+
+# Restart from a stage whose hooks changed
+floorplan-clean:
+	$(FLOW_MAKE) clean_floorplan clean_place
+
+place-clean:
+	$(FLOW_MAKE) clean_place
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Draw the placed design
+PICTURE_PNG ?= $(CURDIR)/doc/images/tanglang_l1t_placed.png
+.PHONY: picture
+picture:
+	@mkdir -p $(dir $(PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE_PNG) \
+	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
