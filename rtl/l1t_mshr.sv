@@ -1,0 +1,255 @@
+// Miss status holding registers
+
+module l1t_mshr
+  import l1t_pkg::*;
+#(
+  parameter int MSHR_ENTRIES = 128
+) (
+  input  logic                    clk,
+  input  logic                    core_reset_n,
+  input  logic [7:0]              limit,
+
+  // Search in T
+  input  logic                    search_load,
+  input  logic [LINE_BITS-1:0]    search_line,
+  input  logic                    match_load,
+  input  logic                    bypass_same_line,
+
+  // Entry for the request in C
+  output logic                    found,
+  output logic [ID_BITS-1:0]      found_id,
+  output logic [1:0]              found_way,
+  output logic [SECTORS-1:0]      found_requested,
+  output logic [SECTORS-1:0]      found_received,
+  output logic                    found_dropped,
+  output logic                    found_draining,
+  output logic [SLOT_BITS-1:0]    found_tail,
+  output logic                    entry_free,
+  output logic [ID_BITS-1:0]      alloc_id,
+
+  // Updates from C
+  input  logic                    alloc_valid,
+  input  logic [LINE_BITS-1:0]    alloc_line,
+  input  logic [1:0]              alloc_way,
+  input  logic [SECTORS-1:0]      alloc_requested,
+  input  logic [SECTORS-1:0]      alloc_received,
+  input  logic                    alloc_tag_written,
+  input  logic [SLOT_BITS-1:0]    alloc_slot,
+  input  logic                    merge_valid,
+  input  logic [SECTORS-1:0]      merge_add,
+  input  logic [SLOT_BITS-1:0]    merge_slot,
+  input  logic                    drop_line,
+  input  logic                    drop_all,
+
+  // Fill read in F1 and update in F2
+  input  logic [ID_BITS-1:0]      fill_read_id,
+  output logic                    fill_valid,
+  output logic [SET_BITS-1:0]     fill_set,
+  output logic [1:0]              fill_way,
+  output logic [SECTORS-1:0]      fill_requested,
+  output logic [SECTORS-1:0]      fill_received,
+  output logic                    fill_dropped,
+  output logic [SLOT_BITS-1:0]    fill_head,
+  output logic [SLOT_BITS-1:0]    fill_tail,
+  input  logic                    fill_accept,
+  input  logic [ID_BITS-1:0]      fill_id,
+  input  logic [1:0]              fill_sector,
+  input  logic                    fill_complete,
+
+  // Tag write done
+  input  logic                    written_valid,
+  input  logic [ID_BITS-1:0]      written_id,
+
+  // Drain
+  output logic [MSHR_ENTRIES-1:0] draining,
+  output logic [MSHR_ENTRIES-1:0] tag_written,
+  input  logic [ID_BITS-1:0]      pick_id,
+  output logic [SLOT_BITS-1:0]    pick_head,
+  output logic [SLOT_BITS-1:0]    pick_tail,
+  output logic [SET_BITS-1:0]     pick_set,
+  output logic [1:0]              pick_way,
+  input  logic                    head_valid,
+  input  logic [ID_BITS-1:0]      head_id,
+  input  logic [SLOT_BITS-1:0]    head_value,
+  input  logic                    free_valid,
+  input  logic [ID_BITS-1:0]      free_id,
+
+  output logic [7:0]              in_use
+);
+
+  typedef struct packed {
+    logic [LINE_BITS-1:0] line;
+    logic [1:0]           way;
+    logic [SECTORS-1:0]   requested;
+    logic [SECTORS-1:0]   received;
+    logic [SLOT_BITS-1:0] head;
+    logic [SLOT_BITS-1:0] tail;
+    logic                 dropped;
+    logic                 draining;
+    logic                 tag_written;
+  } entry_t;
+
+  entry_t                 entry_q [MSHR_ENTRIES];
+  logic [MSHR_ENTRIES-1:0] valid_q;
+  logic [MSHR_ENTRIES-1:0] match_q;
+  logic [MSHR_ENTRIES-1:0] found_vector;
+  logic [MSHR_ENTRIES-1:0] alloc_vector;
+  logic [LINE_BITS-1:0]    search_line_q;
+  logic [7:0]              in_use_q;
+  entry_t                  found_entry;
+  entry_t                  fill_entry;
+  entry_t                  pick_entry;
+
+  // Keep a private copy of Q's line to drive the comparators
+  always_ff @(posedge clk) begin
+    if (search_load) begin
+      search_line_q <= search_line;
+    end
+  end
+
+  // Register the match vector; an entry allocated at this edge matches only through the bypass
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      match_q <= '0;
+    end else if (match_load) begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        match_q[i] <= (valid_q[i] && entry_q[i].line == search_line_q)
+                      || (alloc_valid && bypass_same_line && alloc_vector[i]);
+      end
+    end
+  end
+
+  // Qualify the match by the current valid flags and select the entry
+  assign found_vector = match_q & valid_q;
+  assign found = |found_vector;
+
+  always_comb begin
+    found_entry = '0;
+    found_id = '0;
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      if (found_vector[i]) begin
+        found_entry = found_entry | entry_q[i];
+        found_id = found_id | ID_BITS'(i);
+      end
+    end
+  end
+
+  assign found_way = found_entry.way;
+  assign found_requested = found_entry.requested;
+  assign found_received = found_entry.received;
+  assign found_dropped = found_entry.dropped;
+  assign found_draining = found_entry.draining;
+  assign found_tail = found_entry.tail;
+
+  // Allocate the lowest free entry below the limit
+  always_comb begin
+    alloc_vector = '0;
+    alloc_id = '0;
+    entry_free = 1'b0;
+    for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
+      if (!valid_q[i] && 8'(i) < limit) begin
+        alloc_vector = '0;
+        alloc_vector[i] = 1'b1;
+        alloc_id = ID_BITS'(i);
+        entry_free = 1'b1;
+      end
+    end
+  end
+
+  // Read ports for F1 and the drain
+  always_comb begin
+    fill_entry = entry_q[0];
+    fill_valid = 1'b0;
+    pick_entry = entry_q[0];
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      if (fill_read_id == ID_BITS'(i)) begin
+        fill_entry = entry_q[i];
+        fill_valid = valid_q[i];
+      end
+      if (pick_id == ID_BITS'(i)) begin
+        pick_entry = entry_q[i];
+      end
+    end
+  end
+
+  assign fill_set = fill_entry.line[SET_BITS-1:0];
+  assign fill_way = fill_entry.way;
+  assign fill_requested = fill_entry.requested;
+  assign fill_received = fill_entry.received;
+  assign fill_dropped = fill_entry.dropped;
+  assign fill_head = fill_entry.head;
+  assign fill_tail = fill_entry.tail;
+  assign pick_head = pick_entry.head;
+  assign pick_tail = pick_entry.tail;
+  assign pick_set = pick_entry.line[SET_BITS-1:0];
+  assign pick_way = pick_entry.way;
+
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_entry
+    assign draining[i] = valid_q[i] && entry_q[i].draining;
+    assign tag_written[i] = entry_q[i].tag_written;
+  end
+
+  // Update the entries
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        if (alloc_valid && alloc_vector[i]) begin
+          valid_q[i] <= 1'b1;
+        end else if (free_valid && free_id == ID_BITS'(i)) begin
+          valid_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      if (alloc_valid && alloc_vector[i]) begin
+        entry_q[i].line        <= alloc_line;
+        entry_q[i].way         <= alloc_way;
+        entry_q[i].requested   <= alloc_requested;
+        entry_q[i].received    <= alloc_received;
+        entry_q[i].head        <= alloc_slot;
+        entry_q[i].tail        <= alloc_slot;
+        entry_q[i].dropped     <= 1'b0;
+        entry_q[i].draining    <= 1'b0;
+        entry_q[i].tag_written <= alloc_tag_written;
+      end else begin
+        if (merge_valid && found_vector[i]) begin
+          entry_q[i].requested <= entry_q[i].requested | merge_add;
+          entry_q[i].tail      <= merge_slot;
+        end
+        if (fill_accept && fill_id == ID_BITS'(i)) begin
+          entry_q[i].received[fill_sector] <= 1'b1;
+          entry_q[i].draining <= fill_complete;
+        end
+        if ((drop_line && found_vector[i]) || drop_all) begin
+          entry_q[i].dropped <= 1'b1;
+        end
+        if (head_valid && head_id == ID_BITS'(i)) begin
+          entry_q[i].head <= head_value;
+        end
+        if (written_valid && written_id == ID_BITS'(i)) begin
+          entry_q[i].tag_written <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count entries in use
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      in_use_q <= 8'd0;
+    end else begin
+      in_use_q <= in_use_q + {7'd0, alloc_valid} - {7'd0, free_valid};
+    end
+  end
+
+  assign in_use = in_use_q;
+
+  // Check that at most one entry holds the line
+  one_entry_per_line: assert property (@(posedge clk) disable iff (!core_reset_n) $onehot0(found_vector));
+
+endmodule

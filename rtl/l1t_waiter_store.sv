@@ -1,0 +1,126 @@
+// Waiter macros, free map and next pointers
+
+module l1t_waiter_store
+  import l1t_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    core_reset_n,
+  input  logic                    scan_en,
+
+  // Slot choice for C, away from the bank that the drain reads next
+  input  logic                    drain_bank_valid,
+  input  logic [1:0]              drain_bank,
+  output logic                    slot_available,
+  output logic [SLOT_BITS-1:0]    slot,
+
+  // Append from C
+  input  logic                    append_valid,
+  input  payload_t                append_payload,
+  input  logic                    link_valid,
+  input  logic [SLOT_BITS-1:0]    link_tail,
+
+  // Drain read
+  input  logic                    read_valid,
+  input  logic [SLOT_BITS-1:0]    read_slot,
+  output logic [SLOT_BITS-1:0]    read_next,
+  output payload_t                read_payload
+);
+
+  logic [WAITERS-1:0]   free_q;
+  logic [SLOT_BITS-1:0] next_q [WAITERS];
+  logic                 write_valid_q;
+  logic [SLOT_BITS-1:0] write_slot_q;
+  payload_t             write_payload_q;
+  logic [1:0]           read_bank_q;
+  logic [3:0]           bank_free;
+  logic [5:0]           bank_first [4];
+  logic [255:0]         bank_data [4];
+
+  // Find the lowest free row of each bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_free[b] = 1'b0;
+      bank_first[b] = '0;
+      for (int r = 63; r >= 0; r--) begin
+        if (free_q[64*b + r]) begin
+          bank_free[b] = 1'b1;
+          bank_first[b] = 6'(r);
+        end
+      end
+      if (drain_bank_valid && drain_bank == 2'(b)) begin
+        bank_free[b] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    slot = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (bank_free[b]) begin
+        slot = {2'(b), bank_first[b]};
+      end
+    end
+  end
+
+  assign slot_available = |bank_free;
+  assign read_next = next_q[read_slot];
+
+  // Take the slot at C, free it when the drain reads it
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      free_q <= '1;
+      write_valid_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < WAITERS; i++) begin
+        if (append_valid && slot == SLOT_BITS'(i)) begin
+          free_q[i] <= 1'b0;
+        end else if (read_valid && read_slot == SLOT_BITS'(i)) begin
+          free_q[i] <= 1'b1;
+        end
+      end
+      write_valid_q <= append_valid;
+    end
+  end
+
+  // Link the new slot behind the entry's tail
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      next_q[link_tail] <= slot;
+    end
+  end
+
+  // Write the payload in D
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      write_slot_q    <= slot;
+      write_payload_q <= append_payload;
+    end
+    if (read_valid) begin
+      read_bank_q <= read_slot[7:6];
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_valid_q && write_slot_q[7:6] == 2'(b);
+    assign read_here = read_valid && read_slot[7:6] == 2'(b);
+
+    l1t_sram_waiter u_sram (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .chip_enable  (write_here || read_here),
+      .write_enable (write_here),
+      .address      (write_here ? write_slot_q[5:0] : read_slot[5:0]),
+      .write_data   ({44'd0, write_payload_q}),
+      .read_data    (bank_data[b])
+    );
+
+    // Check one access per macro per cycle
+    one_access: assert property (@(posedge clk) disable iff (!core_reset_n) !(write_here && read_here));
+  end
+
+  assign read_payload = bank_data[read_bank_q][PAYLOAD_BITS-1:0];
+
+endmodule
