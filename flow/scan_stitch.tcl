@@ -217,7 +217,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 # Remove a tie cell that drives nothing any more
 proc drop_idle_tie {net} {
   if {$net eq "NULL"} {
-    return
+    return 0
   }
   set loads 0
   foreach iterm [$net getITerms] {
@@ -226,13 +226,14 @@ proc drop_idle_tie {net} {
     }
   }
   if {$loads > 0 || [llength [$net getBTerms]] > 0} {
-    return
+    return 0
   }
   set driver [net_driver $net]
   if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     odb::dbInst_destroy [$driver getInst]
   }
   odb::dbNet_destroy $net
+  return 1
 }
 
 # Find the net that the first flop of a chain reads, behind any port buffer
@@ -279,7 +280,11 @@ proc chain_tail {port net} {
   }
   $bterm disconnect
   $bterm connect $net
-  drop_idle_tie $old_net
+
+  # Rename a constant net that keeps other loads, so that it no longer reads as the port's bit
+  if {![drop_idle_tie $old_net] && $old_net ne "NULL" && [$old_net getName] eq $port} {
+    $old_net rename [string map {[ _ ] {}} $port]_tie
+  }
 }
 
 proc flop_output {inst name} {
@@ -333,8 +338,19 @@ dict for {name net} $tie_nets {
 }
 
 # Buffer scan_en in a tree along the chains
-# Each leaf buffer takes 32 neighbouring flops of one chain, and one buffer a chain drives its leaves.
-set enable_net [[[lindex [dict get [lindex $chains 0] flops] 0 0] findITerm SE] getNet]
+# Each leaf buffer takes 32 neighbouring flops of one chain, and one buffer a chain drives its leaves
+# from the scan_en port. The buffers that placement put on the old scan_en net are noted, so that
+# those left without loads can be removed.
+set enable_net [[$block findBTerm scan_en] getNet]
+set old_buffers {}
+foreach chain $chains {
+  foreach flop [dict get $chain flops] {
+    set driver [net_driver [[[lindex $flop 0] findITerm SE] getNet]]
+    if {$driver ne "NULL"} {
+      dict set old_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
 set leaf_master [$db findMaster BUFx2_ASAP7_75t_R]
 set root_master [$db findMaster BUFx4_ASAP7_75t_R]
 set leaf_size 32
@@ -375,6 +391,34 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   $root setLocation [expr {$root_x / $leaves}] [expr {$root_y / $leaves}]
   $root setPlacementStatus PLACED
   incr leaf_count $leaves
+}
+
+# Remove the old scan_en buffers that drive nothing now
+set removed 0
+set gone {}
+while {[dict size $old_buffers] > 0} {
+  set next {}
+  dict for {name inst} $old_buffers {
+    if {[dict exists $gone $name] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[output_iterm $inst] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    dict set gone $name 1
+    incr removed
+    set driver [expr {$input eq "NULL" ? "NULL" : [net_driver $input]}]
+    if {$driver ne "NULL"} {
+      dict set next [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set old_buffers $next
 }
 
 # Write the chain definitions
@@ -442,7 +486,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "Scan stitch: [llength $chains] chains, $total flops, lengths $shortest to $longest\
   ([format %.2f [expr {100.0 * ($longest - $shortest) / $longest}]]% apart),\
-  [dict size $lockups] lockup latches, $leaf_count scan_en leaf buffers"
+  [dict size $lockups] lockup latches, $leaf_count scan_en leaf buffers, $removed old scan_en buffers removed"
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set lockup [expr {[dict exists $lockups $chain] ? "  lockup [lindex [dict get $lockups $chain] 0]" : ""}]
   puts [format "  chain %2d  group %d  %4d flops  %6.0f um between flops%s" $chain \
