@@ -274,23 +274,28 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm SE] getNet]
   set depth 0
+  set inversions 0
   while {$net ne "NULL" && [lsearch -exact [$net getBTerms] $enable_port] < 0 && $depth < 20} {
     set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
       set net NULL
       break
+    }
+    if {[string match INV* $master]} {
+      incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]
     incr depth
   }
-  if {$net eq "NULL" || $depth == 20} {
+  if {$net eq "NULL" || $depth == 20 || $inversions % 2} {
     incr enable_misses
   }
 }
-puts "chain check: scan_en reaches the scan flops through buffers, widest leaf net $widest loads"
+puts "chain check: scan_en reaches the scan flops through buffers, widest net $widest loads"
 if {$enable_misses > 0} {
-  lappend misses "$enable_misses scan flops whose SE is not driven by scan_en through buffers"
+  lappend misses "$enable_misses scan flops whose SE is not driven by scan_en through buffers or inverter pairs"
 }
 if {$widest > $enable_fanout_limit} {
   lappend misses "a scan_en net drives $widest loads, more than $enable_fanout_limit"
