@@ -124,19 +124,23 @@ proc pair_synchronizers {flops} {
 
 # Order elements along a path that starts and ends at the east side
 # The west-going half takes the north part of the region and the east-going half the south part,
-# in columns of about a dozen flops each, so both chain ends face the scan pins on the east edge.
+# so both chain ends face the scan pins on the east edge. The column count sqrt(n W / 3 H) gives the
+# shortest mean step between flops spread evenly over a W by H region.
 proc serpentine {elements reverse} {
   set count [llength $elements]
   if {$count == 0} {
     return {}
   }
-  set columns [expr {max(1, round($count / 24.0))}]
   set xs {}
+  set ys {}
   foreach element $elements {
     lappend xs [lindex $element 0]
+    lappend ys [lindex $element 1]
   }
   set x_min [tcl::mathfunc::min {*}$xs]
   set x_max [expr {[tcl::mathfunc::max {*}$xs] + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  set columns [expr {max(1, round(sqrt($count * ($x_max - $x_min) / (3.0 * $height))))}]
   set width [expr {($x_max - $x_min) / double($columns)}]
   set bins {}
   foreach element $elements {
@@ -168,12 +172,48 @@ proc loop_path {elements} {
   return [concat [serpentine $north 1] [serpentine $south 0]]
 }
 
+# Put the pclk flops of a group into one slice
+# They move as a block to the start of the slice that their median falls in, so that a single chain
+# crosses from pclk to clk and needs a lockup latch.
+proc gather_pclk {elements size slices} {
+  set pclk {}
+  set clk {}
+  foreach element $elements {
+    if {[lindex $element 2]} {
+      lappend pclk $element
+    } else {
+      lappend clk $element
+    }
+  }
+  if {[llength $pclk] == 0} {
+    return $elements
+  }
+  set median [lindex $pclk [expr {[llength $pclk] / 2}] 1]
+  set before 0
+  foreach element $clk {
+    if {[lindex $element 1] >= $median} {
+      break
+    }
+    incr before [llength [lindex $element 3]]
+  }
+  set slice [expr {min($slices - 1, $before * $slices / $size)}]
+  set slice_start [expr {round($size * $slice / double($slices))}]
+  set index 0
+  set taken 0
+  while {$index < [llength $clk] && $taken < $slice_start} {
+    incr taken [llength [lindex $clk $index 3]]
+    incr index
+  }
+  return [concat [lrange $clk 0 [expr {$index - 1}]] $pclk [lrange $clk $index end]]
+}
+
 # Cut each group into chains of equal length
 # Chains are horizontal slices of the strip, and within a slice the pclk flops of group 3 come first.
 set chains {}
 foreach group {0 1 2 3} {
-  set elements [lsort -integer -index 1 [pair_synchronizers [dict get $groups $group]]]
   set size [llength [dict get $groups $group]]
+  set elements [lsort -integer -index 1 [pair_synchronizers [dict get $groups $group]]]
+  set elements [gather_pclk $elements $size $chains_per_group]
   set start 0
   set taken 0
   for {set slice 0} {$slice < $chains_per_group} {incr slice} {
