@@ -57,7 +57,8 @@ proc write_cell_models {out_dir} {
 # the simulator exits with 0 and the bench printed its pass line.
 proc run_simulation {command_variable file_list log_path pass_line} {
   if {![info exists ::env($command_variable)] || $::env($command_variable) eq ""} {
-    error "$command_variable is not set; run the check through make"
+    puts "$command_variable is not set, so the simulator cannot be called; run the check through make"
+    exit 1
   }
   set command [concat $::env($command_variable) [list $file_list]]
   set log [open $log_path w]
