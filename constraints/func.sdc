@@ -29,6 +29,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
+# Set a budget as -max, with -min at 0
 proc set_port_budget {direction clock budget ports} {
   set_${direction}_delay {*}$clock -max $budget $ports
   set_${direction}_delay {*}$clock -min 0 $ports

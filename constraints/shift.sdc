@@ -36,11 +36,12 @@ create_generated_clock -name clk_g2 -source [get_ports clk] -master_clock clk -e
 create_generated_clock -name clk_g3 -source [get_ports clk] -master_clock clk -edges {7 8 15} \
   [group_gate_output {g_group\W+3\W+u_gate}]
 # The APB registers shift with group 3 on pclk
-# The lockup latch that the layout puts at the pclk to clk join of a group 3 chain is clocked from this gate,
-# so it is timed against clk_g3 without a constraint of its own.
+# The layout adds a lockup latch where a group 3 chain passes from pclk to clk registers. It hangs on this
+# gate's output and needs no constraint of its own.
 create_generated_clock -name pclk_g3 -source [get_ports pclk] -master_clock pclk -edges {7 8 15} \
   [group_gate_output {u_pclk_gate}]
 
+# Add the clock uncertainty
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -62,6 +63,7 @@ source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
+# Set a budget as -max, with -min at 0
 proc set_port_budget {direction clock budget ports args} {
   set_${direction}_delay {*}$clock {*}$args -max $budget $ports
   set_${direction}_delay {*}$clock {*}$args -min 0 $ports
