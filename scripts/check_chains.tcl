@@ -228,7 +228,11 @@ for {set chain 0} {$chain < [llength $listed_chains]} {incr chain} {
     lappend misses "chain $chain: $inversions inversions, the chain file gives inverted\
       [dict get $expected inverted]"
   }
-  lset group_flops $group [expr {[lindex $group_flops $group] + [llength $flops]}]
+  foreach clock [dict keys $clocks] {
+    if {[regexp {^p?clk_g(\d)$} $clock -> edge]} {
+      lset group_flops $edge [expr {[lindex $group_flops $edge] + [dict get $clocks $clock]}]
+    }
+  }
   lappend traced [llength $flops]
   puts [format "chain check: chain %2d group %d  %4d flops  %d inversions  %d lockup latches" $chain $group \
     [llength $flops] $inversions [llength $latches]]
@@ -244,6 +248,7 @@ if {[llength $listed_chains] != 4 * $chains_per_group} {
 }
 
 # Check balance and the share of each shift edge
+# An edge's share counts the flops that its group clocks reach, whatever chain they are in.
 set lengths [lsearch -all -inline -not -exact $traced {}]
 if {[llength $lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
