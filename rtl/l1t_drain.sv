@@ -22,7 +22,7 @@ module l1t_drain
 
   // Entries waiting to drain, and their fields
   input  logic [MSHR_ENTRIES-1:0] draining,
-  input  logic [MSHR_ENTRIES-1:0] tag_written,
+  input  logic                    unwritten_done,
   output logic [ID_BITS-1:0]      pick_id,
   input  logic [SLOT_BITS-1:0]    pick_head,
   input  logic [SLOT_BITS-1:0]    pick_tail,
@@ -38,13 +38,11 @@ module l1t_drain
   input  logic                    issue,
   input  logic [SLOT_BITS-1:0]    next_waiter,
 
-  // List head and free
+  // List head and end
   output logic                    head_valid,
   output logic [ID_BITS-1:0]      head_id,
-  output logic                    free_valid,
-  output logic [ID_BITS-1:0]      free_id,
-  output logic [SET_BITS-1:0]     free_set,
-  output logic [1:0]              free_way,
+  output logic                    drained_valid,
+  output logic [ID_BITS-1:0]      drained_id,
 
   // Bank that the drain reads in the next cycle
   output logic                    next_bank_valid,
@@ -56,140 +54,137 @@ module l1t_drain
   output logic                    withhold_starved
 );
 
-  localparam int INDEX_BITS = $clog2(MSHR_ENTRIES);
-
-  logic                 current_valid_q;
-  logic [ID_BITS-1:0]   current_id_q;
-  logic [SLOT_BITS-1:0] current_waiter_q;
-  logic [SLOT_BITS-1:0] current_tail_q;
-  logic [SET_BITS-1:0]  current_set_q;
-  logic [1:0]           current_way_q;
-  logic                 first_q;
+  logic                 first_valid_q;
+  logic [ID_BITS-1:0]   first_id_q;
+  logic [SLOT_BITS-1:0] first_waiter_q;
+  logic [SLOT_BITS-1:0] first_tail_q;
+  logic [SET_BITS-1:0]  first_set_q;
+  logic [1:0]           first_way_q;
   logic [1:0]           first_age_q;
+
+  logic                 walk_valid_q;
+  logic [ID_BITS-1:0]   walk_id_q;
+  logic [SLOT_BITS-1:0] walk_waiter_q;
+  logic [SLOT_BITS-1:0] walk_tail_q;
+  logic [SET_BITS-1:0]  walk_set_q;
+  logic [1:0]           walk_way_q;
   logic [2:0]           wait_count_q;
 
-  logic                 release_valid_q;
-  logic [ID_BITS-1:0]   release_id_q;
-  logic [SET_BITS-1:0]  release_set_q;
-  logic [1:0]           release_way_q;
-
+  logic                 use_first;
+  logic [SLOT_BITS-1:0] tail;
   logic                 last;
-  logic                 release_free;
-  logic                 direct_free;
+  logic                 first_issue;
+  logic                 walk_issue;
+  logic                 first_load;
   logic                 pick_found;
-  logic                 next_valid;
-  logic [SLOT_BITS-1:0] next_slot;
+  logic                 walk_next_valid;
+  logic [SLOT_BITS-1:0] walk_next_waiter;
 
-  assign last = current_waiter_q == current_tail_q;
-  assign release_free = release_valid_q && tag_written[INDEX_BITS'(release_id_q)];
-  assign ready = current_valid_q && !(last && release_valid_q && !release_free);
-  assign deadline = first_q && first_age_q == 2'd2;
-  assign waiter = current_waiter_q;
-  assign set = current_set_q;
-  assign way = current_way_q;
+  // Serve a first waiter ahead of the list in progress
+  assign use_first = first_valid_q;
+  assign waiter = use_first ? first_waiter_q : walk_waiter_q;
+  assign tail = use_first ? first_tail_q : walk_tail_q;
+  assign set = use_first ? first_set_q : walk_set_q;
+  assign way = use_first ? first_way_q : walk_way_q;
+  assign last = waiter == tail;
 
-  // Pick the lowest entry that waits to drain and has not sent its last waiter
+  assign ready = first_valid_q || walk_valid_q;
+  assign deadline = first_valid_q && first_age_q == 2'd2;
+  assign first_issue = issue && use_first;
+  assign walk_issue = issue && !use_first;
+
+  // A completion takes the first-waiter register when it is free, else waits for the walk
+  assign first_load = complete_valid && (!first_valid_q || first_issue);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      first_valid_q <= 1'b0;
+    end else begin
+      first_valid_q <= first_load || (first_valid_q && !first_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      first_id_q     <= complete_id;
+      first_waiter_q <= complete_head;
+      first_tail_q   <= complete_tail;
+      first_set_q    <= complete_set;
+      first_way_q    <= complete_way;
+      first_age_q    <= 2'd0;
+    end else if (first_age_q != 2'd2) begin
+      first_age_q <= first_age_q + 2'd1;
+    end
+  end
+
+  // Walk the lowest entry that waits to drain and is not in the first-waiter register
   always_comb begin
     pick_found = 1'b0;
     pick_id = '0;
     for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
-      if (draining[i] && !(release_valid_q && release_id_q == ID_BITS'(i))) begin
+      if (draining[i] && !(first_valid_q && first_id_q == ID_BITS'(i))) begin
         pick_found = 1'b1;
         pick_id = ID_BITS'(i);
       end
     end
   end
 
-  // Free at the last waiter's D edge, or hold the entry until its tag is written
-  assign direct_free = issue && last && tag_written[INDEX_BITS'(current_id_q)] && !release_valid_q;
-  assign free_valid = release_free || direct_free;
-  assign free_id = release_free ? release_id_q : current_id_q;
-  assign free_set = release_free ? release_set_q : current_set_q;
-  assign free_way = release_free ? release_way_q : current_way_q;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      release_valid_q <= 1'b0;
-    end else if (issue && last && !direct_free) begin
-      release_valid_q <= 1'b1;
-    end else if (release_free) begin
-      release_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue && last && !direct_free) begin
-      release_id_q  <= current_id_q;
-      release_set_q <= current_set_q;
-      release_way_q <= current_way_q;
-    end
-  end
-
-  // Advance the list head in the entry
-  assign head_valid = issue && !last;
-  assign head_id = current_id_q;
-
-  // Take a new completion at once, so its first waiter goes ahead of the list in progress
   always_comb begin
-    next_valid = current_valid_q;
-    next_slot = current_waiter_q;
-    if (complete_valid) begin
-      next_valid = 1'b1;
-      next_slot = complete_head;
-    end else if (issue && !last) begin
-      next_slot = next_waiter;
-    end else if (issue) begin
-      next_valid = 1'b0;
-    end else if (!current_valid_q) begin
-      next_valid = pick_found;
-      next_slot = pick_head;
+    walk_next_valid = walk_valid_q;
+    walk_next_waiter = walk_waiter_q;
+    if (walk_issue) begin
+      walk_next_valid = !last;
+      walk_next_waiter = next_waiter;
+    end else if (!walk_valid_q) begin
+      walk_next_valid = pick_found;
+      walk_next_waiter = pick_head;
     end
   end
 
-  assign next_bank_valid = next_valid;
-  assign next_bank = next_slot[7:6];
-
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      current_valid_q <= 1'b0;
-      first_q <= 1'b0;
+      walk_valid_q <= 1'b0;
     end else begin
-      current_valid_q <= next_valid;
-      first_q <= complete_valid || (first_q && !issue);
+      walk_valid_q <= walk_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    current_waiter_q <= next_slot;
-    if (complete_valid) begin
-      current_id_q   <= complete_id;
-      current_tail_q <= complete_tail;
-      current_set_q  <= complete_set;
-      current_way_q  <= complete_way;
-      first_age_q    <= 2'd0;
-    end else if (!current_valid_q) begin
-      current_id_q   <= pick_id;
-      current_tail_q <= pick_tail;
-      current_set_q  <= pick_set;
-      current_way_q  <= pick_way;
-    end else if (first_q && first_age_q != 2'd2) begin
-      first_age_q <= first_age_q + 2'd1;
+    walk_waiter_q <= walk_next_waiter;
+    if (!walk_valid_q) begin
+      walk_id_q   <= pick_id;
+      walk_tail_q <= pick_tail;
+      walk_set_q  <= pick_set;
+      walk_way_q  <= pick_way;
     end
   end
 
-  // Count the D edges at which a later waiter was ready and got no slot
+  // Leave the rest of a first waiter's list to the walk
+  assign head_valid = first_issue && !last;
+  assign head_id = first_id_q;
+
+  // Report the end of a list, so the entry can free
+  assign drained_valid = issue && last;
+  assign drained_id = use_first ? first_id_q : walk_id_q;
+
+  // Bank that the drain reads in the next cycle
+  assign next_bank_valid = first_load || (first_valid_q && !first_issue) || walk_next_valid;
+  assign next_bank = first_load ? complete_head[7:6]
+                   : ((first_valid_q && !first_issue) ? first_waiter_q[7:6] : walk_next_waiter[7:6]);
+
+  // Count the D edges at which the walk's response was ready and got no slot
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       wait_count_q <= 3'd0;
-    end else if (issue || complete_valid || first_q) begin
+    end else if (walk_issue || !walk_valid_q) begin
       wait_count_q <= 3'd0;
-    end else if (ready) begin
+    end else begin
       wait_count_q <= wait_count_q + 3'd1;
     end
   end
 
-  assign withhold_starved = ready && !issue && !first_q && wait_count_q == 3'd7;
+  assign withhold_starved = walk_valid_q && !walk_issue && wait_count_q == 3'd7;
   assign withhold_first = complete_predicted && !slot_certain;
-  assign withhold_tag = release_valid_q && !tag_written[INDEX_BITS'(release_id_q)];
+  assign withhold_tag = unwritten_done;
 
 endmodule

@@ -437,7 +437,8 @@ module l1t_lookup
     end
   end
 
-  assign req_ready = ready_q;
+  // Drop ready as soon as the reset is asserted, which can fall on a clock edge
+  assign req_ready = ready_q && core_reset_n;
 
   assign event_accept = accept && !req_kind[1];
   assign event_hit = fire && is_load && (hit || late_hit);

@@ -26,12 +26,13 @@ module l1t_miss_queue
   logic [3:0]            write_index;
   logic [3:0]            count_next;
 
-  assign sent = valid_q & miss_ready;
   assign full = count_q == 4'(MISS_DEPTH);
   assign write_index = count_q - {3'd0, sent};
   assign count_next = write_index + {3'd0, push_valid};
 
-  assign miss_valid = valid_q;
+  // Drop the valid as soon as the reset is asserted, which can fall on a clock edge
+  assign miss_valid = valid_q && core_reset_n;
+  assign sent = miss_valid && miss_ready;
   assign {miss_line, miss_sectors, miss_id} = entry_q[0];
 
   // Count entries and keep the head valid flag in a flop

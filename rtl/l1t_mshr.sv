@@ -62,7 +62,7 @@ module l1t_mshr
 
   // Drain
   output logic [MSHR_ENTRIES-1:0] draining,
-  output logic [MSHR_ENTRIES-1:0] tag_written,
+  output logic                    unwritten_done,
   input  logic [ID_BITS-1:0]      pick_id,
   output logic [SLOT_BITS-1:0]    pick_head,
   output logic [SLOT_BITS-1:0]    pick_tail,
@@ -71,8 +71,11 @@ module l1t_mshr
   input  logic                    head_valid,
   input  logic [ID_BITS-1:0]      head_id,
   input  logic [SLOT_BITS-1:0]    head_value,
-  input  logic                    free_valid,
-  input  logic [ID_BITS-1:0]      free_id,
+  input  logic                    drained_valid,
+  input  logic [ID_BITS-1:0]      drained_id,
+  output logic                    free_valid,
+  output logic [SET_BITS-1:0]     free_set,
+  output logic [1:0]              free_way,
 
   output logic [7:0]              in_use
 );
@@ -86,6 +89,7 @@ module l1t_mshr
     logic [SLOT_BITS-1:0] tail;
     logic                 dropped;
     logic                 draining;
+    logic                 done;
     logic                 tag_written;
   } entry_t;
 
@@ -94,11 +98,19 @@ module l1t_mshr
   logic [MSHR_ENTRIES-1:0] match_q;
   logic [MSHR_ENTRIES-1:0] found_vector;
   logic [MSHR_ENTRIES-1:0] alloc_vector;
+  logic [MSHR_ENTRIES-1:0] done_unwritten;
   logic [LINE_BITS-1:0]    search_line_q;
   logic [7:0]              in_use_q;
   entry_t                  found_entry;
   entry_t                  fill_entry;
   entry_t                  pick_entry;
+  entry_t                  drained_entry;
+  entry_t                  late_entry;
+  logic [MSHR_ENTRIES-1:0] late_vector;
+  logic                    late_found;
+  logic [ID_BITS-1:0]      late_id;
+  logic                    direct_free;
+  logic [ID_BITS-1:0]      free_id;
 
   // Keep a private copy of Q's line to drive the comparators
   always_ff @(posedge clk) begin
@@ -161,6 +173,7 @@ module l1t_mshr
     fill_entry = entry_q[0];
     fill_valid = 1'b0;
     pick_entry = entry_q[0];
+    drained_entry = entry_q[0];
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
       if (fill_read_id == ID_BITS'(i)) begin
         fill_entry = entry_q[i];
@@ -168,6 +181,9 @@ module l1t_mshr
       end
       if (pick_id == ID_BITS'(i)) begin
         pick_entry = entry_q[i];
+      end
+      if (drained_id == ID_BITS'(i)) begin
+        drained_entry = entry_q[i];
       end
     end
   end
@@ -185,9 +201,33 @@ module l1t_mshr
   assign pick_way = pick_entry.way;
 
   for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_entry
-    assign draining[i] = valid_q[i] && entry_q[i].draining;
-    assign tag_written[i] = entry_q[i].tag_written;
+    assign draining[i] = valid_q[i] && entry_q[i].draining && !entry_q[i].done;
+    assign late_vector[i] = valid_q[i] && entry_q[i].done && entry_q[i].tag_written;
+    assign done_unwritten[i] = valid_q[i] && entry_q[i].done && !entry_q[i].tag_written;
   end
+
+  assign unwritten_done = |done_unwritten;
+
+  // Free at the last waiter's D edge, or later once the tag is written
+  assign direct_free = drained_valid && drained_entry.tag_written;
+
+  always_comb begin
+    late_found = 1'b0;
+    late_id = '0;
+    late_entry = entry_q[0];
+    for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
+      if (late_vector[i]) begin
+        late_found = 1'b1;
+        late_id = ID_BITS'(i);
+        late_entry = entry_q[i];
+      end
+    end
+  end
+
+  assign free_valid = direct_free || late_found;
+  assign free_id = direct_free ? drained_id : late_id;
+  assign free_set = direct_free ? drained_entry.line[SET_BITS-1:0] : late_entry.line[SET_BITS-1:0];
+  assign free_way = direct_free ? drained_entry.way : late_entry.way;
 
   // Update the entries
   always_ff @(posedge clk) begin
@@ -215,6 +255,7 @@ module l1t_mshr
         entry_q[i].tail        <= alloc_slot;
         entry_q[i].dropped     <= 1'b0;
         entry_q[i].draining    <= 1'b0;
+        entry_q[i].done        <= 1'b0;
         entry_q[i].tag_written <= alloc_tag_written;
       end else begin
         if (merge_valid && found_vector[i]) begin
@@ -230,6 +271,9 @@ module l1t_mshr
         end
         if (head_valid && head_id == ID_BITS'(i)) begin
           entry_q[i].head <= head_value;
+        end
+        if (drained_valid && drained_id == ID_BITS'(i)) begin
+          entry_q[i].done <= 1'b1;
         end
         if (written_valid && written_id == ID_BITS'(i)) begin
           entry_q[i].tag_written <= 1'b1;

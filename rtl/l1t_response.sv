@@ -108,7 +108,8 @@ module l1t_response
     r_payload_q    <= d_drain_q ? waiter_payload : d_payload_q;
   end
 
-  assign rsp_valid = r_valid_q;
+  // Drop the valid as soon as the reset is asserted, which can fall on a clock edge
+  assign rsp_valid = r_valid_q && core_reset_n;
   assign rsp_mask = r_payload_q.mask;
   assign rsp_offset = r_payload_q.offset;
   assign rsp_dest = r_payload_q.dest;

@@ -269,7 +269,9 @@ module tanglang_l1t
 
   // Drain
   logic [MSHR_ENTRIES-1:0] draining;
-  logic [MSHR_ENTRIES-1:0] tag_written;
+  logic                    unwritten_done;
+  logic                    drained_valid;
+  logic [ID_BITS-1:0]      drained_id;
   logic [ID_BITS-1:0]      pick_id;
   logic [SLOT_BITS-1:0]    pick_head;
   logic [SLOT_BITS-1:0]    pick_tail;
@@ -285,7 +287,6 @@ module tanglang_l1t
   logic                    head_valid;
   logic [ID_BITS-1:0]      head_id;
   logic                    free_valid;
-  logic [ID_BITS-1:0]      free_id;
   logic [SET_BITS-1:0]     free_set;
   logic [1:0]              free_way;
   logic                    drain_bank_valid;
@@ -431,7 +432,7 @@ module tanglang_l1t
     .written_valid     (tag_written_valid),
     .written_id        (tag_written_id),
     .draining          (draining),
-    .tag_written       (tag_written),
+    .unwritten_done    (unwritten_done),
     .pick_id           (pick_id),
     .pick_head         (pick_head),
     .pick_tail         (pick_tail),
@@ -440,8 +441,11 @@ module tanglang_l1t
     .head_valid        (head_valid),
     .head_id           (head_id),
     .head_value        (drain_next_waiter),
+    .drained_valid     (drained_valid),
+    .drained_id        (drained_id),
     .free_valid        (free_valid),
-    .free_id           (free_id),
+    .free_set          (free_set),
+    .free_way          (free_way),
     .in_use            (mshr_in_use)
   );
 
@@ -571,7 +575,7 @@ module tanglang_l1t
     .complete_predicted (complete_predicted),
     .slot_certain       (slot_certain),
     .draining           (draining),
-    .tag_written        (tag_written),
+    .unwritten_done     (unwritten_done),
     .pick_id            (pick_id),
     .pick_head          (pick_head),
     .pick_tail          (pick_tail),
@@ -586,10 +590,8 @@ module tanglang_l1t
     .next_waiter        (drain_next_waiter),
     .head_valid         (head_valid),
     .head_id            (head_id),
-    .free_valid         (free_valid),
-    .free_id            (free_id),
-    .free_set           (free_set),
-    .free_way           (free_way),
+    .drained_valid      (drained_valid),
+    .drained_id         (drained_id),
     .next_bank_valid    (drain_bank_valid),
     .next_bank          (drain_bank),
     .withhold_first     (withhold_first),
