@@ -292,7 +292,7 @@ proc chain_head {port} {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [output_iterm [[lindex $loads 0] getInst]]
     if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block ${port}_buffered]
+      $output connect [odb::dbNet_create $block [string map {[ _ ] {}} $port]_buffered]
     }
     set net [$output getNet]
   }
