@@ -24,10 +24,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan: die and core, derived in the floorplan run record
-export DIE_AREA  = 0 0 360.72 202.50
-export CORE_AREA = 2.16 2.16 358.56 200.34
+export DIE_AREA  = 0 0 355.698 199.53
+export CORE_AREA = 2.16 2.16 353.538 197.37
 export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
 export TAPCELL_TCL         = $(flow_dir)/tapcell.tcl
 export PDN_TCL             = $(flow_dir)/pdn.tcl
 export POST_PDN_TCL        = $(flow_dir)/bumps.tcl
@@ -47,4 +48,5 @@ export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_reports.tcl

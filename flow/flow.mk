@@ -6,14 +6,18 @@ endif
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tanglang_l1t/base
-SYNTH_OUT_DIR = $(FLOW_WORK)/synth
+SYNTH_OUT_DIR ?= $(FLOW_WORK)/synth
 FLOW_NETLIST  = $(SYNTH_OUT_DIR)/tanglang_l1t.v
 FLOW_SDC     ?= $(CURDIR)/constraints/func.sdc
 FLOW_THREADS ?= 8
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Leave the sizing parameter empty to build the RTL's own value
-MSHR_ENTRIES ?=
+# Build the MSHR size that comes nearest 85,000 cells, by a synthesis override of the RTL default
+# An empty value builds the RTL's own. The netlist is rebuilt whenever the value changes.
+MSHR_ENTRIES ?= 112
+SYNTH_PARAMETER_FILE = $(SYNTH_OUT_DIR)/parameters.txt
+$(shell mkdir -p $(SYNTH_OUT_DIR); echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" | cmp -s - $(SYNTH_PARAMETER_FILE) || \
+  echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" > $(SYNTH_PARAMETER_FILE))
 
 # Cells barred in synthesis; the layout's own list is in flow/config.mk
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -29,7 +33,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(SYNTH_PARAMETER_FILE)
 	@mkdir -p $(SYNTH_OUT_DIR)
 	SYNTH_TOP=tanglang_l1t SYNTH_OUT_DIR=$(SYNTH_OUT_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_MACROS="$(SYNTH_MACROS)" \
@@ -68,3 +72,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE_PNG) \
 	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+
+# Run a script on the flow's design, with its libraries and settings
+RUN_SCRIPT ?=
+.PHONY: flow-run
+flow-run:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
