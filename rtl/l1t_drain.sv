@@ -77,6 +77,8 @@ module l1t_drain
   logic                 walk_issue;
   logic                 first_load;
   logic                 pick_found;
+  logic [MSHR_ENTRIES-1:0] candidates;
+  logic                 walk_settled_q;
   logic                 walk_next_valid;
   logic [SLOT_BITS-1:0] walk_next_waiter;
 
@@ -88,7 +90,8 @@ module l1t_drain
   assign way = use_first ? first_way_q : walk_way_q;
   assign last = waiter == tail;
 
-  assign ready = first_valid_q || walk_valid_q;
+  // A walk entry reads from its second cycle on, so the bank that C avoids never waits on the pick
+  assign ready = first_valid_q || (walk_valid_q && walk_settled_q);
   assign deadline = first_valid_q && first_age_q == 2'd2;
   assign first_issue = issue && use_first;
   assign walk_issue = issue && !use_first;
@@ -118,16 +121,12 @@ module l1t_drain
   end
 
   // Walk the lowest entry that waits to drain and is not in the first-waiter register
-  always_comb begin
-    pick_found = 1'b0;
-    pick_id = '0;
-    for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
-      if (draining[i] && !(first_valid_q && first_id_q == ID_BITS'(i))) begin
-        pick_found = 1'b1;
-        pick_id = ID_BITS'(i);
-      end
-    end
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_candidate
+    assign candidates[i] = draining[i] && !(first_valid_q && first_id_q == ID_BITS'(i));
   end
+
+  assign pick_found = |candidates;
+  assign pick_id = encode(lowest_set(256'(candidates)));
 
   always_comb begin
     walk_next_valid = walk_valid_q;
@@ -144,8 +143,10 @@ module l1t_drain
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       walk_valid_q <= 1'b0;
+      walk_settled_q <= 1'b0;
     end else begin
       walk_valid_q <= walk_next_valid;
+      walk_settled_q <= walk_valid_q && walk_next_valid;
     end
   end
 
@@ -168,7 +169,7 @@ module l1t_drain
   assign drained_id = use_first ? first_id_q : walk_id_q;
 
   // Bank that the drain reads in the next cycle
-  assign next_bank_valid = first_load || (first_valid_q && !first_issue) || walk_next_valid;
+  assign next_bank_valid = first_load || (first_valid_q && !first_issue) || (walk_valid_q && walk_next_valid);
   assign next_bank = first_load ? complete_head[7:6]
                    : ((first_valid_q && !first_issue) ? first_waiter_q[7:6] : walk_next_waiter[7:6]);
 

@@ -123,11 +123,11 @@ module l1t_lookup
   logic                 bubble_q;
   logic                 reenter_q;
   logic                 skid_valid_q;
-  request_t             skid_q;
+  request_t             skid_request_q;
   logic                 q_valid_q;
-  request_t             q_q;
+  request_t             q_request_q;
   logic                 t_valid_q;
-  request_t             t_q;
+  request_t             t_request_q;
   logic [SECTORS-1:0]   t_needed_q;
   retry_t               retry_q [RETRY_DEPTH];
   logic [2:0]           retry_count_q;
@@ -136,7 +136,7 @@ module l1t_lookup
   logic                 q_free;
   logic                 reenter;
   request_t             retry_request;
-  request_t             q_next;
+  request_t             q_request_next;
   logic                 q_valid_next;
   logic                 skid_valid_next;
   logic [SECTORS-1:0]   q_needed;
@@ -165,17 +165,18 @@ module l1t_lookup
   assign retry_request.payload = retry_q[retry_pick].payload;
   assign reenter = q_free && !skid_valid_q && reenter_q && retry_any;
 
+  // Select Q's data without req_valid, which arrives late; only the valid flags use it
   always_comb begin
-    q_next = q_q;
+    q_request_next = q_request_q;
     q_valid_next = q_valid_q;
     if (q_free) begin
       q_valid_next = skid_valid_q || accept || reenter;
       if (skid_valid_q) begin
-        q_next = skid_q;
-      end else if (accept) begin
-        q_next = {req_kind, req_line, req_mask, req_offset, req_dest};
+        q_request_next = skid_request_q;
+      end else if (reenter_q) begin
+        q_request_next = retry_request;
       end else begin
-        q_next = retry_request;
+        q_request_next = {req_kind, req_line, req_mask, req_offset, req_dest};
       end
     end
   end
@@ -197,38 +198,38 @@ module l1t_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (accept && (skid_valid_q || !q_free)) begin
-      skid_q <= {req_kind, req_line, req_mask, req_offset, req_dest};
+    if (!skid_valid_q) begin
+      skid_request_q <= {req_kind, req_line, req_mask, req_offset, req_dest};
     end
-    q_q <= q_next;
+    q_request_q <= q_request_next;
   end
 
   // T: needed sectors, tag read, match vector and set state
   always_comb begin
     q_needed = '0;
     for (int t = 0; t < THREADS; t++) begin
-      if (q_q.payload.mask[t]) begin
-        q_needed[q_q.payload.offset[5*t+3 +: 2]] = 1'b1;
+      if (q_request_q.payload.mask[t]) begin
+        q_needed[q_request_q.payload.offset[5*t+3 +: 2]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      t_q <= q_q;
+      t_request_q <= q_request_q;
       t_needed_q <= q_needed;
     end
   end
 
   assign search_load = q_free;
-  assign search_line = q_next.line;
+  assign search_line = q_request_next.line;
   assign match_load = !stall;
-  assign bypass_same_line = q_q.line == t_q.line;
+  assign bypass_same_line = q_request_q.line == t_request_q.line;
   assign tag_read_enable = q_valid_q && !stall;
-  assign tag_read_set = q_q.line[SET_BITS-1:0];
-  assign capture_set = stall ? t_q.line[SET_BITS-1:0] : q_q.line[SET_BITS-1:0];
-  assign request_set = t_q.line[SET_BITS-1:0];
-  assign request_tag = t_q.line[LINE_BITS-1:SET_BITS];
+  assign tag_read_set = q_request_q.line[SET_BITS-1:0];
+  assign capture_set = q_request_q.line[SET_BITS-1:0];
+  assign request_set = t_request_q.line[SET_BITS-1:0];
+  assign request_tag = t_request_q.line[LINE_BITS-1:SET_BITS];
 
   // C: classify
   logic                 is_load;
@@ -258,7 +259,7 @@ module l1t_lookup
   logic                 victim_pair;
   logic                 victim_within;
 
-  assign is_load = !t_q.kind[1];
+  assign is_load = !t_request_q.kind[1];
   assign fire = t_valid_q && !stall;
 
   always_comb begin
@@ -320,14 +321,14 @@ module l1t_lookup
 
   // C: act
   assign alloc_valid = fire && alloc;
-  assign alloc_line = t_q.line;
+  assign alloc_line = t_request_q.line;
   assign alloc_way = way_found ? way_index : victim_way;
   assign alloc_requested = way_sectors | t_needed_q;
   assign alloc_received = way_sectors;
   assign alloc_tag_written = way_found;
   assign merge_valid = fire && merge;
-  assign drop_line = fire && t_q.kind == KIND_INVALIDATE_LINE && found;
-  assign drop_all = fire && t_q.kind == KIND_INVALIDATE_ALL;
+  assign drop_line = fire && t_request_q.kind == KIND_INVALIDATE_LINE && found;
+  assign drop_all = fire && t_request_q.kind == KIND_INVALIDATE_ALL;
 
   assign tag_create_valid = alloc_valid && !way_found;
   assign tag_create_way = victim_way;
@@ -337,17 +338,17 @@ module l1t_lookup
   assign lock_valid = alloc_valid;
   assign lock_way = alloc_way;
   assign clear_valid = (alloc_valid && !way_found)
-                       || (fire && t_q.kind == KIND_INVALIDATE_LINE && (found || way_found));
+                       || (fire && t_request_q.kind == KIND_INVALIDATE_LINE && (found || way_found));
   assign clear_way = is_load ? victim_way : (found ? found_way : way_index);
   assign clear_all = drop_all;
 
   assign append_valid = alloc_valid || merge_valid;
-  assign append_payload = t_q.payload;
-  assign link_valid = merge_valid;
+  assign append_payload = t_request_q.payload;
+  assign link_valid = fire && found;
   assign link_tail = found_tail;
 
   assign miss_push = alloc_valid || (merge_valid && |merge_add);
-  assign miss_push_line = t_q.line;
+  assign miss_push_line = t_request_q.line;
   assign miss_push_sectors = alloc ? missing : merge_add;
   assign miss_push_id = alloc ? alloc_id : found_id;
 
@@ -355,7 +356,7 @@ module l1t_lookup
   assign c_read = t_valid_q && is_load && (hit || late_hit);
   assign c_way = hit ? way_index : found_way;
   assign c_sectors = t_needed_q;
-  assign c_payload = t_q.payload;
+  assign c_payload = t_request_q.payload;
 
   // Retry queue, oldest first
   logic                 retry_push;
@@ -366,8 +367,8 @@ module l1t_lookup
   assign retry_push = fire && retry;
 
   always_comb begin
-    retry_new.line = t_q.line;
-    retry_new.payload = t_q.payload;
+    retry_new.line = t_request_q.line;
+    retry_new.payload = t_request_q.payload;
     retry_new.cause = cause;
     retry_new.eligible = 1'b0;
   end
@@ -389,7 +390,7 @@ module l1t_lookup
       if (reenter && 3'(i) >= retry_pick && i < RETRY_DEPTH - 1) begin
         retry_next[i] = retry_q[i+1];
       end
-      if (retry_push && retry_after_pop == 3'(i)) begin
+      if (retry_after_pop == 3'(i)) begin
         retry_next[i] = retry_new;
       end
       retry_next[i].eligible = retry_next[i].eligible || woken(retry_next[i].cause);
@@ -437,8 +438,7 @@ module l1t_lookup
     end
   end
 
-  // Drop ready as soon as the reset is asserted, which can fall on a clock edge
-  assign req_ready = ready_q && core_reset_n;
+  assign req_ready = ready_q;
 
   assign event_accept = accept && !req_kind[1];
   assign event_hit = fire && is_load && (hit || late_hit);

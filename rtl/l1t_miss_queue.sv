@@ -30,8 +30,7 @@ module l1t_miss_queue
   assign write_index = count_q - {3'd0, sent};
   assign count_next = write_index + {3'd0, push_valid};
 
-  // Drop the valid as soon as the reset is asserted, which can fall on a clock edge
-  assign miss_valid = valid_q && core_reset_n;
+  assign miss_valid = valid_q;
   assign sent = miss_valid && miss_ready;
   assign {miss_line, miss_sectors, miss_id} = entry_q[0];
 
@@ -46,10 +45,10 @@ module l1t_miss_queue
     end
   end
 
-  // Shift toward the head on a send, write behind the last entry
+  // Shift toward the head on a send, write the first free entry in every cycle since only the count waits for C
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_DEPTH; i++) begin
-      if (push_valid && write_index == 4'(i)) begin
+      if (write_index == 4'(i)) begin
         entry_q[i] <= {push_line, push_sectors, push_id};
       end else if (sent && i < MISS_DEPTH - 1) begin
         entry_q[i] <= entry_q[i+1];

@@ -80,6 +80,8 @@ module l1t_mshr
   output logic [7:0]              in_use
 );
 
+  localparam int INDEX_BITS = $clog2(MSHR_ENTRIES);
+
   typedef struct packed {
     logic [LINE_BITS-1:0] line;
     logic [1:0]           way;
@@ -99,6 +101,7 @@ module l1t_mshr
   logic [MSHR_ENTRIES-1:0] found_vector;
   logic [MSHR_ENTRIES-1:0] alloc_vector;
   logic [MSHR_ENTRIES-1:0] done_unwritten;
+  logic [MSHR_ENTRIES-1:0] alloc_candidates;
   logic [LINE_BITS-1:0]    search_line_q;
   logic [7:0]              in_use_q;
   entry_t                  found_entry;
@@ -135,15 +138,14 @@ module l1t_mshr
   assign found_vector = match_q & valid_q;
   assign found = |found_vector;
 
-  always_comb begin
-    found_entry = '0;
-    found_id = '0;
-    for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (found_vector[i]) begin
-        found_entry = found_entry | entry_q[i];
-        found_id = found_id | ID_BITS'(i);
-      end
+  assign found_id = encode(256'(found_vector));
+
+  for (genvar b = 0; b < $bits(entry_t); b++) begin : g_found_bit
+    logic [MSHR_ENTRIES-1:0] column;
+    for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_row
+      assign column[i] = entry_q[i][b];
     end
+    assign found_entry[b] = |(column & found_vector);
   end
 
   assign found_way = found_entry.way;
@@ -154,39 +156,19 @@ module l1t_mshr
   assign found_tail = found_entry.tail;
 
   // Allocate the lowest free entry below the limit
-  always_comb begin
-    alloc_vector = '0;
-    alloc_id = '0;
-    entry_free = 1'b0;
-    for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
-      if (!valid_q[i] && 8'(i) < limit) begin
-        alloc_vector = '0;
-        alloc_vector[i] = 1'b1;
-        alloc_id = ID_BITS'(i);
-        entry_free = 1'b1;
-      end
-    end
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_allowed
+    assign alloc_candidates[i] = !valid_q[i] && 8'(i) < limit;
   end
 
-  // Read ports for F1 and the drain
-  always_comb begin
-    fill_entry = entry_q[0];
-    fill_valid = 1'b0;
-    pick_entry = entry_q[0];
-    drained_entry = entry_q[0];
-    for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (fill_read_id == ID_BITS'(i)) begin
-        fill_entry = entry_q[i];
-        fill_valid = valid_q[i];
-      end
-      if (pick_id == ID_BITS'(i)) begin
-        pick_entry = entry_q[i];
-      end
-      if (drained_id == ID_BITS'(i)) begin
-        drained_entry = entry_q[i];
-      end
-    end
-  end
+  assign alloc_vector = MSHR_ENTRIES'(lowest_set(256'(alloc_candidates)));
+  assign alloc_id = encode(256'(alloc_vector));
+  assign entry_free = |alloc_candidates;
+
+  // Read ports for F1, the drain and the free
+  assign fill_entry = entry_q[INDEX_BITS'(fill_read_id)];
+  assign fill_valid = valid_q[INDEX_BITS'(fill_read_id)] && fill_read_id < ID_BITS'(MSHR_ENTRIES);
+  assign pick_entry = entry_q[INDEX_BITS'(pick_id)];
+  assign drained_entry = entry_q[INDEX_BITS'(drained_id)];
 
   assign fill_set = fill_entry.line[SET_BITS-1:0];
   assign fill_way = fill_entry.way;
@@ -211,18 +193,9 @@ module l1t_mshr
   // Free at the last waiter's D edge, or later once the tag is written
   assign direct_free = drained_valid && drained_entry.tag_written;
 
-  always_comb begin
-    late_found = 1'b0;
-    late_id = '0;
-    late_entry = entry_q[0];
-    for (int i = MSHR_ENTRIES - 1; i >= 0; i--) begin
-      if (late_vector[i]) begin
-        late_found = 1'b1;
-        late_id = ID_BITS'(i);
-        late_entry = entry_q[i];
-      end
-    end
-  end
+  assign late_found = |late_vector;
+  assign late_id = encode(lowest_set(256'(late_vector)));
+  assign late_entry = entry_q[INDEX_BITS'(late_id)];
 
   assign free_valid = direct_free || late_found;
   assign free_id = direct_free ? drained_id : late_id;
@@ -244,9 +217,10 @@ module l1t_mshr
     end
   end
 
+  // Write the next free entry in every cycle, since only its valid flag depends on the late decision in C
   always_ff @(posedge clk) begin
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (alloc_valid && alloc_vector[i]) begin
+      if (alloc_vector[i]) begin
         entry_q[i].line        <= alloc_line;
         entry_q[i].way         <= alloc_way;
         entry_q[i].requested   <= alloc_requested;

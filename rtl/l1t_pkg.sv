@@ -33,4 +33,27 @@ package l1t_pkg;
     payload_t    payload;
   } request_t;
 
+  // Keep only the lowest set bit, with a log-depth prefix OR
+  function automatic logic [255:0] lowest_set(logic [255:0] vector);
+    logic [255:0] below;
+    below = vector << 1;
+    for (int distance = 1; distance < 256; distance = distance * 2) begin
+      below = below | (below << distance);
+    end
+    return vector & ~below;
+  endfunction
+
+  // Encode a one-hot vector as a balanced OR per index bit
+  function automatic logic [7:0] encode(logic [255:0] onehot);
+    logic [255:0] select;
+    logic [7:0]   index;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 256; i++) begin
+        select[i] = i[b];
+      end
+      index[b] = |(onehot & select);
+    end
+    return index;
+  endfunction
+
 endpackage

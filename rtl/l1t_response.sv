@@ -68,7 +68,7 @@ module l1t_response
   end
 
   always_ff @(posedge clk) begin
-    if (c_advance && c_read) begin
+    if (c_advance) begin
       slot_set_q     <= c_set;
       slot_way_q     <= c_way;
       slot_columns_q <= c_columns;
@@ -108,8 +108,7 @@ module l1t_response
     r_payload_q    <= d_drain_q ? waiter_payload : d_payload_q;
   end
 
-  // Drop the valid as soon as the reset is asserted, which can fall on a clock edge
-  assign rsp_valid = r_valid_q && core_reset_n;
+  assign rsp_valid = r_valid_q;
   assign rsp_mask = r_payload_q.mask;
   assign rsp_offset = r_payload_q.offset;
   assign rsp_dest = r_payload_q.dest;

@@ -6,8 +6,9 @@ module l1t_sector_state
   input  logic                        clk,
   input  logic                        core_reset_n,
 
-  // Set whose next state T registers
+  // Set whose next state T registers, or hold the request's own set during a stall
   input  logic [SET_BITS-1:0]         capture_set,
+  input  logic                        hold,
   output logic [WAYS*SECTORS-1:0]     held_valid,
   output logic [WAYS-1:0]             held_lock,
   output logic [2:0]                  held_lru,
@@ -42,6 +43,9 @@ module l1t_sector_state
 
   row_t state_q [SETS];
   row_t held_q;
+
+  // The held row always equals the array row of the request's set, so a stall updates it in place and keeps
+  // the late stall signal off the array read.
 
   // Apply every update of this edge to one set; an invalidate beats a fill of the same way
   function automatic row_t row_next(row_t row, logic [SET_BITS-1:0] set);
@@ -79,7 +83,7 @@ module l1t_sector_state
       for (int s = 0; s < SETS; s++) begin
         state_q[s] <= row_next(state_q[s], SET_BITS'(s));
       end
-      held_q <= row_next(state_q[capture_set], capture_set);
+      held_q <= hold ? row_next(held_q, update_set) : row_next(state_q[capture_set], capture_set);
     end
   end
 

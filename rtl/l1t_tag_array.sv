@@ -29,14 +29,14 @@ module l1t_tag_array
 
   pending_t            pending_q [TAG_WRITE_DEPTH];
   pending_t            pending_next [TAG_WRITE_DEPTH];
-  pending_t            created;
+  pending_t            kept [TAG_WRITE_DEPTH];
+  pending_t            popped [TAG_WRITE_DEPTH];
   logic [2:0]          count_q;
   logic [2:0]          count_next;
-  logic [2:0]          create_index;
   logic                fresh_q;
   logic [TAG_BITS-1:0] held_q [WAYS];
   logic [TAG_BITS-1:0] row [WAYS];
-  logic [TAG_BITS-1:0] merged [WAYS];
+  logic [TAG_BITS-1:0] row_written [WAYS];
   logic [63:0]         read_data [2];
   logic                write_now;
   logic [TAG_BITS-1:0] write_tag;
@@ -70,9 +70,9 @@ module l1t_tag_array
     for (int w = 0; w < WAYS; w++) begin
       row[w] = fresh_q ? read_data[w/2][32*(w%2) +: TAG_BITS] : held_q[w];
       way_match[w] = row[w] == request_tag;
-      merged[w] = row[w];
-      if (write_now && pending_q[0].set == request_set && pending_q[0].way == 2'(w)) begin
-        merged[w] = write_tag;
+      row_written[w] = row[w];
+      if (pending_q[0].set == request_set && pending_q[0].way == 2'(w)) begin
+        row_written[w] = write_tag;
       end
     end
   end
@@ -87,44 +87,44 @@ module l1t_tag_array
   end
 
   always_ff @(posedge clk) begin
-    held_q <= merged;
+    held_q <= write_now ? row_written : row;
   end
 
-  // Build a new pending row from the merged copy
-  always_comb begin
-    created.set = request_set;
-    created.way = create_way;
-    created.id = create_id;
-    created.high = create_way[1] ? merged[3] : merged[1];
-    created.low = create_way[1] ? merged[2] : merged[0];
-    if (create_way[0]) begin
-      created.high = request_tag;
-    end else begin
-      created.low = request_tag;
-    end
-  end
+  // Build a new pending row from the request's copy of the row
+  function automatic pending_t created(logic [TAG_BITS-1:0] copy [WAYS]);
+    pending_t result;
+    result.set = request_set;
+    result.way = create_way;
+    result.id = create_id;
+    result.high = create_way[0] ? request_tag : copy[{create_way[1], 1'b1}];
+    result.low = create_way[0] ? copy[{create_way[1], 1'b0}] : request_tag;
+    return result;
+  endfunction
 
-  // Pop the written row, pass its tag to every other pending copy of the row, and append
-  assign create_index = count_q - {2'd0, write_now};
-  assign count_next = create_index + {2'd0, create_valid};
+  // Work out the queue with and without this cycle's write and select late, because the write waits on the
+  // stall. The write passes its tag to every other pending copy of its row. The new row is written in every
+  // cycle, and only the count waits for C.
+  assign count_next = count_q - {2'd0, write_now} + {2'd0, create_valid};
   assign nearly_full = count_next >= 3'(TAG_WRITE_DEPTH - 1);
 
   always_comb begin
     for (int i = 0; i < TAG_WRITE_DEPTH; i++) begin
-      pending_next[i] = pending_q[i];
-      if (write_now) begin
-        pending_next[i] = (i < TAG_WRITE_DEPTH - 1) ? pending_q[i+1] : pending_q[i];
+      kept[i] = pending_q[i];
+      if (count_q == 3'(i)) begin
+        kept[i] = created(row);
       end
-      if (write_now && pending_next[i].set == pending_q[0].set && pending_next[i].way[1] == pending_q[0].way[1]) begin
+      popped[i] = (i < TAG_WRITE_DEPTH - 1) ? pending_q[i+1] : pending_q[i];
+      if (popped[i].set == pending_q[0].set && popped[i].way[1] == pending_q[0].way[1]) begin
         if (pending_q[0].way[0]) begin
-          pending_next[i].high = pending_q[0].high;
+          popped[i].high = pending_q[0].high;
         end else begin
-          pending_next[i].low = pending_q[0].low;
+          popped[i].low = pending_q[0].low;
         end
       end
-      if (create_valid && create_index == 3'(i)) begin
-        pending_next[i] = created;
+      if (count_q == 3'(i + 1)) begin
+        popped[i] = created(row_written);
       end
+      pending_next[i] = write_now ? popped[i] : kept[i];
     end
   end
 

@@ -36,21 +36,10 @@ module l1t_waiter_store
   logic [5:0]           bank_first [4];
   logic [255:0]         bank_data [4];
 
-  // Find the lowest free row of each bank
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_free[b] = 1'b0;
-      bank_first[b] = '0;
-      for (int r = 63; r >= 0; r--) begin
-        if (free_q[64*b + r]) begin
-          bank_free[b] = 1'b1;
-          bank_first[b] = 6'(r);
-        end
-      end
-      if (drain_bank_valid && drain_bank == 2'(b)) begin
-        bank_free[b] = 1'b0;
-      end
-    end
+  // Find the lowest free row of each bank, away from the drain's bank
+  for (genvar b = 0; b < 4; b++) begin : g_free
+    assign bank_first[b] = 6'(encode(lowest_set(256'(free_q[64*b +: 64]))));
+    assign bank_free[b] = |free_q[64*b +: 64] && !(drain_bank_valid && drain_bank == 2'(b));
   end
 
   always_comb begin
@@ -82,7 +71,7 @@ module l1t_waiter_store
     end
   end
 
-  // Link the new slot behind the entry's tail
+  // Link the new slot behind the entry's tail whenever C has an entry, because a list never reads the tail's pointer
   always_ff @(posedge clk) begin
     if (link_valid) begin
       next_q[link_tail] <= slot;
@@ -91,10 +80,8 @@ module l1t_waiter_store
 
   // Write the payload in D
   always_ff @(posedge clk) begin
-    if (append_valid) begin
-      write_slot_q    <= slot;
-      write_payload_q <= append_payload;
-    end
+    write_slot_q    <= slot;
+    write_payload_q <= append_payload;
     if (read_valid) begin
       read_bank_q <= read_slot[7:6];
     end

@@ -470,6 +470,7 @@ module tanglang_l1t
     .clk          (clk_group[2]),
     .core_reset_n (core_reset_n),
     .capture_set  (capture_set),
+    .hold         (stall),
     .held_valid   (held_valid),
     .held_lock    (held_lock),
     .held_lru     (held_lru),
