@@ -1,0 +1,352 @@
+// Directed hazard cases
+
+  // Offer hits to resident lines every cycle
+  task offer_hits(line_t hot [$], int count_cycles, string label);
+    longint stop;
+    stop = cycle + count_cycles;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) send(pool_load(hot, 4'b1111, label));
+      @(negedge pins.clk);
+    end
+  endtask
+
+  // Queue a request so that it is offered at a given edge
+  task send_at(longint edge_number, l1t_request request);
+    wait_cycle(edge_number - 1);
+    send(request);
+  endtask
+
+  function string sectors_log(line_t line);
+    string text;
+    bit [3:0] log [$];
+    text = "";
+    if (line_miss_sectors.exists(line)) log = line_miss_sectors[line];
+    foreach (log[i]) text = {text, $sformatf(" %04b", log[i])};
+    return text;
+  endfunction
+
+  // Back-to-back misses to one set choose different ways
+  task case_same_set_misses();
+    line_t lines [$];
+    note("directed: back-to-back misses to one set");
+    for (int i = 0; i < 4; i++) lines.push_back(make_line(28'h0010 + i, 40));
+    send_load(lines[0], 4'b1111, "same set");
+    send_load(lines[1], 4'b1111, "same set");
+    wait_quiet(5000, "two misses to one set");
+    send_load(lines[2], 4'b1111, "same set");
+    send_load(lines[3], 4'b1111, "same set");
+    wait_quiet(5000, "four misses to one set");
+    foreach (lines[i]) send_load(lines[i], 4'b1111, "same set again");
+    wait_quiet(5000, "reload of one set");
+    foreach (lines[i]) expect_misses(lines[i], 1, "four lines of one set stay resident");
+  endtask
+
+  // A load right behind an invalidate of its line misses and sees new data
+  task case_invalidate_then_load(line_t hot [$]);
+    line_t line;
+    note("directed: load right behind an invalidate");
+    line = make_line(28'h0020, 41);
+    send_load(line, 4'b1111, "resident");
+    wait_quiet(5000, "resident line");
+    send_load(line, 4'b1111, "before invalidate");
+    send_invalidate(line);
+    send_load(line, 4'b1111, "behind invalidate");
+    send_load(line, 4'b0100, "behind invalidate");
+    wait_quiet(5000, "invalidate then load");
+    expect_misses(line, 2, "load behind an invalidate");
+    send_load(line, 4'b1111, "after refetch");
+    wait_quiet(5000, "after refetch");
+    expect_misses(line, 2, "refetched line stays resident");
+  endtask
+
+  // A sector miss on a resident line keeps the line in its way
+  task case_resident_sector_miss();
+    line_t lines [$];
+    note("directed: sector miss on a resident line");
+    for (int i = 0; i < 4; i++) lines.push_back(make_line(28'h0030 + i, 42));
+    send_load(lines[0], 4'b0001, "sector 0");
+    wait_quiet(5000, "sector 0");
+    send_load(lines[0], 4'b0011, "sectors 0 and 1");
+    wait_quiet(5000, "sectors 0 and 1");
+    if (sectors_log(lines[0]) != " 0001 0010") begin
+      fail($sformatf("resident line %09h missed with sectors%s, expected 0001 then 0010", lines[0],
+                     sectors_log(lines[0])));
+    end
+    for (int i = 1; i < 4; i++) send_load(lines[i], 4'b1111, "same set");
+    wait_quiet(5000, "three more lines");
+    send_load(lines[0], 4'b0011, "resident again");
+    for (int i = 1; i < 4; i++) send_load(lines[i], 4'b1111, "resident again");
+    wait_quiet(5000, "reload");
+    expect_misses(lines[0], 2, "line with a sector miss is in one way");
+    for (int i = 1; i < 4; i++) expect_misses(lines[i], 1, "lines beside it stay resident");
+  endtask
+
+  // Two new lines take both ways of a tag row back to back
+  task case_tag_row_pairs();
+    line_t lines [$];
+    line_t fresh [2];
+    int pair_first [6] = '{0, 0, 0, 1, 1, 2};
+    int pair_second [6] = '{1, 2, 3, 2, 3, 3};
+    int set;
+    note("directed: tag row written for two ways back to back");
+    for (int p = 0; p < 6; p++) begin
+      set = 44 + p;
+      lines.delete();
+      for (int i = 0; i < 4; i++) lines.push_back(make_line(28'h0040 + i, set));
+      foreach (lines[i]) send_load(lines[i], 4'b1111, "fill set");
+      wait_quiet(5000, "fill a set");
+
+      // Free two ways, then allocate both back to back
+      send_invalidate(lines[pair_first[p]]);
+      send_invalidate(lines[pair_second[p]]);
+      fresh[0] = make_line(28'h0050, set);
+      fresh[1] = make_line(28'h0051, set);
+      send_load(fresh[0], 4'b1111, "new in freed way");
+      send_load(fresh[1], 4'b1111, "new in freed way");
+      wait_quiet(5000, "two allocations in one set");
+
+      // Lines that kept their ways still hit, the new ones too
+      for (int i = 0; i < 4; i++) begin
+        if (i != pair_first[p] && i != pair_second[p]) send_load(lines[i], 4'b1111, "kept way");
+      end
+      send_load(fresh[0], 4'b1111, "new line again");
+      send_load(fresh[1], 4'b1111, "new line again");
+      wait_quiet(5000, "kept ways");
+      for (int i = 0; i < 4; i++) begin
+        if (i != pair_first[p] && i != pair_second[p]) expect_misses(lines[i], 1, "line in a kept way");
+      end
+      expect_misses(fresh[0], 1, "line in a freed way");
+      expect_misses(fresh[1], 1, "line in a freed way");
+
+      // The evicted lines must miss, never hit on a tag written back
+      send_load(lines[pair_first[p]], 4'b1111, "evicted line");
+      send_load(lines[pair_second[p]], 4'b1111, "evicted line");
+      wait_quiet(5000, "evicted lines");
+      expect_misses(lines[pair_first[p]], 2, "evicted line");
+      expect_misses(lines[pair_second[p]], 2, "evicted line");
+    end
+  endtask
+
+  // Invalidate near the last of consecutive fills of one entry
+  task case_fill_before_invalidate();
+    line_t line;
+    longint last_fill;
+    note("directed: invalidate swept over consecutive fills of one entry");
+    set_l2(100, 1);
+    for (int d = -6; d <= 4; d++) begin
+      line = make_line(28'h0060 + d + 8, 60 + (d + 8) % 4);
+      send_load(line, 4'b1111, "filled then invalidated");
+      wait_misses(line, 1);
+      last_fill = line_last_miss_cycle[line] + 100 + 3;
+      send_at(last_fill + d, make_invalidate(line));
+      send_load(line, 4'b1111, "behind invalidate");
+      wait_quiet(5000, "fill and invalidate");
+      send_load(line, 4'b1111, "later");
+      wait_quiet(5000, "fill and invalidate");
+      expect_misses(line, 2, $sformatf("invalidate %0d cycles from the last fill", d));
+    end
+    set_l2(100, 4);
+  endtask
+
+  // Two entries with merged lists complete in consecutive cycles
+  task case_back_to_back_fills();
+    line_t first;
+    line_t second;
+    note("directed: back-to-back completions with merged lists");
+    for (int round = 0; round < 3; round++) begin
+      set_l2(120, round == 2 ? 4 : 1, 0, round == 1);
+      first = make_line(28'h0070 + round, 70);
+      second = make_line(28'h0070 + round, 71);
+      for (int i = 0; i < 3; i++) send_load(first, 4'b1111, "first list");
+      for (int i = 0; i < 3; i++) send_load(second, random_sectors() | 4'b0001, "second list");
+      send_load(second, 4'b1111, "second list");
+      wait_quiet(5000, "back-to-back completions");
+      expect_misses(first, 1, "merged list");
+    end
+    set_l2(100, 4);
+  endtask
+
+  // A merge that adds a sector meets the completing fill
+  task case_merge_meets_fill();
+    line_t line;
+    longint fill_edge;
+    note("directed: merge adding a sector swept over the completing fill");
+    set_l2(100, 4);
+    for (int d = -4; d <= 4; d++) begin
+      line = make_line(28'h0080 + d + 4, 72 + (d + 4) % 4);
+      send_load(line, 4'b0001, "sector 0 first");
+      wait_misses(line, 1);
+      fill_edge = line_last_miss_cycle[line] + 100;
+      send_at(fill_edge + d, make_load(line, 4'b0011, "adds sector 1"));
+      send_load(line, 4'b0010, "sector 1 behind");
+      wait_quiet(5000, "merge against fill");
+    end
+  endtask
+
+  // A request behind an allocation that reuses the entry of its own line
+  task case_reused_entry();
+    line_t old_line;
+    line_t new_line;
+    note("directed: request behind an allocation that reuses its line's entry");
+    set_l2(60, 4);
+    for (int limit = 1; limit <= 2; limit++) begin
+      set_mshr_limit(limit);
+      for (int variant = 0; variant < 2; variant++) begin
+        old_line = make_line(28'h0090 + 2 * variant + 4 * limit, 80);
+        new_line = make_line(28'h0091 + 2 * variant + 4 * limit, 81);
+        send_load(old_line, 4'b1111, "old line");
+        wait_quiet(5000, "old line");
+        if (variant == 1) begin
+          send_invalidate(old_line);
+          wait_quiet(5000, "invalidate old line");
+        end
+        send_load(new_line, 4'b1111, "reuses the entry");
+        send_load(old_line, 4'b1111, "behind the allocation");
+        send_load(old_line, 4'b0010, "behind the allocation");
+        wait_quiet(5000, "reused entry");
+        expect_misses(old_line, variant == 1 ? 2 : 1, "line of the reused entry");
+        expect_misses(new_line, 1, "line that reused the entry");
+      end
+    end
+    set_mshr_limit(mshr_entries);
+  endtask
+
+  // Back-to-back misses to one line with fills colliding in front of them
+  task case_merge_across_replay(line_t hot [$]);
+    line_t pending_line;
+    line_t line;
+    line_t half_hot [$];
+    longint fill_edge;
+    longint start;
+    note("directed: back-to-back misses to one line across a replay stall");
+    foreach (hot[i]) if (hot[i][0] == 1'b0) half_hot.push_back(hot[i]);
+    set_l2(80, 1);
+    for (int d = -8; d <= 4; d++) begin
+      pending_line = make_line(28'h00A0 + d + 8, 90);
+      line = make_line(28'h00B0 + d + 8, 92);
+      send_load(pending_line, 4'b1111, "fills in half 0");
+      wait_misses(pending_line, 1);
+      fill_edge = line_last_miss_cycle[pending_line] + 80;
+      start = fill_edge + d - 6;
+      wait_cycle(start - 1);
+      for (int i = 0; i < 6; i++) send(pool_load(half_hot, 4'b1111, "hit before"));
+      send_load(line, 4'b1111, "first miss");
+      send_load(line, 4'b1111, "second miss");
+      for (int i = 0; i < 6; i++) send(pool_load(half_hot, 4'b1111, "hit after"));
+      wait_quiet(5000, "misses across a replay");
+      expect_misses(line, 1, $sformatf("two misses to one line, fills at %0d", d));
+    end
+    set_l2(100, 4);
+  endtask
+
+  // Hits every cycle while an entry with many waiters drains
+  task case_drain_under_hits(line_t hot [$]);
+    line_t line;
+    line_t other;
+    bit [19:0] dests [$];
+    l1t_request request;
+    note("directed: steady hits while an entry with many waiters drains");
+    set_l2(300, 4);
+    for (int round = 0; round < 2; round++) begin
+      line = make_line(28'h00C0 + round, 94);
+      other = make_line(28'h00C0 + round, 95);
+      dests.delete();
+      for (int i = 0; i < 12; i++) begin
+        request = make_load(line, 4'b1111, "waiter");
+        dests.push_back(request.dest);
+        send(request);
+        if (round == 1) send_load(other, 4'b1111, "second entry");
+      end
+      wait_sent();
+      track_drain(dests);
+      offer_hits(hot, 500, "hit during drain");
+      wait_quiet(5000, "drain under hits");
+      if (drain_active) fail("not every tracked waiter was answered");
+      drain_active = 1'b0;
+    end
+    note($sformatf("directed: largest gap between drained responses %0d", drain_gap_max));
+  endtask
+
+  // Invalidate a pending line, load it again, then hits
+  task case_dropped_entry_then_hits(line_t hot [$]);
+    line_t line;
+    note("directed: hits behind a load that waits for a dropped entry");
+    set_l2(400, 4);
+    line = make_line(28'h00D0, 96);
+    send_load(line, 4'b1111, "pending");
+    wait_misses(line, 1);
+    send_invalidate(line);
+    send_load(line, 4'b1111, "behind dropped entry");
+    offer_hits(hot, 700, "hit behind retry");
+    wait_quiet(5000, "dropped entry");
+    expect_misses(line, 2, "load behind a dropped entry");
+    set_l2(100, 4);
+  endtask
+
+  // Consecutive fills into the half that hits read
+  task case_fill_burst_under_hits(line_t hot [$]);
+    line_t line;
+    line_t half_hot [$];
+    note("directed: fill bursts under hits to the same half");
+    foreach (hot[i]) if (hot[i][0] == 1'b0) half_hot.push_back(hot[i]);
+    for (int round = 0; round < 2; round++) begin
+      set_l2(150, round == 0 ? 1 : 4);
+      for (int i = 0; i < 4; i++) send_load(make_line(28'h00E0 + 4 * round + i, 98 + 2 * i), 4'b1111, "burst");
+      wait_sent();
+      offer_hits(half_hot, 260, "hit under fills");
+      wait_quiet(5000, "fill burst");
+    end
+    set_l2(100, 4);
+  endtask
+
+  // Merges write waiters while another entry drains
+  task case_waiter_macro_sharing();
+    line_t draining;
+    line_t merging;
+    note("directed: waiter writes while another entry drains");
+    set_l2(150, 4);
+    for (int round = 0; round < 3; round++) begin
+      draining = make_line(28'h00F0 + round, 106);
+      merging = make_line(28'h00F0 + round, 107);
+      for (int i = 0; i < 10; i++) send_load(draining, 4'b1111, "drains");
+      wait_misses(draining, 1);
+      wait_cycle(line_last_miss_cycle[draining] + 150 + 12 - 6 + 3 * round);
+      for (int i = 0; i < 16; i++) send_load(merging, 4'b1111, "merges");
+      wait_quiet(5000, "waiter sharing");
+      expect_misses(merging, 1, "merged list");
+    end
+  endtask
+
+  // Invalidate all, then every hot line misses again
+  task case_invalidate_all(line_t hot [$]);
+    note("directed: invalidate all");
+    send_invalidate_all();
+    foreach (hot[i]) send_load(hot[i], 4'b1111, "after invalidate all");
+    wait_quiet(10000, "invalidate all");
+    foreach (hot[i]) expect_misses(hot[i], 2, "line after invalidate all");
+  endtask
+
+  task run_directed();
+    line_t hot [$];
+    timed_bounds = 1'b1;
+    set_l2(64, 1);
+    make_hot_lines(hot, 32, 28'h0D00);
+    warm_lines(hot);
+    set_l2(100, 4);
+
+    case_same_set_misses();
+    case_invalidate_then_load(hot);
+    case_resident_sector_miss();
+    case_tag_row_pairs();
+    case_fill_before_invalidate();
+    case_back_to_back_fills();
+    case_merge_meets_fill();
+    case_reused_entry();
+    case_merge_across_replay(hot);
+    case_drain_under_hits(hot);
+    case_dropped_entry_then_hits(hot);
+    case_fill_burst_under_hits(hot);
+    case_waiter_macro_sharing();
+    case_invalidate_all(hot);
+    check_counters("directed");
+  endtask

@@ -1,0 +1,101 @@
+// Stall cases
+
+  // New full lines among hits at a lowered MSHR limit and a 512-cycle L2
+  task stall_mshr_limit_48(line_t hot [$]);
+    int stream_index;
+    note("stalls: MSHR limit 48 with a 512-cycle L2");
+    set_mshr_limit(48);
+    set_l2(512, 4);
+    hit_latency_max = 0;
+    stream_index = 0;
+    offer_stream(hot, 2500, 4, 4'b1111, stream_index, 32, 96, 28'h3000, "limit 48");
+    wait_quiet(20000, "MSHR limit 48");
+    $display("FIGURE limit48_hit_latency_max %0d", hit_latency_max);
+    set_mshr_limit(mshr_entries);
+  endtask
+
+  // Random loads with only one or two entries
+  task stall_tiny_limits(line_t hot [$]);
+    line_t pool [$];
+    make_pool(pool, 32, 16, 3, 28'h3400);
+    for (int limit = 1; limit <= 2; limit++) begin
+      note($sformatf("stalls: MSHR limit %0d", limit));
+      set_mshr_limit(limit);
+      set_l2(30, 4, 20, 1'b1);
+      for (int i = 0; i < 120; i++) begin
+        if (i % 3 == 0) send(pool_load(hot, random_sectors(), "hit at small limit"));
+        else send(pool_load(pool, random_sectors(), "small limit"));
+      end
+      wait_quiet(20000, "small MSHR limit");
+    end
+    set_mshr_limit(mshr_entries);
+  endtask
+
+  // More waiting loads than the waiter store holds
+  task stall_waiter_store(line_t hot [$]);
+    line_t lines [$];
+    note("stalls: full waiter store");
+    for (int i = 0; i < 8; i++) lines.push_back(make_line(28'h3800, 64 + i));
+    set_l2(1200, 4);
+    for (int i = 0; i < 320; i++) begin
+      if (i % 16 == 15) send(pool_load(hot, 4'b1111, "hit among waiters"));
+      else send(pool_load(lines, random_sectors(), "waiter"));
+    end
+    wait_quiet(30000, "full waiter store");
+    foreach (lines[i]) begin
+      if (misses_of(lines[i]) > 4) fail($sformatf("line %09h took %0d misses for one entry", lines[i],
+                                                  misses_of(lines[i])));
+    end
+  endtask
+
+  // Long stretches of miss_ready low
+  task stall_miss_backpressure(line_t hot [$]);
+    line_t pool [$];
+    longint stop;
+    note("stalls: miss backpressure");
+    make_pool(pool, 80, 24, 2, 28'h3C00);
+    set_l2(40, 4, 30, 1'b1);
+    miss_stall_every = 700;
+    miss_stall_cycles = 500;
+    stop = cycle + 3000;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) begin
+        if ($urandom_range(2) == 0) send(pool_load(pool, random_sectors(), "backpressure"));
+        else send(pool_load(hot, random_sectors(), "hit under backpressure"));
+      end
+      @(negedge pins.clk);
+    end
+    miss_stall_every = 0;
+    miss_stall_cycles = 0;
+    wait_quiet(20000, "miss backpressure");
+  endtask
+
+  // Five misses to one set of four ways
+  task stall_locked_set();
+    line_t lines [$];
+    note("stalls: five misses to one set");
+    set_l2(300, 4);
+    for (int round = 0; round < 3; round++) begin
+      lines.delete();
+      for (int i = 0; i < 5 + round; i++) lines.push_back(make_line(28'h4000 + 16 * round + i, 110 + round));
+      foreach (lines[i]) send_load(lines[i], round == 2 ? random_sectors() : 4'b1111, "locked set");
+      foreach (lines[i]) send_load(lines[i], 4'b0001, "locked set again");
+      wait_quiet(20000, "locked set");
+    end
+  endtask
+
+  task run_stalls();
+    line_t hot [$];
+    timed_bounds = 1'b1;
+    set_l2(64, 1);
+    make_hot_lines(hot, 64, 28'h0E00);
+    warm_lines(hot);
+
+    stall_mshr_limit_48(hot);
+    stall_tiny_limits(hot);
+    stall_waiter_store(hot);
+    stall_miss_backpressure(hot);
+    stall_locked_set();
+    $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
+    check_counters("stalls");
+  endtask
