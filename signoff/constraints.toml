@@ -86,11 +86,6 @@ scheme = "qualified"
 from = ["u_cdc.snapshot_q*"]
 reason = "the 48-bit snapshot held on clk until the next access, loaded on pclk under the synchronized acknowledge"
 
-# Shift phase into the pclk gate
-
-[[crossing]]
-scheme = "other"
-from = ["u_test_clock.phase_q*"]
-to = ["u_test_clock.pclk_enable_q*"]
-modes = ["shift"]
-reason = "in shift the test clock controller drives clk and pclk in phase, and the shift SDC times this path as one 2.5 ns period"
+# The shift phase count reaches pclk_enable_q only while scan_en is high. The crossings search holds
+# scan_en at 0 once the scan flops are in, so that path needs no entry, and the shift SDC times it as
+# one 2.5 ns period.
