@@ -46,6 +46,21 @@ interface l1t_bench_if;
   logic apb_pslverr;
 endinterface
 
+// Inputs that change at any time, handed to the module through a mailbox so that only module processes
+// drive the block's pins
+typedef struct packed {
+  logic        rst_n;
+  logic        presetn;
+  logic        shift_clocks;
+  logic        scan_en;
+  logic [23:0] scan_in;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+} l1t_slow_pins_t;
+
 import l1t_ref_pkg::*;
 
 // The sequences are methods of a class so that the simulator compiles each of them once, where a task of
@@ -53,8 +68,18 @@ import l1t_ref_pkg::*;
 class l1t_bench;
 
   virtual l1t_bench_if pins;
+  l1t_slow_pins_t      slow;
+  mailbox #(l1t_slow_pins_t) pin_box;
 
   real         clk_period_ns;
+
+  function new();
+    pin_box = new();
+  endfunction
+
+  function void push_pins();
+    void'(pin_box.try_put(slow));
+  endfunction
 
   // Models
   l1t_memory_image memory;
@@ -482,21 +507,6 @@ class l1t_bench;
     end
   endtask
 
-  // Put the staged inputs on the pins at the falling edge
-  function void apply_stage();
-    pins.req_valid   = stage_req_valid;
-    pins.req_kind    = stage_req_kind;
-    pins.req_line    = stage_req_line;
-    pins.req_mask    = stage_req_mask;
-    pins.req_offset  = stage_req_offset;
-    pins.req_dest    = stage_req_dest;
-    pins.miss_ready  = stage_miss_ready;
-    pins.fill_valid  = stage_fill_valid;
-    pins.fill_id     = stage_fill_id;
-    pins.fill_sector = stage_fill_sector;
-    pins.fill_data   = stage_fill_data;
-  endfunction
-
   // Monitor an edge, then choose the inputs for the next one
   task core_edge();
     cycle++;
@@ -550,13 +560,15 @@ class l1t_bench;
     waits = 0;
     @(negedge pins.pclk);
     running = (pins.presetn === 1'b1);
-    pins.apb_psel    = 1'b1;
-    pins.apb_penable = 1'b0;
-    pins.apb_pwrite  = write;
-    pins.apb_paddr   = address;
-    pins.apb_pwdata  = write ? wdata : $urandom;
+    slow.apb_psel    = 1'b1;
+    slow.apb_penable = 1'b0;
+    slow.apb_pwrite  = write;
+    slow.apb_paddr   = address;
+    slow.apb_pwdata  = write ? wdata : $urandom;
+    push_pins();
     @(negedge pins.pclk);
-    pins.apb_penable = 1'b1;
+    slow.apb_penable = 1'b1;
+    push_pins();
     forever begin
       if (pins.presetn !== 1'b1 && running) break;
       if (pins.presetn === 1'b1) running = 1'b1;
@@ -577,10 +589,11 @@ class l1t_bench;
       end
       @(negedge pins.pclk);
     end
-    pins.apb_psel    = 1'b0;
-    pins.apb_penable = 1'b0;
-    pins.apb_pwrite  = $urandom;
-    pins.apb_paddr   = $urandom;
+    slow.apb_psel    = 1'b0;
+    slow.apb_penable = 1'b0;
+    slow.apb_pwrite  = 1'($urandom);
+    slow.apb_paddr   = 12'($urandom);
+    push_pins();
   endtask
 
   // Wait states that an access may take
@@ -768,7 +781,7 @@ class l1t_bench;
 
   // Assert the core reset for a time, from any phase
   task pulse_core_reset(real length_ns);
-    pins.rst_n = 1'b0;
+    set_rst_n(1'b0);
     board.reset();
     l2.reset();
     cache.reset();
@@ -776,7 +789,7 @@ class l1t_bench;
     current_fill = null;
     clear_event_counts();
     #(length_ns);
-    pins.rst_n = 1'b1;
+    set_rst_n(1'b1);
     // The core runs at the reset limit until the register value arrives again
     follow_mshr_limit(mshr_entries);
     fork
@@ -787,24 +800,34 @@ class l1t_bench;
     join_none
   endtask
 
+  function void set_rst_n(logic level);
+    slow.rst_n = level;
+    push_pins();
+  endfunction
+
+  function void set_presetn(logic level);
+    slow.presetn = level;
+    push_pins();
+  endfunction
+
   task pulse_apb_reset(real length_ns);
-    pins.presetn = 1'b0;
+    set_presetn(1'b0);
     #(length_ns);
-    pins.presetn = 1'b1;
+    set_presetn(1'b1);
     limit_register = mshr_entries;
     follow_mshr_limit(mshr_entries);
   endtask
 
   // Release both resets after the start
   task power_on_reset();
-    pins.rst_n = 1'b0;
-    pins.presetn = 1'b0;
+    set_rst_n(1'b0);
+    set_presetn(1'b0);
     #50.0;
     checks_on = 1'b1;
     #10.0;
-    pins.presetn = 1'b1;
+    set_presetn(1'b1);
     #3.1;
-    pins.rst_n = 1'b1;
+    set_rst_n(1'b1);
     // Let both domains leave reset before the first access
     #50.0;
   endtask
@@ -921,27 +944,8 @@ class l1t_bench;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.8333;
 
     // Quiet inputs
-    pins.shift_clocks = 1'b0;
-    pins.rst_n = 1'b0;
-    pins.presetn = 1'b0;
-    pins.scan_en = 1'b0;
-    pins.scan_in = '0;
-    pins.req_valid = 1'b0;
-    pins.req_kind = '0;
-    pins.req_line = '0;
-    pins.req_mask = '0;
-    pins.req_offset = '0;
-    pins.req_dest = '0;
-    pins.miss_ready = 1'b0;
-    pins.fill_valid = 1'b0;
-    pins.fill_id = '0;
-    pins.fill_sector = '0;
-    pins.fill_data = '0;
-    pins.apb_psel = 1'b0;
-    pins.apb_penable = 1'b0;
-    pins.apb_pwrite = 1'b0;
-    pins.apb_paddr = '0;
-    pins.apb_pwdata = '0;
+    slow = '0;
+    push_pins();
     stage_req_valid = 1'b0;
     stage_req_kind = '0;
     stage_req_line = '0;
@@ -1038,98 +1042,188 @@ module l1t_tb;
 
   l1t_bench_if pins ();
   l1t_bench    bench;
-  real         clk_half_ns;
 
-  assign pins.clk  = pins.shift_clocks ? pins.clk_shift : pins.clk_func;
-  assign pins.pclk = pins.shift_clocks ? pins.clk_shift : pins.pclk_func;
+  // Clocks and inputs of the block, driven only here
+  logic          clk_func;
+  logic          pclk_func;
+  logic          clk_shift;
+  logic          shift_clocks;
+  logic          clk;
+  logic          pclk;
+  logic          rst_n;
+  logic          presetn;
+  logic          scan_en;
+  logic [23:0]   scan_in;
+  logic          req_valid;
+  logic [1:0]    req_kind;
+  logic [34:0]   req_line;
+  logic [31:0]   req_mask;
+  logic [159:0]  req_offset;
+  logic [19:0]   req_dest;
+  logic          miss_ready;
+  logic          fill_valid;
+  logic [7:0]    fill_id;
+  logic [1:0]    fill_sector;
+  logic [255:0]  fill_data;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+
+  assign clk  = shift_clocks ? clk_shift : clk_func;
+  assign pclk = shift_clocks ? clk_shift : pclk_func;
 
   tanglang_l1t dut (
-    .clk          (pins.clk),
-    .rst_n        (pins.rst_n),
-    .pclk         (pins.pclk),
-    .presetn      (pins.presetn),
-    .req_valid    (pins.req_valid),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .req_valid    (req_valid),
     .req_ready    (pins.req_ready),
-    .req_kind     (pins.req_kind),
-    .req_line     (pins.req_line),
-    .req_mask     (pins.req_mask),
-    .req_offset   (pins.req_offset),
-    .req_dest     (pins.req_dest),
+    .req_kind     (req_kind),
+    .req_line     (req_line),
+    .req_mask     (req_mask),
+    .req_offset   (req_offset),
+    .req_dest     (req_dest),
     .rsp_valid    (pins.rsp_valid),
     .rsp_data     (pins.rsp_data),
     .rsp_mask     (pins.rsp_mask),
     .rsp_offset   (pins.rsp_offset),
     .rsp_dest     (pins.rsp_dest),
     .miss_valid   (pins.miss_valid),
-    .miss_ready   (pins.miss_ready),
+    .miss_ready   (miss_ready),
     .miss_line    (pins.miss_line),
     .miss_sectors (pins.miss_sectors),
     .miss_id      (pins.miss_id),
-    .fill_valid   (pins.fill_valid),
-    .fill_id      (pins.fill_id),
-    .fill_sector  (pins.fill_sector),
-    .fill_data    (pins.fill_data),
-    .apb_psel     (pins.apb_psel),
-    .apb_penable  (pins.apb_penable),
-    .apb_pwrite   (pins.apb_pwrite),
-    .apb_paddr    (pins.apb_paddr),
-    .apb_pwdata   (pins.apb_pwdata),
+    .fill_valid   (fill_valid),
+    .fill_id      (fill_id),
+    .fill_sector  (fill_sector),
+    .fill_data    (fill_data),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
     .apb_prdata   (pins.apb_prdata),
     .apb_pready   (pins.apb_pready),
     .apb_pslverr  (pins.apb_pslverr),
-    .scan_en      (pins.scan_en),
-    .scan_in      (pins.scan_in),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
     .scan_out     (pins.scan_out)
   );
 
-  // Generate the functional clocks, APB phase unrelated to the core
+  // Let the bench read back what it drives
+  assign pins.clk_func     = clk_func;
+  assign pins.pclk_func    = pclk_func;
+  assign pins.clk_shift    = clk_shift;
+  assign pins.shift_clocks = shift_clocks;
+  assign pins.clk          = clk;
+  assign pins.pclk         = pclk;
+  assign pins.rst_n        = rst_n;
+  assign pins.presetn      = presetn;
+  assign pins.scan_en      = scan_en;
+  assign pins.scan_in      = scan_in;
+  assign pins.req_valid    = req_valid;
+  assign pins.req_kind     = req_kind;
+  assign pins.req_line     = req_line;
+  assign pins.req_mask     = req_mask;
+  assign pins.req_offset   = req_offset;
+  assign pins.req_dest     = req_dest;
+  assign pins.miss_ready   = miss_ready;
+  assign pins.fill_valid   = fill_valid;
+  assign pins.fill_id      = fill_id;
+  assign pins.fill_sector  = fill_sector;
+  assign pins.fill_data    = fill_data;
+  assign pins.apb_psel     = apb_psel;
+  assign pins.apb_penable  = apb_penable;
+  assign pins.apb_pwrite   = apb_pwrite;
+  assign pins.apb_paddr    = apb_paddr;
+  assign pins.apb_pwdata   = apb_pwdata;
+
+  // Generate the functional clocks on a 10 ps grid, APB unrelated to the core
   initial begin
     real period_ns;
+    real half_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
-    clk_half_ns = period_ns / 2.0;
-    pins.clk_func = 1'b0;
+    half_ns = $floor(period_ns * 50.0 + 0.5) / 100.0;
+    clk_func = 1'b0;
     #0.1;
     forever begin
-      #(clk_half_ns);
-      pins.clk_func = ~pins.clk_func;
+      #(half_ns);
+      clk_func = ~clk_func;
     end
   end
 
   initial begin
-    pins.pclk_func = 1'b0;
-    #3.217;
+    pclk_func = 1'b0;
+    #3.21;
     forever begin
       #5.0;
-      pins.pclk_func = ~pins.pclk_func;
+      pclk_func = ~pclk_func;
     end
   end
 
   // Generate the shift clock for both pins
   initial begin
-    pins.clk_shift = 1'b0;
+    clk_shift = 1'b0;
     forever begin
       #1.25;
-      pins.clk_shift = ~pins.clk_shift;
+      clk_shift = ~clk_shift;
     end
   end
 
   // Hand every edge to the bench
-  always @(posedge pins.clk) begin
+  always @(posedge clk) begin
     if (bench != null) bench.core_edge();
   end
 
-  always @(negedge pins.clk) begin
-    if (bench != null) bench.apply_stage();
-  end
-
-  always @(posedge pins.pclk) begin
+  always @(posedge pclk) begin
     if (bench != null) bench.apb_edge();
   end
 
+  // Drive the core inputs that the bench chose at the last rising edge
+  always @(negedge clk) begin
+    if (bench != null) begin
+      req_valid   = bench.stage_req_valid;
+      req_kind    = bench.stage_req_kind;
+      req_line    = bench.stage_req_line;
+      req_mask    = bench.stage_req_mask;
+      req_offset  = bench.stage_req_offset;
+      req_dest    = bench.stage_req_dest;
+      miss_ready  = bench.stage_miss_ready;
+      fill_valid  = bench.stage_fill_valid;
+      fill_id     = bench.stage_fill_id;
+      fill_sector = bench.stage_fill_sector;
+      fill_data   = bench.stage_fill_data;
+    end
+  end
+
+  // Apply the other inputs when the bench asks for them
   initial begin
+    l1t_slow_pins_t value;
+    {req_valid, req_kind, req_line, req_mask, req_offset, req_dest} = '0;
+    {miss_ready, fill_valid, fill_id, fill_sector, fill_data} = '0;
+    {rst_n, presetn, shift_clocks, scan_en, scan_in} = '0;
+    {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = '0;
     bench = new();
     bench.pins = pins;
-    bench.run();
+    fork
+      bench.run();
+    join_none
+    forever begin
+      bench.pin_box.get(value);
+      rst_n        = value.rst_n;
+      presetn      = value.presetn;
+      shift_clocks = value.shift_clocks;
+      scan_en      = value.scan_en;
+      scan_in      = value.scan_in;
+      apb_psel     = value.apb_psel;
+      apb_penable  = value.apb_penable;
+      apb_pwrite   = value.apb_pwrite;
+      apb_paddr    = value.apb_paddr;
+      apb_pwdata   = value.apb_pwdata;
+    end
   end
 
   // Stop a run that went on too long

@@ -25,44 +25,52 @@
     checks_on = 1'b0;
     @(negedge pins.clk_func);
     wait (pins.clk_shift === 1'b0 && pins.clk_func === 1'b0);
-    pins.shift_clocks = 1'b1;
+    slow.shift_clocks = 1'b1;
+    push_pins();
     @(negedge pins.clk_shift);
-    pins.scan_en = 1'b1;
-    pins.scan_in = $urandom;
+    slow.scan_en = 1'b1;
+    slow.scan_in = 24'($urandom);
+    push_pins();
     repeat (8) begin
       @(negedge pins.clk_shift);
-      pins.scan_in = $urandom;
+      slow.scan_in = 24'($urandom);
+      push_pins();
     end
     $display("FIGURE shift_power_from_ns %0d", $time);
     repeat (shift_cycles) begin
       @(negedge pins.clk_shift);
-      pins.scan_in = $urandom;
+      slow.scan_in = 24'($urandom);
+      push_pins();
     end
     $display("FIGURE shift_power_to_ns %0d", $time);
     repeat (8) begin
       @(negedge pins.clk_shift);
-      pins.scan_in = $urandom;
+      slow.scan_in = 24'($urandom);
+      push_pins();
     end
 
     // Return to functional clocks and reset both domains
-    pins.scan_en = 1'b0;
-    pins.scan_in = '0;
+    slow.scan_en = 1'b0;
+    slow.scan_in = '0;
+    push_pins();
     @(negedge pins.clk_shift);
-    pins.rst_n = 1'b0;
-    pins.presetn = 1'b0;
+    slow.rst_n = 1'b0;
+    slow.presetn = 1'b0;
+    push_pins();
     board.reset();
     l2.reset();
     cache.reset();
     clear_event_counts();
     wait (pins.clk_shift === 1'b0 && pins.clk_func === 1'b0);
-    pins.shift_clocks = 1'b0;
+    slow.shift_clocks = 1'b0;
+    push_pins();
     cycles(4);
     checks_on = 1'b1;
     #50.0;
-    pins.presetn = 1'b1;
+    set_presetn(1'b1);
     #7.3;
-    pins.rst_n = 1'b1;
-    cycles(8);
+    set_rst_n(1'b1);
+    #50.0;
     note("shift: functional check after reset");
     reg_expect(REG_CONTROL, 32'h1, '1, "after shift");
     reg_expect(REG_MSHR_LIMIT, 32'(mshr_entries), '1, "after shift");
