@@ -43,10 +43,13 @@ $(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(SYNTH_PARAMETER_FILE
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_OUT_DIR)/synth.log
 
 # Hand the netlist to the flow as its synthesis result
+# The flow takes both files as old under -o, so the database made from them is removed to have it
+# read again.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	@mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
@@ -65,16 +68,25 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 # Draw the placed design
+# The cells show only at 2400 pixels, so the picture is drawn that wide and then scaled down.
 PICTURE_PNG ?= $(CURDIR)/doc/images/tanglang_l1t_placed.png
+PICTURE_RAW  = $(FLOW_WORK)/reports/tanglang_l1t_placed_full.png
 .PHONY: picture
 picture:
-	@mkdir -p $(dir $(PICTURE_PNG))
+	@mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_RAW))
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE_PNG) \
+	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(PICTURE_RAW) \
 	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	convert $(PICTURE_RAW) -resize 1200x -colors 32 -strip $(PICTURE_PNG)
+	@ls -l $(PICTURE_PNG)
 
 # Run a script on the flow's design, with its libraries and settings
 RUN_SCRIPT ?=
 .PHONY: flow-run
 flow-run:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
+
+# Copy the bump list that the grid step writes, for the sign-off configuration
+.PHONY: bumps
+bumps:
+	cp $(FLOW_RESULTS)/bumps.toml $(CURDIR)/flow/bumps.toml
