@@ -10,8 +10,8 @@ design = "design.json"
 variant = "func"
 
 [files]
-synth = "build/flow/results/asap7/tanglang_l1t/base/1_synth.v"
-def = "build/flow/results/asap7/tanglang_l1t/base/6_final.def"
+synth = "build/flow/synth/tanglang_l1t.v"
+def = "build/flow/results/asap7/tanglang_l1t/base/3_place.def"
 gds = "build/flow/results/asap7/tanglang_l1t/base/6_final.gds"
 
 [[macro]]
