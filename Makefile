@@ -1,0 +1,53 @@
+# Tanglang-L1T build
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/scan.mk
+-include tools/equiv.mk
+-include model/model.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG  = signoff/tanglang_l1t.toml
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT     = build/signoff
+
+.DEFAULT_GOAL := help
+.PHONY: help ci bench function early floorplan-check signoff signoff-func signoff-shift
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make bench       the testbench on the RTL, through sign-off's bench check"
+	@echo "make place       synthesis, floorplan and placement"
+	@echo "make signoff     the whole level from a clean build, both modes, and the own checks"
+	@echo "make model       the protocol models (not part of CI)"
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+# Bench, mutants and coverage
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-func
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-shift
+
+# Floorplan and scan rules on the placed design
+floorplan-check: place
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --allow-unstitched
+
+ci: function early floorplan-check
+
+# Whole sign-off of both modes
+signoff-func:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tanglang_l1t-func
+
+signoff-shift:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tanglang_l1t-shift
+
+signoff: flow-clean place
+	$(MAKE) signoff-func
+	$(MAKE) signoff-shift
+	$(MAKE) scan-checks
