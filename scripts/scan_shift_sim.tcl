@@ -46,12 +46,10 @@ puts $out "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $out "localparam bit CHAIN_INVERTED \[CHAINS\] = '{[join $inverted {, }]};"
 puts $out "localparam int CHAIN_GROUP \[CHAINS\] = '{[join $groups {, }]};"
 puts $out "localparam int GROUP_FLOPS \[4\] = '{[join $group_flops {, }]};"
-puts $out "logic \[SCAN_FLOPS-1:0\] clocked;"
-set index 0
+puts $out "int clocked = 0;"
 foreach chain $chains {
   foreach flop [dict get $chain flops] {
-    puts $out "always @(posedge dut.\\[lindex $flop 0] .CLK) clocked\[$index\] = 1'b1;"
-    incr index
+    puts $out "always @(posedge dut.\\[lindex $flop 0] .CLK) clocked++;"
   }
 }
 close $out

@@ -5,8 +5,8 @@
 module l1t_scan_tb;
 
   // Chains and flop monitors of the netlist under test
-  // The include is written from the chain file and sets the chain constants and the array clocked,
-  // in which each scan flop's clock pin marks its own bit.
+  // The include is written from the chain file. It sets the chain constants and the count clocked,
+  // which every rising edge at a scan flop's clock pin raises by one.
   `include "scan_chains.svh"
 
   localparam real HALF_NS = 1.25;
@@ -125,8 +125,8 @@ module l1t_scan_tb;
     int count;
     real share;
     group = edge_index % 4;
-    count = $countones(clocked);
-    clocked = '0;
+    count = clocked;
+    clocked = 0;
     share = 100.0 * count / SCAN_FLOPS;
     if (share > share_max) begin
       share_max = share;
@@ -154,7 +154,7 @@ module l1t_scan_tb;
     repeat (4) @(posedge shift_clk);
     @(negedge shift_clk);
     scan_en = 1'b1;
-    clocked = '0;
+    clocked = 0;
     load_group(0);
 
     // Shift every chain twice its length and more
