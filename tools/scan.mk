@@ -8,7 +8,7 @@ SCAN_SIM  = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --top l1t_scan_tb -f
 RESET_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --top l1t_reset_tb -f
 PNR_BATCH = $(PNR_EXE) -exit
 
-SCAN_RESULTS   ?= $(CURDIR)/build/flow/results/asap7/tanglang_l1t/base
+SCAN_RESULTS   ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/tanglang_l1t/base)
 SCAN_NETLIST   ?= $(SCAN_RESULTS)/6_final.v
 SCAN_CHAINS    ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_DB        ?= $(SCAN_RESULTS)/6_final.odb
