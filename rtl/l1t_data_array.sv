@@ -6,10 +6,13 @@ module l1t_data_array
   input  logic                clk,
   input  logic                core_reset_n,
   input  logic                scan_en,
-  input  logic                read_valid,
-  input  logic [SET_BITS-1:0] read_set,
-  input  logic [1:0]          read_way,
-  input  logic [COLUMNS-1:0]  read_columns,
+  input  logic                hit_valid,
+  input  logic [SET_BITS-1:0] hit_set,
+  input  logic [1:0]          hit_way,
+  input  logic [COLUMNS-1:0]  hit_columns,
+  input  logic                drain_read,
+  input  logic [SET_BITS-1:0] drain_set,
+  input  logic [1:0]          drain_way,
   input  logic                fill_valid,
   input  logic [SET_BITS-1:0] fill_set,
   input  logic [1:0]          fill_way,
@@ -25,12 +28,16 @@ module l1t_data_array
   logic [1:0]          buffer_sector_q;
   logic [255:0]        buffer_data_q;
 
+  logic                read_valid;
   logic                read_half;
   logic [7:0]          read_row;
+  logic [COLUMNS-1:0]  read_columns;
+  logic                hit_meets_buffer;
+  logic                hit_same_row;
+  logic                drain_meets_buffer;
+  logic                drain_same_row;
   logic                fill_half;
   logic [7:0]          fill_row;
-  logic                buffer_in_read_half;
-  logic                buffer_same_row;
   logic                buffer_blocked;
   logic                buffer_forward;
   logic                read_go;
@@ -47,17 +54,24 @@ module l1t_data_array
   logic                line_half_q;
   logic [127:0]        macro_data [COLUMNS][2];
 
-  assign read_half = read_set[0];
-  assign read_row = {read_set[6:1], read_way};
+  // Drained responses read the whole half
+  assign read_valid = drain_read || hit_valid;
+  assign read_half = drain_read ? drain_set[0] : hit_set[0];
+  assign read_row = drain_read ? {drain_set[6:1], drain_way} : {hit_set[6:1], hit_way};
+  assign read_columns = drain_read ? '1 : hit_columns;
   assign fill_half = fill_set[0];
   assign fill_row = {fill_set[6:1], fill_way};
 
-  // A read of the buffered line takes the buffer's columns from the buffer, so the buffer can still be written
-  assign buffer_in_read_half = buffer_valid_q && read_valid && buffer_half_q == read_half
-                               && read_columns[2*buffer_sector_q];
-  assign buffer_same_row = buffer_row_q == read_row;
-  assign buffer_forward = buffer_in_read_half && buffer_same_row;
-  assign buffer_blocked = buffer_in_read_half && !buffer_same_row;
+  // A read of the buffered line takes the buffer's columns from the buffer, so the buffer can still be
+  // written. The checks are made for both readers and selected late, because the choice of reader comes
+  // from the D slot arbitration.
+  assign hit_meets_buffer = buffer_valid_q && hit_valid && buffer_half_q == hit_set[0]
+                            && hit_columns[2*buffer_sector_q];
+  assign hit_same_row = buffer_row_q == {hit_set[6:1], hit_way};
+  assign drain_meets_buffer = buffer_valid_q && buffer_half_q == drain_set[0];
+  assign drain_same_row = buffer_row_q == {drain_set[6:1], drain_way};
+  assign buffer_forward = drain_read ? (drain_meets_buffer && drain_same_row) : (hit_meets_buffer && hit_same_row);
+  assign buffer_blocked = drain_read ? (drain_meets_buffer && !drain_same_row) : (hit_meets_buffer && !hit_same_row);
 
   // A new fill behind a blocked buffer writes the buffer in the read's place and replays the read
   assign replay = buffer_blocked && fill_valid;

@@ -46,6 +46,7 @@ module l1t_lookup
   // Tags
   output logic                    tag_read_enable,
   output logic [SET_BITS-1:0]     tag_read_set,
+  output logic                    request_valid,
   output logic [SET_BITS-1:0]     request_set,
   output logic [TAG_BITS-1:0]     request_tag,
   input  logic [WAYS-1:0]         way_match,
@@ -58,12 +59,9 @@ module l1t_lookup
   input  logic [WAYS*SECTORS-1:0] held_valid,
   input  logic [WAYS-1:0]         held_lock,
   input  logic [2:0]              held_lru,
-  output logic                    touch_valid,
-  output logic [1:0]              touch_way,
-  output logic                    lock_valid,
-  output logic [1:0]              lock_way,
-  output logic                    clear_valid,
-  output logic [1:0]              clear_way,
+  output logic [WAYS-1:0]         touch_ways,
+  output logic [WAYS-1:0]         lock_ways,
+  output logic [WAYS-1:0]         clear_ways,
   output logic                    clear_all,
 
   // Waiters
@@ -228,6 +226,7 @@ module l1t_lookup
   assign tag_read_enable = q_valid_q && !stall;
   assign tag_read_set = q_request_q.line[SET_BITS-1:0];
   assign capture_set = q_request_q.line[SET_BITS-1:0];
+  assign request_valid = t_valid_q;
   assign request_set = t_request_q.line[SET_BITS-1:0];
   assign request_tag = t_request_q.line[LINE_BITS-1:SET_BITS];
 
@@ -256,6 +255,8 @@ module l1t_lookup
   logic [WAYS-1:0]      empty_way;
   logic                 all_locked;
   logic [1:0]           victim_way;
+  logic [WAYS-1:0]      victim_ways;
+  logic [WAYS-1:0]      found_ways;
   logic                 victim_pair;
   logic                 victim_within;
 
@@ -333,13 +334,13 @@ module l1t_lookup
   assign tag_create_valid = alloc_valid && !way_found;
   assign tag_create_way = victim_way;
 
-  assign touch_valid = fire && (hit || late_hit || alloc) && is_load;
-  assign touch_way = hit ? way_index : (late_hit ? found_way : alloc_way);
-  assign lock_valid = alloc_valid;
-  assign lock_way = alloc_way;
-  assign clear_valid = (alloc_valid && !way_found)
-                       || (fire && t_request_q.kind == KIND_INVALIDATE_LINE && (found || way_found));
-  assign clear_way = is_load ? victim_way : (found ? found_way : way_index);
+  // Give the set state one-hot ways, since the compare already yields a one-hot hit
+  assign victim_ways = WAYS'(1) << victim_way;
+  assign found_ways = WAYS'(1) << found_way;
+  assign lock_ways = alloc_valid ? (way_found ? way_hit : victim_ways) : '0;
+  assign touch_ways = !(fire && is_load) ? '0 : (hit ? way_hit : (late_hit ? found_ways : lock_ways));
+  assign clear_ways = (alloc_valid && !way_found) ? victim_ways
+                    : ((fire && t_request_q.kind == KIND_INVALIDATE_LINE) ? (found ? found_ways : way_hit) : '0);
   assign clear_all = drop_all;
 
   assign append_valid = alloc_valid || merge_valid;
@@ -362,6 +363,8 @@ module l1t_lookup
   logic                 retry_push;
   logic [2:0]           retry_after_pop;
   retry_t               retry_next [RETRY_DEPTH];
+  retry_t               retry_kept [RETRY_DEPTH];
+  retry_t               retry_popped [RETRY_DEPTH];
   retry_t               retry_new;
 
   assign retry_push = fire && retry;
@@ -384,15 +387,19 @@ module l1t_lookup
 
   assign retry_after_pop = retry_count_q - {2'd0, reenter};
 
+  // Build the queue with and without a re-entry and select late, because re-entry waits on the stall. The
+  // new entry is written behind the last one in every cycle, and only the count waits for C.
   always_comb begin
     for (int i = 0; i < RETRY_DEPTH; i++) begin
-      retry_next[i] = retry_q[i];
-      if (reenter && 3'(i) >= retry_pick && i < RETRY_DEPTH - 1) begin
-        retry_next[i] = retry_q[i+1];
+      retry_kept[i] = retry_q[i];
+      if (retry_count_q == 3'(i)) begin
+        retry_kept[i] = retry_new;
       end
-      if (retry_after_pop == 3'(i)) begin
-        retry_next[i] = retry_new;
+      retry_popped[i] = (3'(i) >= retry_pick && i < RETRY_DEPTH - 1) ? retry_q[i+1] : retry_q[i];
+      if (retry_count_q == 3'(i + 1)) begin
+        retry_popped[i] = retry_new;
       end
+      retry_next[i] = reenter ? retry_popped[i] : retry_kept[i];
       retry_next[i].eligible = retry_next[i].eligible || woken(retry_next[i].cause);
     end
   end

@@ -19,40 +19,64 @@ module l1t_miss_queue
 );
 
   localparam int ENTRY_BITS = LINE_BITS + SECTORS + ID_BITS;
+  localparam int STORE_DEPTH = MISS_DEPTH - 1;
 
-  logic [ENTRY_BITS-1:0] entry_q [MISS_DEPTH];
-  logic [3:0]            count_q;
-  logic                  valid_q;
-  logic [3:0]            write_index;
-  logic [3:0]            count_next;
+  logic                  head_valid_q;
+  logic [ENTRY_BITS-1:0] head_q;
+  logic [ENTRY_BITS-1:0] store_q [STORE_DEPTH];
+  logic [2:0]            store_count_q;
+  logic [2:0]            read_pointer_q;
+  logic [2:0]            write_pointer_q;
+  logic                  head_free;
+  logic                  store_empty;
+  logic                  to_head;
+  logic                  store_push;
+  logic                  store_pop;
 
-  assign full = count_q == 4'(MISS_DEPTH);
-  assign write_index = count_q - {3'd0, sent};
-  assign count_next = write_index + {3'd0, push_valid};
+  // The head register drives the port, and miss_ready only selects its load and moves the pointers
+  assign miss_valid = head_valid_q;
+  assign {miss_line, miss_sectors, miss_id} = head_q;
+  assign sent = head_valid_q && miss_ready;
+  assign full = head_valid_q && store_count_q == 3'(STORE_DEPTH);
 
-  assign miss_valid = valid_q;
-  assign sent = miss_valid && miss_ready;
-  assign {miss_line, miss_sectors, miss_id} = entry_q[0];
+  assign head_free = !head_valid_q || miss_ready;
+  assign store_empty = store_count_q == 3'd0;
+  assign to_head = head_free && store_empty;
+  assign store_push = push_valid && !to_head;
+  assign store_pop = head_free && !store_empty;
 
-  // Count entries and keep the head valid flag in a flop
+  function automatic logic [2:0] advance(logic [2:0] pointer);
+    return (pointer == 3'(STORE_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      count_q <= 4'd0;
-      valid_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      store_count_q <= 3'd0;
+      read_pointer_q <= 3'd0;
+      write_pointer_q <= 3'd0;
     end else begin
-      count_q <= count_next;
-      valid_q <= count_next != 4'd0;
+      if (head_free) begin
+        head_valid_q <= !store_empty || push_valid;
+      end
+      store_count_q <= store_count_q + {2'd0, store_push} - {2'd0, store_pop};
+      if (store_pop) begin
+        read_pointer_q <= advance(read_pointer_q);
+      end
+      if (store_push) begin
+        write_pointer_q <= advance(write_pointer_q);
+      end
     end
   end
 
-  // Shift toward the head on a send, write the first free entry in every cycle since only the count waits for C
+  // Write the free store entry in every cycle, since only the pointer waits for C; a full store points at
+  // its oldest entry
   always_ff @(posedge clk) begin
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      if (write_index == 4'(i)) begin
-        entry_q[i] <= {push_line, push_sectors, push_id};
-      end else if (sent && i < MISS_DEPTH - 1) begin
-        entry_q[i] <= entry_q[i+1];
-      end
+    if (head_free) begin
+      head_q <= store_empty ? {push_line, push_sectors, push_id} : store_q[read_pointer_q];
+    end
+    if (store_count_q != 3'(STORE_DEPTH)) begin
+      store_q[write_pointer_q] <= {push_line, push_sectors, push_id};
     end
   end
 

@@ -17,15 +17,14 @@ module l1t_response
   // Drained response
   input  logic                drain_ready,
   input  logic                drain_deadline,
-  input  logic [SET_BITS-1:0] drain_set,
-  input  logic [1:0]          drain_way,
   output logic                drain_issue,
 
   // Data read in D
-  output logic                read_valid,
-  output logic [SET_BITS-1:0] read_set,
-  output logic [1:0]          read_way,
-  output logic [COLUMNS-1:0]  read_columns,
+  output logic                hit_valid,
+  output logic [SET_BITS-1:0] hit_set,
+  output logic [1:0]          hit_way,
+  output logic [COLUMNS-1:0]  hit_columns,
+  output logic                drain_read,
   input  logic                replay,
   output logic                stall,
   input  logic [1023:0]       line_data,
@@ -80,10 +79,11 @@ module l1t_response
   assign drain_first = replay_q ? replay_drain_q : (!slot_valid_q || drain_deadline);
   assign drain_issue_request = drain_ready && drain_first;
 
-  assign read_valid = slot_valid_q || drain_issue_request;
-  assign read_set = drain_issue_request ? drain_set : slot_set_q;
-  assign read_way = drain_issue_request ? drain_way : slot_way_q;
-  assign read_columns = drain_issue_request ? '1 : slot_columns_q;
+  assign hit_valid = slot_valid_q;
+  assign hit_set = slot_set_q;
+  assign hit_way = slot_way_q;
+  assign hit_columns = slot_columns_q;
+  assign drain_read = drain_issue_request;
   assign drain_issue = drain_issue_request && !replay;
   assign stall = replay || (drain_issue_request && slot_valid_q);
 
@@ -94,7 +94,7 @@ module l1t_response
       r_valid_q <= 1'b0;
     end else begin
       replay_q  <= replay;
-      d_valid_q <= read_valid && !replay;
+      d_valid_q <= (slot_valid_q || drain_issue_request) && !replay;
       r_valid_q <= d_valid_q;
     end
   end

@@ -14,13 +14,11 @@ module l1t_sector_state
   output logic [2:0]                  held_lru,
 
   // C updates
+  input  logic                        update_valid,
   input  logic [SET_BITS-1:0]         update_set,
-  input  logic                        touch_valid,
-  input  logic [1:0]                  touch_way,
-  input  logic                        lock_valid,
-  input  logic [1:0]                  lock_way,
-  input  logic                        clear_valid,
-  input  logic [1:0]                  clear_way,
+  input  logic [WAYS-1:0]             touch_ways,
+  input  logic [WAYS-1:0]             lock_ways,
+  input  logic [WAYS-1:0]             clear_ways,
   input  logic                        clear_all,
 
   // F2 sector fill
@@ -43,19 +41,14 @@ module l1t_sector_state
 
   row_t state_q [SETS];
   row_t held_q;
+  row_t request_row;
 
-  // The held row always equals the array row of the request's set, so a stall updates it in place and keeps
-  // the late stall signal off the array read.
-
-  // Apply every update of this edge to one set; an invalidate beats a fill of the same way
-  function automatic row_t row_next(row_t row, logic [SET_BITS-1:0] set);
+  // Apply the fill, free and invalidate-all updates of this edge to one set; an invalidate beats a fill
+  function automatic row_t row_other(row_t row, logic [SET_BITS-1:0] set);
     row_t result;
     result = row;
     if (fill_valid && fill_set == set) begin
       result.valid[SECTORS*fill_way + 32'(fill_sector)] = 1'b1;
-    end
-    if (clear_valid && update_set == set) begin
-      result.valid[SECTORS*clear_way +: SECTORS] = '0;
     end
     if (clear_all) begin
       result.valid = '0;
@@ -63,15 +56,36 @@ module l1t_sector_state
     if (free_valid && free_set == set) begin
       result.lock[free_way] = 1'b0;
     end
-    if (lock_valid && update_set == set) begin
-      result.lock[lock_way] = 1'b1;
+    return result;
+  endfunction
+
+  // Apply C's updates on top, for the request's own set
+  function automatic row_t row_request(row_t row);
+    row_t result;
+    result = row_other(row, update_set);
+    for (int w = 0; w < WAYS; w++) begin
+      if (clear_ways[w]) begin
+        result.valid[SECTORS*w +: SECTORS] = '0;
+      end
     end
-    if (touch_valid && update_set == set) begin
-      result.lru[0] = ~touch_way[1];
-      result.lru[1 + 32'(touch_way[1])] = ~touch_way[0];
+    result.lock = result.lock | lock_ways;
+
+    // Point the tree away from the way used
+    if (|touch_ways) begin
+      result.lru[0] = touch_ways[0] || touch_ways[1];
+    end
+    if (touch_ways[0] || touch_ways[1]) begin
+      result.lru[1] = touch_ways[0];
+    end
+    if (touch_ways[2] || touch_ways[3]) begin
+      result.lru[2] = touch_ways[2];
     end
     return result;
   endfunction
+
+  // The held row always equals the array row of the request's set, so C's late updates are applied to it
+  // once and the result is written back to that set. The array rows and the stall see only early selects.
+  assign request_row = row_request(held_q);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -81,9 +95,17 @@ module l1t_sector_state
       held_q <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        state_q[s] <= row_next(state_q[s], SET_BITS'(s));
+        if (update_valid && update_set == SET_BITS'(s)) begin
+          state_q[s] <= request_row;
+        end else begin
+          state_q[s] <= row_other(state_q[s], SET_BITS'(s));
+        end
       end
-      held_q <= hold ? row_next(held_q, update_set) : row_next(state_q[capture_set], capture_set);
+      if (hold || (update_valid && capture_set == update_set)) begin
+        held_q <= request_row;
+      end else begin
+        held_q <= row_other(state_q[capture_set], capture_set);
+      end
     end
   end
 
@@ -93,6 +115,6 @@ module l1t_sector_state
 
   // Check that no free and lock of one way meet
   lock_and_free: assert property (@(posedge clk) disable iff (!core_reset_n)
-    !(lock_valid && free_valid && update_set == free_set && lock_way == free_way));
+    !(free_valid && update_set == free_set && lock_ways[free_way]));
 
 endmodule

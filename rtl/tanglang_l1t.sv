@@ -194,6 +194,7 @@ module tanglang_l1t
   // Lookup to tags and set state
   logic                    tag_read_enable;
   logic [SET_BITS-1:0]     tag_read_set;
+  logic                    request_valid;
   logic [SET_BITS-1:0]     request_set;
   logic [TAG_BITS-1:0]     request_tag;
   logic [WAYS-1:0]         way_match;
@@ -206,12 +207,9 @@ module tanglang_l1t
   logic [WAYS*SECTORS-1:0] held_valid;
   logic [WAYS-1:0]         held_lock;
   logic [2:0]              held_lru;
-  logic                    touch_valid;
-  logic [1:0]              touch_way;
-  logic                    lock_valid;
-  logic [1:0]              lock_way;
-  logic                    clear_valid;
-  logic [1:0]              clear_way;
+  logic [WAYS-1:0]         touch_ways;
+  logic [WAYS-1:0]         lock_ways;
+  logic [WAYS-1:0]         clear_ways;
   logic                    clear_all;
 
   // Waiters and misses
@@ -235,10 +233,11 @@ module tanglang_l1t
   logic [SECTORS-1:0]      c_sectors;
   payload_t                c_payload;
   logic                    stall;
-  logic                    read_valid;
-  logic [SET_BITS-1:0]     read_set;
-  logic [1:0]              read_way;
-  logic [COLUMNS-1:0]      read_columns;
+  logic                    hit_valid;
+  logic [SET_BITS-1:0]     hit_set;
+  logic [1:0]              hit_way;
+  logic [COLUMNS-1:0]      hit_columns;
+  logic                    drain_read;
   logic                    replay;
   logic [1023:0]           line_data;
   payload_t                waiter_payload;
@@ -336,6 +335,7 @@ module tanglang_l1t
     .drop_all          (drop_all),
     .tag_read_enable   (tag_read_enable),
     .tag_read_set      (tag_read_set),
+    .request_valid     (request_valid),
     .request_set       (request_set),
     .request_tag       (request_tag),
     .way_match         (way_match),
@@ -346,12 +346,9 @@ module tanglang_l1t
     .held_valid        (held_valid),
     .held_lock         (held_lock),
     .held_lru          (held_lru),
-    .touch_valid       (touch_valid),
-    .touch_way         (touch_way),
-    .lock_valid        (lock_valid),
-    .lock_way          (lock_way),
-    .clear_valid       (clear_valid),
-    .clear_way         (clear_way),
+    .touch_ways        (touch_ways),
+    .lock_ways         (lock_ways),
+    .clear_ways        (clear_ways),
     .clear_all         (clear_all),
     .slot_available    (slot_available),
     .append_valid      (append_valid),
@@ -474,13 +471,11 @@ module tanglang_l1t
     .held_valid   (held_valid),
     .held_lock    (held_lock),
     .held_lru     (held_lru),
+    .update_valid (request_valid),
     .update_set   (request_set),
-    .touch_valid  (touch_valid),
-    .touch_way    (touch_way),
-    .lock_valid   (lock_valid),
-    .lock_way     (lock_way),
-    .clear_valid  (clear_valid),
-    .clear_way    (clear_way),
+    .touch_ways   (touch_ways),
+    .lock_ways    (lock_ways),
+    .clear_ways   (clear_ways),
     .clear_all    (clear_all),
     .fill_valid   (fill_set_valid),
     .fill_set     (f2_set),
@@ -604,10 +599,13 @@ module tanglang_l1t
     .clk          (clk_group[1]),
     .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
-    .read_valid   (read_valid),
-    .read_set     (read_set),
-    .read_way     (read_way),
-    .read_columns (read_columns),
+    .hit_valid    (hit_valid),
+    .hit_set      (hit_set),
+    .hit_way      (hit_way),
+    .hit_columns  (hit_columns),
+    .drain_read   (drain_read),
+    .drain_set    (drain_set),
+    .drain_way    (drain_way),
     .fill_valid   (fill_accept),
     .fill_set     (f2_set),
     .fill_way     (f2_way),
@@ -628,13 +626,12 @@ module tanglang_l1t
     .c_payload      (c_payload),
     .drain_ready    (drain_ready),
     .drain_deadline (drain_deadline),
-    .drain_set      (drain_set),
-    .drain_way      (drain_way),
     .drain_issue    (drain_issue),
-    .read_valid     (read_valid),
-    .read_set       (read_set),
-    .read_way       (read_way),
-    .read_columns   (read_columns),
+    .hit_valid      (hit_valid),
+    .hit_set        (hit_set),
+    .hit_way        (hit_way),
+    .hit_columns    (hit_columns),
+    .drain_read     (drain_read),
     .replay         (replay),
     .stall          (stall),
     .line_data      (line_data),
