@@ -243,6 +243,7 @@ package l1t_ref_pkg;
     l1t_fill         pending [$];
     int              latency;
     int              fill_interval;
+    bit              duplicate_next;
     int              jitter;
     bit              shuffle;
     longint          last_fill_cycle;
@@ -261,6 +262,7 @@ package l1t_ref_pkg;
       fill_interval = 4;
       jitter = 0;
       shuffle = 1'b0;
+      duplicate_next = 1'b0;
       last_fill_cycle = -1000;
       mshr_entries = 128;
       mshr_limit = 128;
@@ -406,6 +408,11 @@ package l1t_ref_pkg;
       fill = pending[pick];
       pending.delete(pick);
       last_fill_cycle = cycle;
+      // Repeat a good fill right behind it, which the cache must drop
+      if (duplicate_next && !fill.bad) begin
+        inject_bad(fill.id, fill.sector, cycle + 1);
+        duplicate_next = 1'b0;
+      end
       return fill;
     endfunction
 

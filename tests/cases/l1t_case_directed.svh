@@ -39,6 +39,20 @@
     foreach (lines[i]) send_load(lines[i], 4'b1111, "same set again");
     wait_quiet(5000, "reload of one set");
     foreach (lines[i]) expect_misses(lines[i], 1, "four lines of one set stay resident");
+
+    // Vary the gap so that the second miss meets the first one's tag write
+    for (int gap = 0; gap <= 4; gap++) begin
+      lines.delete();
+      for (int i = 0; i < 2; i++) lines.push_back(make_line(28'h0018 + i, 112 + gap));
+      send_load(lines[0], 4'b1111, "first of a row");
+      wait_sent();
+      cycles(gap);
+      send_load(lines[1], 4'b1111, "second of a row");
+      wait_quiet(5000, "two misses to one row");
+      foreach (lines[i]) send_load(lines[i], 4'b1111, "row again");
+      wait_quiet(5000, "row again");
+      foreach (lines[i]) expect_misses(lines[i], 1, $sformatf("two lines of one row, %0d cycles apart", gap));
+    end
   endtask
 
   // A load right behind an invalidate of its line misses and sees new data

@@ -176,6 +176,17 @@
     reg_write(REG_STATUS, 32'h1);
     expect_fill_error(1'b0, "FILL_ERROR cleared");
 
+    // A fill repeated in the next cycle
+    set_l2(100, 1);
+    line = make_line(28'h5021, 34);
+    send_load(line, 4'b1111, "entry for a repeated fill");
+    wait_misses(line, 1);
+    l2.duplicate_next = 1'b1;
+    wait_quiet(5000, "repeated fill");
+    expect_fill_error(1'b1, "fill repeated in the next cycle");
+    reg_write(REG_STATUS, 32'h1);
+    set_l2(400, 4);
+
     // MSHR_IN_USE counts entries, also above a lowered limit
     note("registers: MSHR_IN_USE and MSHR_LIMIT");
     set_l2(1500, 4);

@@ -107,6 +107,7 @@
 
   task run_reset_core();
     line_t pool [$];
+    int misses_before [$];
     make_pool(pool, 40, 8, 3, 28'h0500);
     set_l2(60, 2, 20, 1'b1);
     set_mshr_limit(6);
@@ -115,6 +116,22 @@
     // Counters and FILL_ERROR must clear
     send_bad_fill(mshr_entries + 3, 1);
     reg_expect(REG_STATUS, 32'h1, 32'h1, "after a bad fill");
+
+    // Tags survive a core reset, but every line must miss after it
+    note("resets: idle core reset, then every resident line misses");
+    warm_lines(pool);
+    foreach (pool[i]) misses_before.push_back(misses_of(pool[i]));
+    random_phase();
+    fork
+      pulse_core_reset(40.0);
+      begin
+        // Offer the loads while the reset is still asserted
+        #5.0;
+        foreach (pool[i]) send_load(pool[i], 4'b1111, "after idle reset");
+      end
+    join
+    wait_quiet(20000, "loads after an idle core reset");
+    foreach (pool[i]) expect_misses(pool[i], misses_before[i] + 1, "first load after a core reset");
 
     core_reset_in_traffic(pool, 40.0, 1'b0, 6);
     core_reset_in_traffic(pool, 120.0, 1'b1, 6);

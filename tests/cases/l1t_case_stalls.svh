@@ -96,6 +96,7 @@
     stall_waiter_store(hot);
     stall_miss_backpressure(hot);
     stall_locked_set();
+    case_drain_under_hits(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
   endtask
