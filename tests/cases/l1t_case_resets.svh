@@ -241,6 +241,8 @@
     real start_ns;
     real done_ns;
     real reset_ns;
+    real access_ns;
+    int steps;
     longint expected;
     make_pool(pool, 80, 8, 3, 28'h0900);
     set_l2(50, 2, 10, 1'b1);
@@ -274,23 +276,29 @@
       check_counters("after both resets");
     end
 
-    // Sweep the core reset over a core-side read
-    note("resets: core reset swept over a core-side access");
-    for (int step = 0; step < 24; step++) begin
-      offset_ns = 2.5 * step;
+    // Time a plain core-side read, then sweep each reset over it in steps that drift against both clocks
+    @(negedge pins.pclk);
+    start_ns = $realtime;
+    reg_read(REG_COUNTER_BASE, data);
+    access_ns = $realtime - start_ns;
+    steps = int'((access_ns + 15.0) / 1.3);
+    note($sformatf("resets: core reset swept over a %0.1f ns core-side access in %0d steps", access_ns, steps));
+    for (int step = 0; step < steps; step++) begin
+      offset_ns = 1.3 * step - 5.0;
       for (int i = 0; i < 3; i++) send_load(pool[$urandom_range(pool.size() - 1)], 4'b1111, "before sweep");
       wait_quiet(5000, "loads before sweep");
       expected = count_loads;
       fork
+        // The transfer's setup phase starts one APB period after the first falling edge
         begin
           @(negedge pins.pclk);
-          start_ns = $realtime;
+          start_ns = $realtime + 10.0;
           apb_transfer(1'b0, REG_COUNTER_BASE, '0, data, slverr, completed, waits);
           done_ns = $realtime;
         end
         begin
           @(negedge pins.pclk);
-          #(offset_ns + 0.37);
+          #(10.0 + offset_ns + 0.37);
           reset_ns = $realtime;
           pulse_core_reset(40.0);
         end
@@ -304,7 +312,7 @@
       end else if (!slverr && data != 32'(expected)) begin
         fail($sformatf("core reset %0.1f ns into a core-side read: data %08h, expected %08h", offset_ns, data,
                        32'(expected)));
-      end else if (!slverr && done_ns - 5.0 - reset_ns >= 30.0) begin
+      end else if (!slverr && reset_ns >= start_ns && done_ns - 5.0 - reset_ns >= 30.0) begin
         fail($sformatf("core reset %0.1f ns into a core-side read: normal completion %0.1f ns after the reset",
                        offset_ns, done_ns - 5.0 - reset_ns));
       end
@@ -313,10 +321,9 @@
       functional_sweep_check(pool);
     end
 
-    // Sweep the APB reset over a core-side read
-    note("resets: APB reset swept over a core-side access");
-    for (int step = 0; step < 24; step++) begin
-      offset_ns = 2.5 * step;
+    note($sformatf("resets: APB reset swept over a core-side access in %0d steps", steps));
+    for (int step = 0; step < steps; step++) begin
+      offset_ns = 1.3 * step;
       fork
         begin
           @(negedge pins.pclk);
@@ -324,7 +331,7 @@
         end
         begin
           @(negedge pins.pclk);
-          #(offset_ns + 0.41);
+          #(10.0 + offset_ns + 0.41);
           pulse_apb_reset(40.0);
         end
       join
@@ -336,8 +343,8 @@
 
     // Sweep both resets together over a core-side write
     note("resets: both resets swept over a core-side write");
-    for (int step = 0; step < 8; step++) begin
-      offset_ns = 6.5 * step;
+    for (int step = 0; step < steps / 3; step++) begin
+      offset_ns = 3.9 * step;
       fork
         begin
           @(negedge pins.pclk);
@@ -345,7 +352,7 @@
         end
         begin
           @(negedge pins.pclk);
-          #(offset_ns + 0.29);
+          #(10.0 + offset_ns + 0.29);
           fork
             pulse_core_reset(40.0);
             pulse_apb_reset(40.0);

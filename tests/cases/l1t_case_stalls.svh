@@ -1,15 +1,26 @@
 // Stall cases
 
+  // The case must really have stalled loads
+  task expect_retried(longint earlier, string what);
+    longint after;
+    read_counter(EVENT_RETRY, after);
+    if (after <= earlier) fail($sformatf("%s: no load entered the retry queue", what));
+    else note($sformatf("stalls: %0d retries in %s", after - earlier, what));
+  endtask
+
   // New full lines among hits at a lowered MSHR limit and a 512-cycle L2
   task stall_mshr_limit_48(line_t hot [$]);
     int stream_index;
+    longint retries;
     note("stalls: MSHR limit 48 with a 512-cycle L2");
+    read_counter(EVENT_RETRY, retries);
     set_mshr_limit(48);
     set_l2(512, 4);
     hit_latency_max = 0;
     stream_index = 0;
     offer_stream(hot, 2500, 4, 4'b1111, stream_index, 32, 96, 28'h3000, "limit 48");
     wait_quiet(20000, "MSHR limit 48");
+    expect_retried(retries, "MSHR limit 48");
     $display("FIGURE limit48_hit_latency_max %0d", hit_latency_max);
     set_mshr_limit(mshr_entries);
   endtask
@@ -34,7 +45,9 @@
   // More waiting loads than the waiter store holds
   task stall_waiter_store(line_t hot [$]);
     line_t lines [$];
+    longint retries;
     note("stalls: full waiter store");
+    read_counter(EVENT_RETRY, retries);
     for (int i = 0; i < 8; i++) lines.push_back(make_line(28'h3800, 64 + i));
     set_l2(1200, 4);
     for (int i = 0; i < 320; i++) begin
@@ -42,6 +55,7 @@
       else send(pool_load(lines, random_sectors(), "waiter"));
     end
     wait_quiet(30000, "full waiter store");
+    expect_retried(retries, "full waiter store");
     foreach (lines[i]) begin
       if (misses_of(lines[i]) > 4) fail($sformatf("line %09h took %0d misses for one entry", lines[i],
                                                   misses_of(lines[i])));
@@ -52,7 +66,9 @@
   task stall_miss_backpressure(line_t hot [$]);
     line_t pool [$];
     longint stop;
+    longint retries;
     note("stalls: miss backpressure");
+    read_counter(EVENT_RETRY, retries);
     make_pool(pool, 80, 24, 2, 28'h3C00);
     set_l2(40, 4, 30, 1'b1);
     miss_stall_every = 700;
@@ -68,12 +84,15 @@
     miss_stall_every = 0;
     miss_stall_cycles = 0;
     wait_quiet(20000, "miss backpressure");
+    expect_retried(retries, "miss backpressure");
   endtask
 
   // Five misses to one set of four ways
   task stall_locked_set();
     line_t lines [$];
+    longint retries;
     note("stalls: five misses to one set");
+    read_counter(EVENT_RETRY, retries);
     set_l2(300, 4);
     for (int round = 0; round < 3; round++) begin
       lines.delete();
@@ -82,6 +101,7 @@
       foreach (lines[i]) send_load(lines[i], 4'b0001, "locked set again");
       wait_quiet(20000, "locked set");
     end
+    expect_retried(retries, "locked sets");
   endtask
 
   task run_stalls();
