@@ -79,6 +79,8 @@ module l1t_drain
   logic                 pick_found;
   logic [MSHR_ENTRIES-1:0] candidates;
   logic                 walk_settled_q;
+  logic                 handoff;
+  logic                 walk_waiting;
   logic                 walk_next_valid;
   logic [SLOT_BITS-1:0] walk_next_waiter;
 
@@ -120,19 +122,35 @@ module l1t_drain
     end
   end
 
-  // Walk the lowest entry that waits to drain and is not in the first-waiter register
+  // Pick the lowest entry that waits to drain and is held by neither register, one cycle ahead of the walk
   for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_candidate
-    assign candidates[i] = draining[i] && !(first_valid_q && first_id_q == ID_BITS'(i));
+    assign candidates[i] = draining[i] && !(first_valid_q && first_id_q == ID_BITS'(i))
+                           && !(walk_valid_q && walk_id_q == ID_BITS'(i));
   end
 
-  assign pick_found = |candidates;
-  assign pick_id = encode(lowest_set(256'(candidates)));
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      pick_found <= 1'b0;
+    end else begin
+      pick_found <= |candidates;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_id <= encode(lowest_set(256'(candidates)));
+  end
+
+  // An idle walk takes the rest of a first waiter's list straight from the first-waiter register
+  assign handoff = first_issue && !last;
 
   always_comb begin
     walk_next_valid = walk_valid_q;
     walk_next_waiter = walk_waiter_q;
     if (walk_issue) begin
       walk_next_valid = !last;
+      walk_next_waiter = next_waiter;
+    end else if (!walk_valid_q && handoff) begin
+      walk_next_valid = 1'b1;
       walk_next_waiter = next_waiter;
     end else if (!walk_valid_q) begin
       walk_next_valid = pick_found;
@@ -152,7 +170,12 @@ module l1t_drain
 
   always_ff @(posedge clk) begin
     walk_waiter_q <= walk_next_waiter;
-    if (!walk_valid_q) begin
+    if (!walk_valid_q && handoff) begin
+      walk_id_q   <= first_id_q;
+      walk_tail_q <= first_tail_q;
+      walk_set_q  <= first_set_q;
+      walk_way_q  <= first_way_q;
+    end else if (!walk_valid_q) begin
       walk_id_q   <= pick_id;
       walk_tail_q <= pick_tail;
       walk_set_q  <= pick_set;
@@ -173,18 +196,20 @@ module l1t_drain
   assign next_bank = first_load ? complete_head[7:6]
                    : ((first_valid_q && !first_issue) ? first_waiter_q[7:6] : walk_next_waiter[7:6]);
 
-  // Count the D edges at which the walk's response was ready and got no slot
+  // Count the D edges at which the walk had a response waiting and sent none
+  assign walk_waiting = (walk_valid_q || pick_found) && !walk_issue;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       wait_count_q <= 3'd0;
-    end else if (walk_issue || !walk_valid_q) begin
-      wait_count_q <= 3'd0;
-    end else begin
+    end else if (walk_waiting) begin
       wait_count_q <= wait_count_q + 3'd1;
+    end else begin
+      wait_count_q <= 3'd0;
     end
   end
 
-  assign withhold_starved = walk_valid_q && !walk_issue && wait_count_q == 3'd7;
+  assign withhold_starved = walk_waiting && wait_count_q == 3'd7;
   assign withhold_first = complete_predicted && !slot_certain;
   assign withhold_tag = unwritten_done;
 

@@ -81,6 +81,8 @@ module l1t_mshr
 );
 
   localparam int INDEX_BITS = $clog2(MSHR_ENTRIES);
+  localparam int SEARCH_COPIES = 4;
+  localparam int SEARCH_GROUP = (MSHR_ENTRIES + SEARCH_COPIES - 1) / SEARCH_COPIES;
 
   typedef struct packed {
     logic [LINE_BITS-1:0] line;
@@ -102,7 +104,12 @@ module l1t_mshr
   logic [MSHR_ENTRIES-1:0] alloc_vector;
   logic [MSHR_ENTRIES-1:0] done_unwritten;
   logic [MSHR_ENTRIES-1:0] alloc_candidates;
-  logic [LINE_BITS-1:0]    search_line_q;
+  logic [MSHR_ENTRIES-1:0] next_candidates;
+  logic [7:0]              limit_q;
+  logic                    entry_free_q;
+  logic                    freed_allowed;
+  logic [LINE_BITS-1:0]    search_line_q [SEARCH_COPIES];
+  logic [MSHR_ENTRIES-1:0] freeing;
   logic [7:0]              in_use_q;
   entry_t                  found_entry;
   entry_t                  fill_entry;
@@ -115,27 +122,40 @@ module l1t_mshr
   logic                    direct_free;
   logic [ID_BITS-1:0]      free_id;
 
-  // Keep a private copy of Q's line to drive the comparators
+  // Drive the comparators from four copies of Q's line, each for a quarter of the entries, to split the
+  // 4,480-load fan-out
   always_ff @(posedge clk) begin
     if (search_load) begin
-      search_line_q <= search_line;
-    end
-  end
-
-  // Register the match vector; an entry allocated at this edge matches only through the bypass
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      match_q <= '0;
-    end else if (match_load) begin
-      for (int i = 0; i < MSHR_ENTRIES; i++) begin
-        match_q[i] <= (valid_q[i] && entry_q[i].line == search_line_q)
-                      || (alloc_valid && bypass_same_line && alloc_vector[i]);
+      for (int c = 0; c < SEARCH_COPIES; c++) begin
+        search_line_q[c] <= search_line;
       end
     end
   end
 
-  // Qualify the match by the current valid flags and select the entry
-  assign found_vector = match_q & valid_q;
+  // Register the match vector; an entry allocated at this edge matches only through the bypass. An entry
+  // that frees leaves the vector at once, which is C's check of the current valid flag, moved before the
+  // register so that C starts from a flop.
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_freeing
+    assign freeing[i] = free_valid && free_id == ID_BITS'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      match_q <= '0;
+    end else begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        if (match_load) begin
+          match_q[i] <= (valid_q[i] && !freeing[i] && entry_q[i].line == search_line_q[i / SEARCH_GROUP])
+                        || (alloc_valid && bypass_same_line && alloc_vector[i]);
+        end else if (freeing[i]) begin
+          match_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Select the entry
+  assign found_vector = match_q;
   assign found = |found_vector;
 
   assign found_id = encode(256'(found_vector));
@@ -155,14 +175,27 @@ module l1t_mshr
   assign found_draining = found_entry.draining;
   assign found_tail = found_entry.tail;
 
-  // Allocate the lowest free entry below the limit
+  // Allocate the lowest free entry below the limit. The limit is registered here, and whether an entry is
+  // free is registered from the next state, so C's decision starts from a flop; both use the same limit.
   for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_allowed
-    assign alloc_candidates[i] = !valid_q[i] && 8'(i) < limit;
+    assign alloc_candidates[i] = !valid_q[i] && 8'(i) < limit_q;
+    assign next_candidates[i] = !valid_q[i] && 8'(i) < limit;
   end
 
   assign alloc_vector = MSHR_ENTRIES'(lowest_set(256'(alloc_candidates)));
   assign alloc_id = encode(256'(alloc_vector));
-  assign entry_free = |alloc_candidates;
+  assign entry_free = entry_free_q;
+  assign freed_allowed = free_valid && free_id < limit;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      limit_q <= 8'd0;
+      entry_free_q <= 1'b0;
+    end else begin
+      limit_q <= limit;
+      entry_free_q <= (alloc_valid ? |(next_candidates & ~alloc_vector) : |next_candidates) || freed_allowed;
+    end
+  end
 
   // Read ports for F1, the drain and the free
   assign fill_entry = entry_q[INDEX_BITS'(fill_read_id)];
@@ -210,7 +243,7 @@ module l1t_mshr
       for (int i = 0; i < MSHR_ENTRIES; i++) begin
         if (alloc_valid && alloc_vector[i]) begin
           valid_q[i] <= 1'b1;
-        end else if (free_valid && free_id == ID_BITS'(i)) begin
+        end else if (freeing[i]) begin
           valid_q[i] <= 1'b0;
         end
       end
@@ -266,6 +299,9 @@ module l1t_mshr
   end
 
   assign in_use = in_use_q;
+
+  // Check that an allocation always finds its entry
+  alloc_has_entry: assert property (@(posedge clk) disable iff (!core_reset_n) alloc_valid |-> |alloc_vector);
 
   // Check that at most one entry holds the line
   one_entry_per_line: assert property (@(posedge clk) disable iff (!core_reset_n) $onehot0(found_vector));
