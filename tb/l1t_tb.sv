@@ -251,6 +251,7 @@ class l1t_bench;
 
   // Monitor at every core edge
   task monitor_edge(longint now);
+    string where;
     l1t_request done;
     int latency;
     bit suspect;
@@ -274,9 +275,11 @@ class l1t_bench;
 
     // Outputs must rest while the core is held in reset
     if (core_in_reset && (core_reset_edges >= 2 || core_release_edges > 0)) begin
-      if (pins.req_ready !== 1'b0) fail("req_ready is high while the core is in reset");
-      if (pins.rsp_valid !== 1'b0) fail("rsp_valid is high while the core is in reset");
-      if (pins.miss_valid !== 1'b0) fail("miss_valid is high while the core is in reset");
+      where = $sformatf("while the core is in reset (edge %0d after rst_n fell, %0d after it rose)", core_reset_edges,
+                        core_release_edges);
+      if (pins.req_ready !== 1'b0) fail({"req_ready is high ", where});
+      if (pins.rsp_valid !== 1'b0) fail({"rsp_valid is high ", where});
+      if (pins.miss_valid !== 1'b0) fail({"miss_valid is high ", where});
       if (pins.fill_valid === 1'b1) fills_in_reset++;
       miss_prev_stalled = 1'b0;
       return;
@@ -800,15 +803,25 @@ class l1t_bench;
     join_none
   endtask
 
-  function void set_rst_n(logic level);
+  // Clock edges lie on a 10 ps grid, so a reset pin moves 5 ps off it to avoid a tie with an edge
+  task off_grid();
+    longint ps;
+    ps = longint'($realtime * 1000.0);
+    if (ps % 10 == 0) #0.005;
+  endtask
+
+  task set_rst_n(logic level);
+    off_grid();
+    if (trace) note($sformatf("rst_n %0d at %0.3f ns", level, $realtime));
     slow.rst_n = level;
     push_pins();
-  endfunction
+  endtask
 
-  function void set_presetn(logic level);
+  task set_presetn(logic level);
+    off_grid();
     slow.presetn = level;
     push_pins();
-  endfunction
+  endtask
 
   task pulse_apb_reset(real length_ns);
     set_presetn(1'b0);

@@ -253,7 +253,8 @@
     set_l2(100, 4);
   endtask
 
-  // Hits every cycle while an entry with many waiters drains
+  // Hits every cycle while an entry with many waiters drains, alone or with a second entry completing
+  // behind it, with the hit stream started at different phases
   task case_drain_under_hits(line_t hot [$]);
     line_t line;
     line_t other;
@@ -261,7 +262,7 @@
     l1t_request request;
     note("directed: steady hits while an entry with many waiters drains");
     set_l2(300, 4);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 10; round++) begin
       line = make_line(28'h00C0 + round, 94);
       other = make_line(28'h00C0 + round, 95);
       dests.delete();
@@ -269,11 +270,12 @@
         request = make_load(line, 4'b1111, "waiter");
         dests.push_back(request.dest);
         send(request);
-        if (round == 1) send_load(other, 4'b1111, "second entry");
+        if (round > 0) send_load(other, 4'b1111, "second entry");
       end
       wait_sent();
       track_drain(dests);
-      offer_hits(hot, 500, "hit during drain");
+      cycles(round);
+      offer_hits(hot, 700, "hit during drain");
       wait_quiet(5000, "drain under hits");
       if (drain_active) fail("not every tracked waiter was answered");
       drain_active = 1'b0;
