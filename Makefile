@@ -12,7 +12,7 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT     = build/signoff
 
 .DEFAULT_GOAL := help
-.PHONY: help ci bench function early floorplan-check signoff signoff-func signoff-shift
+.PHONY: help ci bench function flow-slack early floorplan-check signoff signoff-func signoff-shift
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -38,7 +38,11 @@ early: place
 floorplan-check: place
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --allow-unstitched
 
-ci: function early floorplan-check
+# Slack that the flow reports after placement, against the pending list
+flow-slack: place
+	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place
+
+ci: function flow-slack early floorplan-check
 
 # Whole sign-off of both modes
 signoff-func:
