@@ -42,6 +42,20 @@ module l1t_sector_state
   row_t state_q [SETS];
   row_t held_q;
   row_t request_row;
+  row_t array_row;
+
+  // Updates of the last edge, which the array takes one cycle late
+  logic                delayed_update_valid_q;
+  logic [SET_BITS-1:0] delayed_update_set_q;
+  row_t                delayed_row_q;
+  logic                delayed_fill_valid_q;
+  logic [SET_BITS-1:0] delayed_fill_set_q;
+  logic [1:0]          delayed_fill_way_q;
+  logic [1:0]          delayed_fill_sector_q;
+  logic                delayed_clear_all_q;
+  logic                delayed_free_valid_q;
+  logic [SET_BITS-1:0] delayed_free_set_q;
+  logic [1:0]          delayed_free_way_q;
 
   // Apply the fill, free and invalidate-all updates of this edge to one set; an invalidate beats a fill
   function automatic row_t row_other(row_t row, logic [SET_BITS-1:0] set);
@@ -55,6 +69,26 @@ module l1t_sector_state
     end
     if (free_valid && free_set == set) begin
       result.lock[free_way] = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // Apply the registered updates of the last edge to one array row
+  function automatic row_t row_delayed(row_t row, logic [SET_BITS-1:0] set);
+    row_t result;
+    result = row;
+    if (delayed_update_valid_q && delayed_update_set_q == set) begin
+      result = delayed_row_q;
+    end else begin
+      if (delayed_fill_valid_q && delayed_fill_set_q == set) begin
+        result.valid[SECTORS*delayed_fill_way_q + 32'(delayed_fill_sector_q)] = 1'b1;
+      end
+      if (delayed_clear_all_q) begin
+        result.valid = '0;
+      end
+      if (delayed_free_valid_q && delayed_free_set_q == set) begin
+        result.lock[delayed_free_way_q] = 1'b0;
+      end
     end
     return result;
   endfunction
@@ -83,9 +117,11 @@ module l1t_sector_state
     return result;
   endfunction
 
-  // The held row always equals the array row of the request's set, so C's late updates are applied to it
-  // once and the result is written back to that set. The array rows and the stall see only early selects.
+  // The held row always equals the state of the request's set, so C's late updates are applied to it once.
+  // The array rows lag one edge behind and take every update from registers, which keeps C's decision and
+  // the free off their 2,944 enables; a read of the array applies the registered updates first.
   assign request_row = row_request(held_q);
+  assign array_row = row_delayed(state_q[capture_set], capture_set);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -95,18 +131,39 @@ module l1t_sector_state
       held_q <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        if (update_valid && update_set == SET_BITS'(s)) begin
-          state_q[s] <= request_row;
-        end else begin
-          state_q[s] <= row_other(state_q[s], SET_BITS'(s));
-        end
+        state_q[s] <= row_delayed(state_q[s], SET_BITS'(s));
       end
       if (hold || (update_valid && capture_set == update_set)) begin
         held_q <= request_row;
       end else begin
-        held_q <= row_other(state_q[capture_set], capture_set);
+        held_q <= row_other(array_row, capture_set);
       end
     end
+  end
+
+  // Register this edge's updates for the array
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      delayed_update_valid_q <= 1'b0;
+      delayed_fill_valid_q <= 1'b0;
+      delayed_clear_all_q <= 1'b0;
+      delayed_free_valid_q <= 1'b0;
+    end else begin
+      delayed_update_valid_q <= update_valid;
+      delayed_fill_valid_q <= fill_valid;
+      delayed_clear_all_q <= clear_all;
+      delayed_free_valid_q <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delayed_update_set_q <= update_set;
+    delayed_row_q <= request_row;
+    delayed_fill_set_q <= fill_set;
+    delayed_fill_way_q <= fill_way;
+    delayed_fill_sector_q <= fill_sector;
+    delayed_free_set_q <= free_set;
+    delayed_free_way_q <= free_way;
   end
 
   assign held_valid = held_q.valid;
