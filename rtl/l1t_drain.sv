@@ -39,10 +39,11 @@ module l1t_drain
   input  logic [SLOT_BITS-1:0]    next_waiter,
 
   // List head and end
+  output logic [ID_BITS-1:0]      first_id,
+  output logic [ID_BITS-1:0]      walk_id,
   output logic                    head_valid,
-  output logic [ID_BITS-1:0]      head_id,
   output logic                    drained_valid,
-  output logic [ID_BITS-1:0]      drained_id,
+  output logic                    drained_first,
 
   // Bank that the drain reads in the next cycle
   output logic                    next_bank_valid,
@@ -61,6 +62,7 @@ module l1t_drain
   logic [SET_BITS-1:0]  first_set_q;
   logic [1:0]           first_way_q;
   logic [1:0]           first_age_q;
+  logic                 first_last_q;
 
   logic                 walk_valid_q;
   logic [ID_BITS-1:0]   walk_id_q;
@@ -71,7 +73,6 @@ module l1t_drain
   logic [2:0]           wait_count_q;
 
   logic                 use_first;
-  logic [SLOT_BITS-1:0] tail;
   logic                 last;
   logic                 first_issue;
   logic                 walk_issue;
@@ -87,10 +88,9 @@ module l1t_drain
   // Serve a first waiter ahead of the list in progress
   assign use_first = first_valid_q;
   assign waiter = use_first ? first_waiter_q : walk_waiter_q;
-  assign tail = use_first ? first_tail_q : walk_tail_q;
   assign set = use_first ? first_set_q : walk_set_q;
   assign way = use_first ? first_way_q : walk_way_q;
-  assign last = waiter == tail;
+  assign last = use_first ? first_last_q : walk_waiter_q == walk_tail_q;
 
   // A walk entry reads from its second cycle on, so the bank that C avoids never waits on the pick
   assign ready = first_valid_q || (walk_valid_q && walk_settled_q);
@@ -117,6 +117,7 @@ module l1t_drain
       first_set_q    <= complete_set;
       first_way_q    <= complete_way;
       first_age_q    <= 2'd0;
+      first_last_q   <= complete_head == complete_tail;
     end else if (first_age_q != 2'd2) begin
       first_age_q <= first_age_q + 2'd1;
     end
@@ -185,11 +186,12 @@ module l1t_drain
 
   // Leave the rest of a first waiter's list to the walk
   assign head_valid = first_issue && !last;
-  assign head_id = first_id_q;
 
   // Report the end of a list, so the entry can free
   assign drained_valid = issue && last;
-  assign drained_id = use_first ? first_id_q : walk_id_q;
+  assign drained_first = use_first;
+  assign first_id = first_id_q;
+  assign walk_id = walk_id_q;
 
   // Bank that the drain reads in the next cycle
   assign next_bank_valid = first_load || (first_valid_q && !first_issue) || (walk_valid_q && walk_next_valid);

@@ -68,11 +68,12 @@ module l1t_mshr
   output logic [SLOT_BITS-1:0]    pick_tail,
   output logic [SET_BITS-1:0]     pick_set,
   output logic [1:0]              pick_way,
+  input  logic [ID_BITS-1:0]      first_id,
+  input  logic [ID_BITS-1:0]      walk_id,
   input  logic                    head_valid,
-  input  logic [ID_BITS-1:0]      head_id,
   input  logic [SLOT_BITS-1:0]    head_value,
   input  logic                    drained_valid,
-  input  logic [ID_BITS-1:0]      drained_id,
+  input  logic                    drained_first,
   output logic                    free_valid,
   output logic [SET_BITS-1:0]     free_set,
   output logic [1:0]              free_way,
@@ -114,13 +115,22 @@ module l1t_mshr
   entry_t                  found_entry;
   entry_t                  fill_entry;
   entry_t                  pick_entry;
-  entry_t                  drained_entry;
-  entry_t                  late_entry;
+  entry_t                  first_entry;
+  entry_t                  walk_entry;
+  logic [MSHR_ENTRIES-1:0] first_vector;
+  logic [MSHR_ENTRIES-1:0] walk_vector;
+  logic [MSHR_ENTRIES-1:0] drained_vector;
   logic [MSHR_ENTRIES-1:0] late_vector;
-  logic                    late_found;
+  logic [MSHR_ENTRIES-1:0] late_candidates;
+  logic [MSHR_ENTRIES-1:0] late_pick;
   logic [ID_BITS-1:0]      late_id;
+  logic                    late_valid_q;
+  logic [MSHR_ENTRIES-1:0] late_vector_q;
+  logic [ID_BITS-1:0]      late_id_q;
+  logic [SET_BITS-1:0]     late_set_q;
+  logic [1:0]              late_way_q;
   logic                    direct_free;
-  logic [ID_BITS-1:0]      free_id;
+  logic                    late_free;
 
   // Drive the comparators from four copies of Q's line, each for a quarter of the entries, to split the
   // 4,480-load fan-out
@@ -136,7 +146,7 @@ module l1t_mshr
   // that frees leaves the vector at once, which is C's check of the current valid flag, moved before the
   // register so that C starts from a flop.
   for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_freeing
-    assign freeing[i] = free_valid && free_id == ID_BITS'(i);
+    assign freeing[i] = (direct_free && drained_vector[i]) || (late_free && late_vector_q[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -185,7 +195,8 @@ module l1t_mshr
   assign alloc_vector = MSHR_ENTRIES'(lowest_set(256'(alloc_candidates)));
   assign alloc_id = encode(256'(alloc_vector));
   assign entry_free = entry_free_q;
-  assign freed_allowed = free_valid && free_id < limit;
+  assign freed_allowed = direct_free ? (drained_first ? first_id < limit : walk_id < limit)
+                                     : (late_free && late_id_q < limit);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -201,7 +212,8 @@ module l1t_mshr
   assign fill_entry = entry_q[INDEX_BITS'(fill_read_id)];
   assign fill_valid = valid_q[INDEX_BITS'(fill_read_id)] && fill_read_id < ID_BITS'(MSHR_ENTRIES);
   assign pick_entry = entry_q[INDEX_BITS'(pick_id)];
-  assign drained_entry = entry_q[INDEX_BITS'(drained_id)];
+  assign first_entry = entry_q[INDEX_BITS'(first_id)];
+  assign walk_entry = entry_q[INDEX_BITS'(walk_id)];
 
   assign fill_set = fill_entry.line[SET_BITS-1:0];
   assign fill_way = fill_entry.way;
@@ -223,17 +235,44 @@ module l1t_mshr
 
   assign unwritten_done = |done_unwritten;
 
+  // Decode both drain registers from their flops, so the drain's late choice only selects
+  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_drained
+    assign first_vector[i] = first_id == ID_BITS'(i);
+    assign walk_vector[i] = walk_id == ID_BITS'(i);
+    assign drained_vector[i] = drained_first ? first_vector[i] : walk_vector[i];
+  end
+
   // Free at the last waiter's D edge, or later once the tag is written
-  assign direct_free = drained_valid && drained_entry.tag_written;
+  assign direct_free = drained_valid && (drained_first ? first_entry.tag_written : walk_entry.tag_written);
 
-  assign late_found = |late_vector;
-  assign late_id = encode(lowest_set(256'(late_vector)));
-  assign late_entry = entry_q[INDEX_BITS'(late_id)];
+  // Register the pick of a done entry for a later free. The pick never takes the entry that it holds, which
+  // may free at this edge; one left out this way is picked again in the cycle after.
+  assign late_candidates = late_vector & ~late_vector_q;
+  assign late_pick = MSHR_ENTRIES'(lowest_set(256'(late_candidates)));
 
-  assign free_valid = direct_free || late_found;
-  assign free_id = direct_free ? drained_id : late_id;
-  assign free_set = direct_free ? drained_entry.line[SET_BITS-1:0] : late_entry.line[SET_BITS-1:0];
-  assign free_way = direct_free ? drained_entry.way : late_entry.way;
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      late_valid_q <= 1'b0;
+      late_vector_q <= '0;
+    end else begin
+      late_valid_q <= |late_candidates;
+      late_vector_q <= late_pick;
+    end
+  end
+
+  assign late_id = encode(256'(late_pick));
+
+  always_ff @(posedge clk) begin
+    late_id_q <= late_id;
+    late_set_q <= entry_q[INDEX_BITS'(late_id)].line[SET_BITS-1:0];
+    late_way_q <= entry_q[INDEX_BITS'(late_id)].way;
+  end
+
+  assign late_free = late_valid_q && !direct_free;
+  assign free_valid = direct_free || late_valid_q;
+  assign free_set = direct_free ? (drained_first ? first_entry.line[SET_BITS-1:0] : walk_entry.line[SET_BITS-1:0])
+                                : late_set_q;
+  assign free_way = direct_free ? (drained_first ? first_entry.way : walk_entry.way) : late_way_q;
 
   // Update the entries
   always_ff @(posedge clk) begin
@@ -276,10 +315,10 @@ module l1t_mshr
         if ((drop_line && found_vector[i]) || drop_all) begin
           entry_q[i].dropped <= 1'b1;
         end
-        if (head_valid && head_id == ID_BITS'(i)) begin
+        if (head_valid && first_vector[i]) begin
           entry_q[i].head <= head_value;
         end
-        if (drained_valid && drained_id == ID_BITS'(i)) begin
+        if (drained_valid && drained_vector[i]) begin
           entry_q[i].done <= 1'b1;
         end
         if (written_valid && written_id == ID_BITS'(i)) begin

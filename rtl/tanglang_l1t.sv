@@ -270,7 +270,7 @@ module tanglang_l1t
   logic [MSHR_ENTRIES-1:0] draining;
   logic                    unwritten_done;
   logic                    drained_valid;
-  logic [ID_BITS-1:0]      drained_id;
+  logic                    drained_first;
   logic [ID_BITS-1:0]      pick_id;
   logic [SLOT_BITS-1:0]    pick_head;
   logic [SLOT_BITS-1:0]    pick_tail;
@@ -284,7 +284,8 @@ module tanglang_l1t
   logic                    drain_issue;
   logic [SLOT_BITS-1:0]    drain_next_waiter;
   logic                    head_valid;
-  logic [ID_BITS-1:0]      head_id;
+  logic [ID_BITS-1:0]      first_id;
+  logic [ID_BITS-1:0]      walk_id;
   logic                    free_valid;
   logic [SET_BITS-1:0]     free_set;
   logic [1:0]              free_way;
@@ -435,11 +436,12 @@ module tanglang_l1t
     .pick_tail         (pick_tail),
     .pick_set          (pick_set),
     .pick_way          (pick_way),
+    .first_id          (first_id),
+    .walk_id           (walk_id),
     .head_valid        (head_valid),
-    .head_id           (head_id),
     .head_value        (drain_next_waiter),
     .drained_valid     (drained_valid),
-    .drained_id        (drained_id),
+    .drained_first     (drained_first),
     .free_valid        (free_valid),
     .free_set          (free_set),
     .free_way          (free_way),
@@ -584,10 +586,11 @@ module tanglang_l1t
     .way                (drain_way),
     .issue              (drain_issue),
     .next_waiter        (drain_next_waiter),
+    .first_id           (first_id),
+    .walk_id            (walk_id),
     .head_valid         (head_valid),
-    .head_id            (head_id),
     .drained_valid      (drained_valid),
-    .drained_id         (drained_id),
+    .drained_first      (drained_first),
     .next_bank_valid    (drain_bank_valid),
     .next_bank          (drain_bank),
     .withhold_first     (withhold_first),
