@@ -20,12 +20,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells the layout may not use
 # The platform sets this list plainly, so it is overridden here. DFFHQx4 has no scan twin, and the
-# scan flops stay free so that repair can size them after the swap.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+# scan flops stay free so that repair can size them after the swap. The small xp cells, which the
+# platform bars against congestion, are freed for repair because the worst paths are logic deep.
+override export DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan: die and core, derived in the floorplan run record
-export DIE_AREA  = 0 0 357.426 200.610
-export CORE_AREA = 2.16 2.16 355.266 198.450
+export DIE_AREA  = 0 0 353.970 198.450
+export CORE_AREA = 2.16 2.16 351.810 196.290
 export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -45,8 +46,8 @@ export MAX_ROUTING_LAYER     = M7
 export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
 
 # Placement
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_reports.tcl
+export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_repair.tcl

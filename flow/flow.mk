@@ -14,7 +14,7 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # Build the MSHR size that comes nearest 85,000 cells, by a synthesis override of the RTL default
 # An empty value builds the RTL's own. The netlist is rebuilt whenever the value changes.
-MSHR_ENTRIES ?= 112
+MSHR_ENTRIES ?= 92
 SYNTH_PARAMETER_FILE = $(SYNTH_OUT_DIR)/parameters.txt
 $(shell mkdir -p $(SYNTH_OUT_DIR); echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" | cmp -s - $(SYNTH_PARAMETER_FILE) || \
   echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" > $(SYNTH_PARAMETER_FILE))
