@@ -102,11 +102,24 @@ module l1t_mshr
   logic [MSHR_ENTRIES-1:0] valid_q;
   logic [MSHR_ENTRIES-1:0] match_q;
   logic [MSHR_ENTRIES-1:0] found_vector;
-  logic [MSHR_ENTRIES-1:0] alloc_vector;
+  logic [MSHR_ENTRIES-1:0] alloc_vector_q;
   logic [MSHR_ENTRIES-1:0] done_unwritten;
-  logic [MSHR_ENTRIES-1:0] alloc_candidates;
+  logic [MSHR_ENTRIES-1:0] limit_vector_q;
   logic [MSHR_ENTRIES-1:0] next_candidates;
-  logic [7:0]              limit_q;
+  logic [MSHR_ENTRIES-1:0] taken_candidates;
+  logic [MSHR_ENTRIES-1:0] kept_pick;
+  logic [MSHR_ENTRIES-1:0] taken_pick;
+  logic [MSHR_ENTRIES-1:0] kept_open;
+  logic [MSHR_ENTRIES-1:0] taken_open;
+  logic [MSHR_ENTRIES-1:0] freed_vector;
+  logic                    first_before_taken;
+  logic                    first_before_kept;
+  logic                    walk_before_taken;
+  logic                    walk_before_kept;
+  logic                    late_before_taken;
+  logic                    late_before_kept;
+  logic                    freed_first;
+  logic [MSHR_ENTRIES-1:0] next_pick;
   logic                    entry_free_q;
   logic                    freed_allowed;
   logic [LINE_BITS-1:0]    search_line_q [SEARCH_COPIES];
@@ -123,10 +136,10 @@ module l1t_mshr
   logic [MSHR_ENTRIES-1:0] late_vector;
   logic [MSHR_ENTRIES-1:0] late_candidates;
   logic [MSHR_ENTRIES-1:0] late_pick;
-  logic [ID_BITS-1:0]      late_id;
   logic                    late_valid_q;
   logic [MSHR_ENTRIES-1:0] late_vector_q;
-  logic [ID_BITS-1:0]      late_id_q;
+  logic [SET_BITS-1:0]     late_set;
+  logic [1:0]              late_way;
   logic [SET_BITS-1:0]     late_set_q;
   logic [1:0]              late_way_q;
   logic                    direct_free;
@@ -156,7 +169,7 @@ module l1t_mshr
       for (int i = 0; i < MSHR_ENTRIES; i++) begin
         if (match_load) begin
           match_q[i] <= (valid_q[i] && !freeing[i] && entry_q[i].line == search_line_q[i / SEARCH_GROUP])
-                        || (alloc_valid && bypass_same_line && alloc_vector[i]);
+                        || (alloc_valid && bypass_same_line && alloc_vector_q[i]);
         end else if (freeing[i]) begin
           match_q[i] <= 1'b0;
         end
@@ -185,26 +198,61 @@ module l1t_mshr
   assign found_draining = found_entry.draining;
   assign found_tail = found_entry.tail;
 
-  // Allocate the lowest free entry below the limit. The limit is registered here, and whether an entry is
-  // free is registered from the next state, so C's decision starts from a flop; both use the same limit.
-  for (genvar i = 0; i < MSHR_ENTRIES; i++) begin : g_allowed
-    assign alloc_candidates[i] = !valid_q[i] && 8'(i) < limit_q;
-    assign next_candidates[i] = !valid_q[i] && 8'(i) < limit;
+  // Allocate the lowest free entry below the limit. The one-hot pick and whether an entry is free are both
+  // registered from the next state, so C's decision and the entry writes start from flops. The limit is
+  // registered as a mask, so a new limit applies from the second edge after it arrives.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      limit_vector_q <= '0;
+    end else begin
+      for (int i = 0; i < MSHR_ENTRIES; i++) begin
+        limit_vector_q[i] <= 8'(i) < limit;
+      end
+    end
   end
 
-  assign alloc_vector = MSHR_ENTRIES'(lowest_set(256'(alloc_candidates)));
-  assign alloc_id = encode(256'(alloc_vector));
+  assign next_candidates = ~valid_q & limit_vector_q;
+  assign taken_candidates = next_candidates & ~alloc_vector_q;
+
+  // Pick ahead for both outcomes of C, and find ahead whether each possible freed entry comes first
+  assign kept_pick = MSHR_ENTRIES'(lowest_set(256'(next_candidates)));
+  assign taken_pick = MSHR_ENTRIES'(lowest_set(256'(taken_candidates)));
+  assign kept_open = ~MSHR_ENTRIES'(prefix_or(256'(next_candidates))) & limit_vector_q;
+  assign taken_open = ~MSHR_ENTRIES'(prefix_or(256'(taken_candidates))) & limit_vector_q;
+  assign first_before_taken = |(first_vector & taken_open);
+  assign first_before_kept = |(first_vector & kept_open);
+  assign walk_before_taken = |(walk_vector & taken_open);
+  assign walk_before_kept = |(walk_vector & kept_open);
+  assign late_before_taken = |(late_vector_q & taken_open);
+  assign late_before_kept = |(late_vector_q & kept_open);
+
+  // Let an entry freed at this edge win when it comes first
+  always_comb begin
+    if (direct_free) begin
+      if (drained_first) begin
+        freed_first = alloc_valid ? first_before_taken : first_before_kept;
+      end else begin
+        freed_first = alloc_valid ? walk_before_taken : walk_before_kept;
+      end
+    end else begin
+      freed_first = late_valid_q && (alloc_valid ? late_before_taken : late_before_kept);
+    end
+  end
+
+  assign freed_vector = freeing & limit_vector_q;
+  assign next_pick = freed_first ? freed_vector : (alloc_valid ? taken_pick : kept_pick);
+
+  assign alloc_id = encode(256'(alloc_vector_q));
   assign entry_free = entry_free_q;
-  assign freed_allowed = direct_free ? (drained_first ? first_id < limit : walk_id < limit)
-                                     : (late_free && late_id_q < limit);
+  assign freed_allowed = direct_free ? |(drained_vector & limit_vector_q) : (late_valid_q && |(late_vector_q & limit_vector_q));
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      limit_q <= 8'd0;
+      alloc_vector_q <= '0;
       entry_free_q <= 1'b0;
     end else begin
-      limit_q <= limit;
-      entry_free_q <= (alloc_valid ? |(next_candidates & ~alloc_vector) : |next_candidates) || freed_allowed;
+      alloc_vector_q <= next_pick;
+      entry_free_q <= (alloc_valid ? |taken_pick : |kept_pick) || freed_allowed;
     end
   end
 
@@ -260,12 +308,19 @@ module l1t_mshr
     end
   end
 
-  assign late_id = encode(256'(late_pick));
+  // Select the pick's set and way by its one-hot form
+  always_comb begin
+    late_set = '0;
+    late_way = '0;
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      late_set = late_set | ({SET_BITS{late_pick[i]}} & entry_q[i].line[SET_BITS-1:0]);
+      late_way = late_way | ({2{late_pick[i]}} & entry_q[i].way);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    late_id_q <= late_id;
-    late_set_q <= entry_q[INDEX_BITS'(late_id)].line[SET_BITS-1:0];
-    late_way_q <= entry_q[INDEX_BITS'(late_id)].way;
+    late_set_q <= late_set;
+    late_way_q <= late_way;
   end
 
   assign late_free = late_valid_q && !direct_free;
@@ -280,7 +335,7 @@ module l1t_mshr
       valid_q <= '0;
     end else begin
       for (int i = 0; i < MSHR_ENTRIES; i++) begin
-        if (alloc_valid && alloc_vector[i]) begin
+        if (alloc_valid && alloc_vector_q[i]) begin
           valid_q[i] <= 1'b1;
         end else if (freeing[i]) begin
           valid_q[i] <= 1'b0;
@@ -292,7 +347,7 @@ module l1t_mshr
   // Write the next free entry in every cycle, since only its valid flag depends on the late decision in C
   always_ff @(posedge clk) begin
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if (alloc_vector[i]) begin
+      if (alloc_vector_q[i]) begin
         entry_q[i].line        <= alloc_line;
         entry_q[i].way         <= alloc_way;
         entry_q[i].requested   <= alloc_requested;
@@ -340,7 +395,7 @@ module l1t_mshr
   assign in_use = in_use_q;
 
   // Check that an allocation always finds its entry
-  alloc_has_entry: assert property (@(posedge clk) disable iff (!core_reset_n) alloc_valid |-> |alloc_vector);
+  alloc_has_entry: assert property (@(posedge clk) disable iff (!core_reset_n) alloc_valid |-> |alloc_vector_q);
 
   // Check that at most one entry holds the line
   one_entry_per_line: assert property (@(posedge clk) disable iff (!core_reset_n) $onehot0(found_vector));

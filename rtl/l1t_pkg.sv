@@ -33,14 +33,19 @@ package l1t_pkg;
     payload_t    payload;
   } request_t;
 
-  // Keep only the lowest set bit, with a log-depth prefix OR
-  function automatic logic [255:0] lowest_set(logic [255:0] vector);
-    logic [255:0] below;
-    below = vector << 1;
+  // Set each bit where the vector has a set bit at or below it, by a log-depth prefix OR
+  function automatic logic [255:0] prefix_or(logic [255:0] vector);
+    logic [255:0] result;
+    result = vector;
     for (int distance = 1; distance < 256; distance = distance * 2) begin
-      below = below | (below << distance);
+      result = result | (result << distance);
     end
-    return vector & ~below;
+    return result;
+  endfunction
+
+  // Keep only the lowest set bit
+  function automatic logic [255:0] lowest_set(logic [255:0] vector);
+    return vector & ~(prefix_or(vector) << 1);
   endfunction
 
   // Encode a one-hot vector as a balanced OR per index bit
