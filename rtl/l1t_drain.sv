@@ -32,18 +32,21 @@ module l1t_drain
   // Response read
   output logic                    ready,
   output logic                    deadline,
-  output logic [SLOT_BITS-1:0]    waiter,
+  output logic [SLOT_BITS-1:0]    first_waiter,
+  output logic [SLOT_BITS-1:0]    walk_waiter,
   output logic [SET_BITS-1:0]     set,
   output logic [1:0]              way,
   input  logic                    issue,
-  input  logic [SLOT_BITS-1:0]    next_waiter,
+  input  logic [SLOT_BITS-1:0]    first_next,
+  input  logic [SLOT_BITS-1:0]    walk_next,
 
   // List head and end
   output logic [ID_BITS-1:0]      first_id,
   output logic [ID_BITS-1:0]      walk_id,
   output logic                    head_valid,
   output logic                    drained_valid,
-  output logic                    drained_first,
+  output logic                    serve_first,
+  output logic                    read_first,
 
   // Bank that the drain reads in the next cycle
   output logic                    next_bank_valid,
@@ -56,6 +59,7 @@ module l1t_drain
 );
 
   logic                 first_valid_q;
+  logic [1:0]           first_copy_q;
   logic [ID_BITS-1:0]   first_id_q;
   logic [SLOT_BITS-1:0] first_waiter_q;
   logic [SLOT_BITS-1:0] first_tail_q;
@@ -87,7 +91,8 @@ module l1t_drain
 
   // Serve a first waiter ahead of the list in progress
   assign use_first = first_valid_q;
-  assign waiter = use_first ? first_waiter_q : walk_waiter_q;
+  assign first_waiter = first_waiter_q;
+  assign walk_waiter = walk_waiter_q;
   assign set = use_first ? first_set_q : walk_set_q;
   assign way = use_first ? first_way_q : walk_way_q;
   assign last = use_first ? first_last_q : walk_waiter_q == walk_tail_q;
@@ -101,11 +106,14 @@ module l1t_drain
   // A completion takes the first-waiter register when it is free, else waits for the walk
   assign first_load = complete_valid && (!first_valid_q || first_issue);
 
+  // Keep two copies of the valid flag for the MSHR and waiter selects, which load it with about 400 pins
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       first_valid_q <= 1'b0;
+      first_copy_q <= '0;
     end else begin
       first_valid_q <= first_load || (first_valid_q && !first_issue);
+      first_copy_q <= {2{first_load || (first_valid_q && !first_issue)}};
     end
   end
 
@@ -149,10 +157,10 @@ module l1t_drain
     walk_next_waiter = walk_waiter_q;
     if (walk_issue) begin
       walk_next_valid = !last;
-      walk_next_waiter = next_waiter;
+      walk_next_waiter = walk_next;
     end else if (!walk_valid_q && handoff) begin
       walk_next_valid = 1'b1;
-      walk_next_waiter = next_waiter;
+      walk_next_waiter = first_next;
     end else if (!walk_valid_q) begin
       walk_next_valid = pick_found;
       walk_next_waiter = pick_head;
@@ -189,7 +197,8 @@ module l1t_drain
 
   // Report the end of a list, so the entry can free
   assign drained_valid = issue && last;
-  assign drained_first = use_first;
+  assign serve_first = first_copy_q[0];
+  assign read_first = first_copy_q[1];
   assign first_id = first_id_q;
   assign walk_id = walk_id_q;
 

@@ -19,10 +19,13 @@ module l1t_waiter_store
   input  logic                    link_valid,
   input  logic [SLOT_BITS-1:0]    link_tail,
 
-  // Drain read
+  // Drain read of the first-waiter or the walk register
   input  logic                    read_valid,
-  input  logic [SLOT_BITS-1:0]    read_slot,
-  output logic [SLOT_BITS-1:0]    read_next,
+  input  logic                    read_first,
+  input  logic [SLOT_BITS-1:0]    first_slot,
+  input  logic [SLOT_BITS-1:0]    walk_slot,
+  output logic [SLOT_BITS-1:0]    first_next,
+  output logic [SLOT_BITS-1:0]    walk_next,
   output payload_t                read_payload
 );
 
@@ -35,6 +38,8 @@ module l1t_waiter_store
   logic [3:0]           bank_free;
   logic [5:0]           bank_first [4];
   logic [255:0]         bank_data [4];
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [WAITERS-1:0]   read_vector;
 
   // Find the lowest free row of each bank, away from the drain's bank
   for (genvar b = 0; b < 4; b++) begin : g_free
@@ -52,7 +57,14 @@ module l1t_waiter_store
   end
 
   assign slot_available = |bank_free;
-  assign read_next = next_q[read_slot];
+  // Read both registers' next pointers and decode both slots from flops; the drain's choice selects last
+  assign first_next = next_q[first_slot];
+  assign walk_next = next_q[walk_slot];
+  assign read_slot = read_first ? first_slot : walk_slot;
+
+  for (genvar i = 0; i < WAITERS; i++) begin : g_read
+    assign read_vector[i] = read_first ? first_slot == SLOT_BITS'(i) : walk_slot == SLOT_BITS'(i);
+  end
 
   // Take the slot at C, free it when the drain reads it
   always_ff @(posedge clk) begin
@@ -63,7 +75,7 @@ module l1t_waiter_store
       for (int i = 0; i < WAITERS; i++) begin
         if (append_valid && slot == SLOT_BITS'(i)) begin
           free_q[i] <= 1'b0;
-        end else if (read_valid && read_slot == SLOT_BITS'(i)) begin
+        end else if (read_valid && read_vector[i]) begin
           free_q[i] <= 1'b1;
         end
       end

@@ -270,7 +270,8 @@ module tanglang_l1t
   logic [MSHR_ENTRIES-1:0] draining;
   logic                    unwritten_done;
   logic                    drained_valid;
-  logic                    drained_first;
+  logic                    serve_first;
+  logic                    read_first;
   logic [ID_BITS-1:0]      pick_id;
   logic [SLOT_BITS-1:0]    pick_head;
   logic [SLOT_BITS-1:0]    pick_tail;
@@ -278,11 +279,13 @@ module tanglang_l1t
   logic [1:0]              pick_way;
   logic                    drain_ready;
   logic                    drain_deadline;
-  logic [SLOT_BITS-1:0]    drain_waiter;
+  logic [SLOT_BITS-1:0]    drain_first_waiter;
+  logic [SLOT_BITS-1:0]    drain_walk_waiter;
   logic [SET_BITS-1:0]     drain_set;
   logic [1:0]              drain_way;
   logic                    drain_issue;
-  logic [SLOT_BITS-1:0]    drain_next_waiter;
+  logic [SLOT_BITS-1:0]    drain_first_next;
+  logic [SLOT_BITS-1:0]    drain_walk_next;
   logic                    head_valid;
   logic [ID_BITS-1:0]      first_id;
   logic [ID_BITS-1:0]      walk_id;
@@ -439,9 +442,9 @@ module tanglang_l1t
     .first_id          (first_id),
     .walk_id           (walk_id),
     .head_valid        (head_valid),
-    .head_value        (drain_next_waiter),
+    .head_value        (drain_first_next),
     .drained_valid     (drained_valid),
-    .drained_first     (drained_first),
+    .drained_first     (serve_first),
     .free_valid        (free_valid),
     .free_set          (free_set),
     .free_way          (free_way),
@@ -501,8 +504,11 @@ module tanglang_l1t
     .link_valid       (link_valid),
     .link_tail        (link_tail),
     .read_valid       (drain_issue),
-    .read_slot        (drain_waiter),
-    .read_next        (drain_next_waiter),
+    .read_first       (read_first),
+    .first_slot       (drain_first_waiter),
+    .walk_slot        (drain_walk_waiter),
+    .first_next       (drain_first_next),
+    .walk_next        (drain_walk_next),
     .read_payload     (waiter_payload)
   );
 
@@ -581,16 +587,19 @@ module tanglang_l1t
     .pick_way           (pick_way),
     .ready              (drain_ready),
     .deadline           (drain_deadline),
-    .waiter             (drain_waiter),
+    .first_waiter       (drain_first_waiter),
+    .walk_waiter        (drain_walk_waiter),
     .set                (drain_set),
     .way                (drain_way),
     .issue              (drain_issue),
-    .next_waiter        (drain_next_waiter),
+    .first_next         (drain_first_next),
+    .walk_next          (drain_walk_next),
     .first_id           (first_id),
     .walk_id            (walk_id),
     .head_valid         (head_valid),
     .drained_valid      (drained_valid),
-    .drained_first      (drained_first),
+    .serve_first        (serve_first),
+    .read_first         (read_first),
     .next_bank_valid    (drain_bank_valid),
     .next_bank          (drain_bank),
     .withhold_first     (withhold_first),
