@@ -35,7 +35,7 @@ floorplan, clocking and budgets.
      - at most 6 cycles
      - bench figure ``fill_latency_max``
    * - MSHR entries
-     - 128 (legal 48 to 160)
+     - 112 (legal 48 to 160)
      - parameter ``MSHR_ENTRIES``
    * - Cells
      - about 85,000, about 15,000 um2
@@ -582,7 +582,12 @@ One module a file. Cell counts are first estimates at 128 entries.
 About 85,000 cells are expected, about 18,500 of them flops. The MSHR is about
 half the logic, which is why 48 entries cut the size by about a third. The
 first synthesis counts the cells, and ``MSHR_ENTRIES`` is then set to come
-nearest 85,000.
+nearest 85,000. At 128 entries the first synthesis gave 91,646 cells, and at
+112 entries 85,696, the size nearest 85,000 of those tried (see the synthesis
+size record in the run records), so the block is built with 112 entries.
+At 112 entries and four sectors an entry, 448 sectors can be outstanding,
+which covers a 448-cycle round trip at one fill a cycle, or the 512-cycle
+round trip at seven fills in eight cycles.
 
 Clocks and modes
 ----------------
