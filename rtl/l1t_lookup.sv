@@ -56,6 +56,7 @@ module l1t_lookup
 
   // Set state
   output logic [SET_BITS-1:0]     capture_set,
+  output logic [SETS-1:0]         capture_vector,
   input  logic [WAYS*SECTORS-1:0] held_valid,
   input  logic [WAYS-1:0]         held_lock,
   input  logic [2:0]              held_lru,
@@ -124,6 +125,8 @@ module l1t_lookup
   request_t             skid_request_q;
   logic                 q_valid_q;
   request_t             q_request_q;
+  logic [SETS-1:0]      q_set_vector_q;
+  logic [SETS-1:0]      q_set_vector_next;
   logic                 t_valid_q;
   request_t             t_request_q;
   logic [SECTORS-1:0]   t_needed_q;
@@ -179,6 +182,20 @@ module l1t_lookup
     end
   end
 
+  // Decode Q's set from each source beside the select, so T reads the set state by a one-hot vector
+  always_comb begin
+    q_set_vector_next = q_set_vector_q;
+    if (q_free) begin
+      if (skid_valid_q) begin
+        q_set_vector_next = SETS'(1) << skid_request_q.line[SET_BITS-1:0];
+      end else if (reenter_q) begin
+        q_set_vector_next = SETS'(1) << retry_request.line[SET_BITS-1:0];
+      end else begin
+        q_set_vector_next = SETS'(1) << req_line[SET_BITS-1:0];
+      end
+    end
+  end
+
   assign skid_valid_next = q_free ? (skid_valid_q && accept) : (skid_valid_q || accept);
 
   always_ff @(posedge clk) begin
@@ -200,6 +217,7 @@ module l1t_lookup
       skid_request_q <= {req_kind, req_line, req_mask, req_offset, req_dest};
     end
     q_request_q <= q_request_next;
+    q_set_vector_q <= q_set_vector_next;
   end
 
   // T: needed sectors, tag read, match vector and set state
@@ -226,6 +244,7 @@ module l1t_lookup
   assign tag_read_enable = q_valid_q && !stall;
   assign tag_read_set = q_request_q.line[SET_BITS-1:0];
   assign capture_set = q_request_q.line[SET_BITS-1:0];
+  assign capture_vector = q_set_vector_q;
   assign request_valid = t_valid_q;
   assign request_set = t_request_q.line[SET_BITS-1:0];
   assign request_tag = t_request_q.line[LINE_BITS-1:SET_BITS];

@@ -118,7 +118,8 @@ module l1t_mshr
   logic                    walk_before_kept;
   logic                    late_before_taken;
   logic                    late_before_kept;
-  logic                    freed_first;
+  logic                    freed_first_taken;
+  logic                    freed_first_kept;
   logic [MSHR_ENTRIES-1:0] next_pick;
   logic                    entry_free_q;
   logic                    freed_allowed;
@@ -226,21 +227,14 @@ module l1t_mshr
   assign late_before_taken = |(late_vector_q & taken_open);
   assign late_before_kept = |(late_vector_q & kept_open);
 
-  // Let an entry freed at this edge win when it comes first
-  always_comb begin
-    if (direct_free) begin
-      if (drained_first) begin
-        freed_first = alloc_valid ? first_before_taken : first_before_kept;
-      end else begin
-        freed_first = alloc_valid ? walk_before_taken : walk_before_kept;
-      end
-    end else begin
-      freed_first = late_valid_q && (alloc_valid ? late_before_taken : late_before_kept);
-    end
-  end
-
+  // Let an entry freed at this edge win when it comes first; C's decision selects last
+  assign freed_first_taken = direct_free ? (drained_first ? first_before_taken : walk_before_taken)
+                                         : (late_valid_q && late_before_taken);
+  assign freed_first_kept = direct_free ? (drained_first ? first_before_kept : walk_before_kept)
+                                        : (late_valid_q && late_before_kept);
   assign freed_vector = freeing & limit_vector_q;
-  assign next_pick = freed_first ? freed_vector : (alloc_valid ? taken_pick : kept_pick);
+  assign next_pick = alloc_valid ? (freed_first_taken ? freed_vector : taken_pick)
+                                 : (freed_first_kept ? freed_vector : kept_pick);
 
   assign alloc_id = encode(256'(alloc_vector_q));
   assign entry_free = entry_free_q;

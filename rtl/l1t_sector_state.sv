@@ -8,6 +8,7 @@ module l1t_sector_state
 
   // Set whose next state T registers, or hold the request's own set during a stall
   input  logic [SET_BITS-1:0]         capture_set,
+  input  logic [SETS-1:0]             capture_vector,
   input  logic                        hold,
   output logic [WAYS*SECTORS-1:0]     held_valid,
   output logic [WAYS-1:0]             held_lock,
@@ -42,6 +43,7 @@ module l1t_sector_state
   row_t state_q [SETS];
   row_t held_q;
   row_t request_row;
+  row_t captured_row;
   row_t array_row;
 
   // Updates of the last edge, which the array takes one cycle late
@@ -121,7 +123,14 @@ module l1t_sector_state
   // The array rows lag one edge behind and take every update from registers, which keeps C's decision and
   // the free off their 2,944 enables; a read of the array applies the registered updates first.
   assign request_row = row_request(held_q);
-  assign array_row = row_delayed(state_q[capture_set], capture_set);
+  always_comb begin
+    captured_row = '0;
+    for (int s = 0; s < SETS; s++) begin
+      captured_row = captured_row | ({$bits(row_t){capture_vector[s]}} & state_q[s]);
+    end
+  end
+
+  assign array_row = row_delayed(captured_row, capture_set);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

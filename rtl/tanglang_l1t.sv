@@ -204,6 +204,7 @@ module tanglang_l1t
   logic                    tag_written_valid;
   logic [ID_BITS-1:0]      tag_written_id;
   logic [SET_BITS-1:0]     capture_set;
+  logic [SETS-1:0]         capture_vector;
   logic [WAYS*SECTORS-1:0] held_valid;
   logic [WAYS-1:0]         held_lock;
   logic [2:0]              held_lru;
@@ -347,6 +348,7 @@ module tanglang_l1t
     .tag_create_way    (tag_create_way),
     .tag_nearly_full   (tag_nearly_full),
     .capture_set       (capture_set),
+    .capture_vector    (capture_vector),
     .held_valid        (held_valid),
     .held_lock         (held_lock),
     .held_lru          (held_lru),
@@ -472,6 +474,7 @@ module tanglang_l1t
     .clk          (clk_group[2]),
     .core_reset_n (core_reset_n),
     .capture_set  (capture_set),
+    .capture_vector (capture_vector),
     .hold         (stall),
     .held_valid   (held_valid),
     .held_lock    (held_lock),
