@@ -24,7 +24,9 @@ module l1t_counters (
   logic        fill_error_pulse_q;
   logic [7:0]  mshr_in_use_q;
   logic        fill_error_q;
-  logic [47:0] count_q [8];
+  logic [23:0] low_q [8];
+  logic [23:0] high_q [8];
+  logic [23:0] high_plus_q [8];
 
   // Register the core's pulses
   always_ff @(posedge clk) begin
@@ -52,14 +54,21 @@ module l1t_counters (
     end
   end
 
-  // Count enabled events
+  // Count enabled events in two halves. The upper half takes its increment from a register that is
+  // recomputed every cycle; it is stale only in the cycle after the upper half changes, when the lower
+  // half has just wrapped and cannot wrap again.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!core_reset_n || clear_counters_q) begin
-        count_q[i] <= 48'd0;
+        low_q[i] <= 24'd0;
+        high_q[i] <= 24'd0;
       end else if (cfg_counter_enable & event_q[i]) begin
-        count_q[i] <= count_q[i] + 48'd1;
+        low_q[i] <= low_q[i] + 24'd1;
+        if (&low_q[i]) begin
+          high_q[i] <= high_plus_q[i];
+        end
       end
+      high_plus_q[i] <= high_q[i] + 24'd1;
     end
   end
 
@@ -77,7 +86,7 @@ module l1t_counters (
   // Select the read data
   always_comb begin
     if (access_select[3] == 1'b0) begin
-      read_data = count_q[access_select[2:0]];
+      read_data = {high_q[access_select[2:0]], low_q[access_select[2:0]]};
     end else if (access_select == SELECT_STATUS) begin
       read_data = {32'd0, mshr_in_use_q, 7'd0, fill_error_q};
     end else begin
