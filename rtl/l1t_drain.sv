@@ -59,7 +59,7 @@ module l1t_drain
 );
 
   logic                 first_valid_q;
-  logic [1:0]           first_copy_q;
+  logic [2:0]           first_copy_q;
   logic [ID_BITS-1:0]   first_id_q;
   logic [SLOT_BITS-1:0] first_waiter_q;
   logic [SLOT_BITS-1:0] first_tail_q;
@@ -71,6 +71,7 @@ module l1t_drain
   logic                 walk_valid_q;
   logic [ID_BITS-1:0]   walk_id_q;
   logic [SLOT_BITS-1:0] walk_waiter_q;
+  logic                 walk_last_q;
   logic [SLOT_BITS-1:0] walk_tail_q;
   logic [SET_BITS-1:0]  walk_set_q;
   logic [1:0]           walk_way_q;
@@ -88,14 +89,15 @@ module l1t_drain
   logic                 walk_waiting;
   logic                 walk_next_valid;
   logic [SLOT_BITS-1:0] walk_next_waiter;
+  logic                 walk_next_last;
 
   // Serve a first waiter ahead of the list in progress
   assign use_first = first_valid_q;
   assign first_waiter = first_waiter_q;
   assign walk_waiter = walk_waiter_q;
-  assign set = use_first ? first_set_q : walk_set_q;
-  assign way = use_first ? first_way_q : walk_way_q;
-  assign last = use_first ? first_last_q : walk_waiter_q == walk_tail_q;
+  assign set = first_copy_q[2] ? first_set_q : walk_set_q;
+  assign way = first_copy_q[2] ? first_way_q : walk_way_q;
+  assign last = use_first ? first_last_q : walk_last_q;
 
   // A walk entry reads from its second cycle on, so the bank that C avoids never waits on the pick
   assign ready = first_valid_q || (walk_valid_q && walk_settled_q);
@@ -106,14 +108,15 @@ module l1t_drain
   // A completion takes the first-waiter register when it is free, else waits for the walk
   assign first_load = complete_valid && (!first_valid_q || first_issue);
 
-  // Keep two copies of the valid flag for the MSHR and waiter selects, which load it with about 400 pins
+  // Keep copies of the valid flag for the MSHR and waiter selects, which load it with about 400 pins, and
+  // for the data macro address
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       first_valid_q <= 1'b0;
       first_copy_q <= '0;
     end else begin
       first_valid_q <= first_load || (first_valid_q && !first_issue);
-      first_copy_q <= {2{first_load || (first_valid_q && !first_issue)}};
+      first_copy_q <= {3{first_load || (first_valid_q && !first_issue)}};
     end
   end
 
@@ -152,18 +155,23 @@ module l1t_drain
   // An idle walk takes the rest of a first waiter's list straight from the first-waiter register
   assign handoff = first_issue && !last;
 
+  // Compare each next waiter with its tail beside the select, so the walk's last flag comes from a flop
   always_comb begin
     walk_next_valid = walk_valid_q;
     walk_next_waiter = walk_waiter_q;
+    walk_next_last = walk_last_q;
     if (walk_issue) begin
       walk_next_valid = !last;
       walk_next_waiter = walk_next;
+      walk_next_last = walk_next == walk_tail_q;
     end else if (!walk_valid_q && handoff) begin
       walk_next_valid = 1'b1;
       walk_next_waiter = first_next;
+      walk_next_last = first_next == first_tail_q;
     end else if (!walk_valid_q) begin
       walk_next_valid = pick_found;
       walk_next_waiter = pick_head;
+      walk_next_last = pick_head == pick_tail;
     end
   end
 
@@ -179,6 +187,7 @@ module l1t_drain
 
   always_ff @(posedge clk) begin
     walk_waiter_q <= walk_next_waiter;
+    walk_last_q <= walk_next_last;
     if (!walk_valid_q && handoff) begin
       walk_id_q   <= first_id_q;
       walk_tail_q <= first_tail_q;
