@@ -736,6 +736,16 @@ class l1t_bench;
       fail($sformatf("%s: %0d hits, %0d merges and %0d misses cannot cover %0d loads", when, value[EVENT_HIT],
                      value[EVENT_MERGE], value[EVENT_MISS], value[EVENT_LOAD]));
     end
+    check_entries_free(when);
+  endtask
+
+  // Every entry frees once its fills and waiters are done
+  task check_entries_free(string when);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'd0) begin
+      fail($sformatf("%s: MSHR_IN_USE reads %0d with no load or fill outstanding", when, status[15:8]));
+    end
   endtask
 
   // Wait in core cycles

@@ -342,6 +342,98 @@
     foreach (hot[i]) expect_misses(hot[i], 2, "line after invalidate all");
   endtask
 
+  // Lines that hold every sector but one must miss on that one, in whichever way they sit
+  task case_missing_sector_per_way();
+    line_t old_lines [$];
+    line_t lines [$];
+    int set;
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      note($sformatf("directed: four ways without sector %0d", sector));
+      set = 120 + sector;
+      old_lines.delete();
+      lines.delete();
+      for (int i = 0; i < 4; i++) old_lines.push_back(make_line(28'h0100 + 4 * sector + i, set));
+      for (int i = 0; i < 4; i++) lines.push_back(make_line(28'h0120 + 4 * sector + i, set));
+
+      // Leave other lines' data in every way, then free the ways
+      warm_lines(old_lines, "old line");
+      foreach (old_lines[i]) send_invalidate(old_lines[i]);
+      foreach (lines[i]) send_load(lines[i], 4'b1111 & ~(4'b0001 << sector), "all but one sector");
+      wait_quiet(10000, "lines without one sector");
+      foreach (lines[i]) send_load(lines[i], 4'b0001 << sector, "missing sector");
+      wait_quiet(10000, "missing sector");
+      foreach (lines[i]) begin
+        expect_misses(lines[i], 2, "line loaded for its missing sector");
+        if (misses_of(lines[i]) == 2 && line_miss_sectors[lines[i]][1] != (4'b0001 << sector)) begin
+          fail($sformatf("line %09h asked for sectors %04b, expected only sector %0d", lines[i],
+                         line_miss_sectors[lines[i]][1], sector));
+        end
+      end
+    end
+  endtask
+
+  // A merge adds its own sectors to the entry, and later loads of them merge without a new miss
+  task case_merge_adds_sectors();
+    line_t line;
+    int index;
+    note("directed: merges that add each sector");
+    index = 0;
+    for (int first = 0; first < SECTORS; first++) begin
+      for (int added = 0; added < SECTORS; added++) begin
+        if (added == first) continue;
+        line = make_line(28'h0140 + index, 48 + index % 8);
+        send_load(line, 4'b0001 << first, "allocating load");
+        send_load(line, 4'b0001 << added, "merge with a new sector");
+        send_load(line, 4'b0001 << added, "merge with a requested sector");
+        wait_quiet(10000, "merges that add a sector");
+        expect_misses(line, 2, "entry extended by a merge");
+        index++;
+      end
+    end
+  endtask
+
+  // Fast fills under a hit every cycle complete entries before their tags are written, and a one-sector
+  // entry can finish while an older whole-line entry still holds the first pending tag write. Loads of the
+  // new lines follow at once and must hit once the line's response has gone.
+  task case_fast_fills_under_hits(line_t hot [$]);
+    l1t_request recent [$];
+    l1t_request request;
+    int burst;
+    int index;
+    bit [3:0] lead;
+    note("directed: fills a few cycles after the miss, under hits");
+    index = 0;
+    for (int round = 0; round < 6; round++) begin
+      // Fill in miss order first, then shuffled behind a whole-line entry
+      lead = (round < 3) ? 4'b0001 : 4'b1111;
+      set_l2(0, 1, 0, round >= 3);
+      burst = 2 + round % 3 * 2;
+      for (int group = 0; group < 6; group++) begin
+        recent.delete();
+        for (int i = 0; i < burst; i++) begin
+          while (request_queue.size() >= 2) @(negedge pins.clk);
+          request = make_load(make_line(28'h0160 + index / 96, 32 + index % 96),
+                              (i == 0) ? lead << (index % 4) : 4'b0001 << (index % 4), "fast fill");
+          recent.push_back(request);
+          send(request);
+          index++;
+        end
+        for (int i = 0; i < 40; i++) begin
+          while (request_queue.size() >= 2) @(negedge pins.clk);
+          if (i % 2 == 0) begin
+            request = recent[(i / 2) % burst];
+            send(make_load(request.line, request.sectors, "reload of a fast fill"));
+          end else begin
+            send(pool_load(hot, 4'b1111, "hit among fast fills"));
+          end
+        end
+      end
+      wait_quiet(10000, "fast fills");
+      check_entries_free($sformatf("fast fills in bursts of %0d", burst));
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_directed();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -363,6 +455,9 @@
     case_dropped_entry_then_hits(hot);
     case_fill_burst_under_hits(hot);
     case_waiter_macro_sharing();
+    case_missing_sector_per_way();
+    case_merge_adds_sectors();
+    case_fast_fills_under_hits(hot);
     case_invalidate_all(hot);
     check_counters("directed");
   endtask
