@@ -534,7 +534,9 @@ class l1t_bench;
       apb_in_reset = 1'b1;
     end else begin
       apb_release_edges++;
-      if (apb_release_edges > 2) begin
+      // The domain leaves reset at the second edge after release at the earliest, so the value sampled at
+      // the third edge still comes from a flop in reset.
+      if (apb_release_edges > 3) begin
         apb_in_reset = 1'b0;
         apb_reset_edges = 0;
       end
