@@ -104,6 +104,28 @@
     expect_retried(retries, "locked sets");
   endtask
 
+  // Eight misses fill the miss queue and four more loads retry, while hits go on
+  task stall_full_miss_queue(line_t hot [$]);
+    longint start;
+    note("stalls: full miss queue with miss_ready low");
+    set_l2(40, 4);
+    miss_ready_percent = 0;
+    for (int i = 0; i < 12; i++) send_load(make_line(28'h4400 + i, 40 + i), 4'b0001 << (i % 4), "queued miss");
+    wait_sent(2000);
+    for (int i = 0; i < 24; i++) send(pool_load(hot, 4'b1111, "hit behind a full miss queue"));
+    start = cycle;
+    while (request_queue.size() > 0 || current_request != null || board.pending_loads() > 12) begin
+      @(negedge pins.clk);
+      if (cycle - start > 600) begin
+        fail($sformatf("hits stopped with miss_ready low and only %0d retried loads: %0d queued, %0d in flight",
+                       12 - 8, request_queue.size(), board.pending_loads()));
+        break;
+      end
+    end
+    miss_ready_percent = 100;
+    wait_quiet(20000, "full miss queue");
+  endtask
+
   task run_stalls();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -116,6 +138,7 @@
     stall_waiter_store(hot);
     stall_miss_backpressure(hot);
     stall_locked_set();
+    stall_full_miss_queue(hot);
     case_drain_under_hits(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
