@@ -249,8 +249,10 @@
     warm_lines(pool);
     set_mshr_limit(9);
 
-    // Both resets together at their minimum length, in traffic
+    // Both resets together at their minimum length, in traffic. Counting is off before them, and the
+    // reset value must be in force from the core reset on, through the APB release.
     for (int round = 0; round < 2; round++) begin
+      set_count_enable(1'b0);
       traffic_on = 1'b1;
       fork
         background_traffic(pool, 4);
@@ -259,6 +261,7 @@
       random_phase();
       note($sformatf("resets: both resets together, round %0d", round));
       reset_fill_noise = 1'b1;
+      count_enabled = 1'b1;
       fork
         pulse_core_reset(40.0);
         begin
