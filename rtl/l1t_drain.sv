@@ -37,10 +37,13 @@ module l1t_drain
   output logic [SET_BITS-1:0]     set,
   output logic [1:0]              way,
   input  logic                    issue,
-  input  logic [SLOT_BITS-1:0]    first_next,
+  input  logic [SLOT_BITS-1:0]    complete_next,
   input  logic [SLOT_BITS-1:0]    walk_next,
+  output logic [SLOT_BITS-1:0]    after_waiter,
+  input  logic [SLOT_BITS-1:0]    after_next,
 
   // List head and end
+  output logic [SLOT_BITS-1:0]    first_next,
   output logic [ID_BITS-1:0]      first_id,
   output logic [ID_BITS-1:0]      walk_id,
   output logic                    head_valid,
@@ -67,11 +70,13 @@ module l1t_drain
   logic [1:0]           first_way_q;
   logic [1:0]           first_age_q;
   logic                 first_last_q;
+  logic [SLOT_BITS-1:0] first_next_q;
 
   logic                 walk_valid_q;
   logic [ID_BITS-1:0]   walk_id_q;
   logic [SLOT_BITS-1:0] walk_waiter_q;
   logic                 walk_last_q;
+  logic [SLOT_BITS-1:0] walk_next_q;
   logic [SLOT_BITS-1:0] walk_tail_q;
   logic [SET_BITS-1:0]  walk_set_q;
   logic [1:0]           walk_way_q;
@@ -129,6 +134,7 @@ module l1t_drain
       first_way_q    <= complete_way;
       first_age_q    <= 2'd0;
       first_last_q   <= complete_head == complete_tail;
+      first_next_q   <= complete_next;
     end else if (first_age_q != 2'd2) begin
       first_age_q <= first_age_q + 2'd1;
     end
@@ -152,6 +158,10 @@ module l1t_drain
     pick_id <= encode(lowest_set(256'(candidates)));
   end
 
+  // Hold the walk's next pointer, and the one after it for a step. A newly loaded walk never reads in its
+  // first cycle, which leaves that cycle to fetch its next pointer.
+  assign after_waiter = walk_next_q;
+
   // An idle walk takes the rest of a first waiter's list straight from the first-waiter register
   assign handoff = first_issue && !last;
 
@@ -162,12 +172,12 @@ module l1t_drain
     walk_next_last = walk_last_q;
     if (walk_issue) begin
       walk_next_valid = !last;
-      walk_next_waiter = walk_next;
-      walk_next_last = walk_next == walk_tail_q;
+      walk_next_waiter = walk_next_q;
+      walk_next_last = walk_next_q == walk_tail_q;
     end else if (!walk_valid_q && handoff) begin
       walk_next_valid = 1'b1;
-      walk_next_waiter = first_next;
-      walk_next_last = first_next == first_tail_q;
+      walk_next_waiter = first_next_q;
+      walk_next_last = first_next_q == first_tail_q;
     end else if (!walk_valid_q) begin
       walk_next_valid = pick_found;
       walk_next_waiter = pick_head;
@@ -188,6 +198,7 @@ module l1t_drain
   always_ff @(posedge clk) begin
     walk_waiter_q <= walk_next_waiter;
     walk_last_q <= walk_next_last;
+    walk_next_q <= walk_issue ? after_next : walk_next;
     if (!walk_valid_q && handoff) begin
       walk_id_q   <= first_id_q;
       walk_tail_q <= first_tail_q;
@@ -209,6 +220,7 @@ module l1t_drain
   assign serve_first = first_copy_q[0];
   assign read_first = first_copy_q[1];
   assign first_id = first_id_q;
+  assign first_next = first_next_q;
   assign walk_id = walk_id_q;
 
   // Bank that the drain reads in the next cycle

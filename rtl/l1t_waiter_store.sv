@@ -24,8 +24,13 @@ module l1t_waiter_store
   input  logic                    read_first,
   input  logic [SLOT_BITS-1:0]    first_slot,
   input  logic [SLOT_BITS-1:0]    walk_slot,
-  output logic [SLOT_BITS-1:0]    first_next,
+
+  // Next pointers for the drain's registers
+  input  logic [SLOT_BITS-1:0]    complete_slot,
+  output logic [SLOT_BITS-1:0]    complete_next,
   output logic [SLOT_BITS-1:0]    walk_next,
+  input  logic [SLOT_BITS-1:0]    after_slot,
+  output logic [SLOT_BITS-1:0]    after_next,
   output payload_t                read_payload
 );
 
@@ -57,9 +62,10 @@ module l1t_waiter_store
   end
 
   assign slot_available = |bank_free;
-  // Read both registers' next pointers and decode both slots from flops; the drain's choice selects last
-  assign first_next = next_q[first_slot];
+  // Read the next pointers from flops, and decode both slots; the drain's choice selects last
+  assign complete_next = next_q[complete_slot];
   assign walk_next = next_q[walk_slot];
+  assign after_next = next_q[after_slot];
   assign read_slot = read_first ? first_slot : walk_slot;
 
   for (genvar i = 0; i < WAITERS; i++) begin : g_read

@@ -286,7 +286,10 @@ module tanglang_l1t
   logic [1:0]              drain_way;
   logic                    drain_issue;
   logic [SLOT_BITS-1:0]    drain_first_next;
+  logic [SLOT_BITS-1:0]    drain_complete_next;
   logic [SLOT_BITS-1:0]    drain_walk_next;
+  logic [SLOT_BITS-1:0]    drain_after_waiter;
+  logic [SLOT_BITS-1:0]    drain_after_next;
   logic                    head_valid;
   logic [ID_BITS-1:0]      first_id;
   logic [ID_BITS-1:0]      walk_id;
@@ -510,8 +513,11 @@ module tanglang_l1t
     .read_first       (read_first),
     .first_slot       (drain_first_waiter),
     .walk_slot        (drain_walk_waiter),
-    .first_next       (drain_first_next),
+    .complete_slot    (f2_head),
+    .complete_next    (drain_complete_next),
     .walk_next        (drain_walk_next),
+    .after_slot       (drain_after_waiter),
+    .after_next       (drain_after_next),
     .read_payload     (waiter_payload)
   );
 
@@ -595,8 +601,11 @@ module tanglang_l1t
     .set                (drain_set),
     .way                (drain_way),
     .issue              (drain_issue),
-    .first_next         (drain_first_next),
+    .complete_next      (drain_complete_next),
     .walk_next          (drain_walk_next),
+    .after_waiter       (drain_after_waiter),
+    .after_next         (drain_after_next),
+    .first_next         (drain_first_next),
     .first_id           (first_id),
     .walk_id            (walk_id),
     .head_valid         (head_valid),
