@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tools/scan.mk
--include tools/equiv.mk
+include tools/equiv.mk
 -include model/model.mk
 
 SIGNOFF        ?= signoff
@@ -42,7 +42,7 @@ floorplan-check: place
 flow-slack: place
 	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place
 
-ci: function flow-slack early floorplan-check
+ci: function flow-slack early floorplan-check .WAIT equiv
 
 # Whole sign-off of both modes
 signoff-func:
