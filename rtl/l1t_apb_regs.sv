@@ -1,7 +1,7 @@
 // APB register slave
 
 module l1t_apb_regs #(
-  parameter int MSHR_ENTRIES = 112
+  parameter int MSHR_ENTRIES = 92
 ) (
   input  logic        pclk,
   input  logic        apb_reset_n,

@@ -3,7 +3,7 @@
 module l1t_mshr
   import l1t_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 112
+  parameter int MSHR_ENTRIES = 92
 ) (
   input  logic                    clk,
   input  logic                    core_reset_n,

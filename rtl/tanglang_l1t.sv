@@ -3,7 +3,7 @@
 module tanglang_l1t
   import l1t_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 112
+  parameter int MSHR_ENTRIES = 92
 ) (
   input  logic          clk,
   input  logic          rst_n,
