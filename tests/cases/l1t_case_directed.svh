@@ -342,54 +342,101 @@
     foreach (hot[i]) expect_misses(hot[i], 2, "line after invalidate all");
   endtask
 
-  // Lines that hold every sector but one must miss on that one, in whichever way they sit
-  task case_missing_sector_per_way();
-    line_t old_lines [$];
+  // Lines that lack two sectors, in every way of every set, must miss on those sectors
+  task case_missing_sectors_everywhere();
     line_t lines [$];
-    int set;
-    for (int sector = 0; sector < SECTORS; sector++) begin
-      note($sformatf("directed: four ways without sector %0d", sector));
-      set = 120 + sector;
-      old_lines.delete();
+    bit [3:0] missing;
+    set_l2(20, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      missing = 4'b0101 << pass;
+      note($sformatf("directed: every way of every set without sectors %04b", missing));
+      send_invalidate_all();
       lines.delete();
-      for (int i = 0; i < 4; i++) old_lines.push_back(make_line(28'h0100 + 4 * sector + i, set));
-      for (int i = 0; i < 4; i++) lines.push_back(make_line(28'h0120 + 4 * sector + i, set));
-
-      // Leave other lines' data in every way, then free the ways
-      warm_lines(old_lines, "old line");
-      foreach (old_lines[i]) send_invalidate(old_lines[i]);
-      foreach (lines[i]) send_load(lines[i], 4'b1111 & ~(4'b0001 << sector), "all but one sector");
-      wait_quiet(10000, "lines without one sector");
-      foreach (lines[i]) send_load(lines[i], 4'b0001 << sector, "missing sector");
-      wait_quiet(10000, "missing sector");
+      for (int i = 0; i < 4 * SETS; i++) lines.push_back(make_line(28'h0400 + 4 * pass + i / SETS, i % SETS));
+      foreach (lines[i]) send_load(lines[i], ~missing, "without two sectors");
+      wait_quiet(20000, "lines without two sectors");
+      foreach (lines[i]) send_load(lines[i], missing, "missing sectors");
+      wait_quiet(20000, "missing sectors");
       foreach (lines[i]) begin
-        expect_misses(lines[i], 2, "line loaded for its missing sector");
-        if (misses_of(lines[i]) == 2 && line_miss_sectors[lines[i]][1] != (4'b0001 << sector)) begin
-          fail($sformatf("line %09h asked for sectors %04b, expected only sector %0d", lines[i],
-                         line_miss_sectors[lines[i]][1], sector));
+        expect_misses(lines[i], 2, "line loaded for its missing sectors");
+        if (misses_of(lines[i]) == 2 && line_miss_sectors[lines[i]][1] != missing) begin
+          fail($sformatf("line %09h asked for sectors %04b, expected %04b", lines[i], line_miss_sectors[lines[i]][1],
+                         missing));
         end
+      end
+    end
+    set_l2(100, 4);
+  endtask
+
+  // A merge adds its own sectors to the entry, and later loads of them merge without a new miss
+  task merges_adding_each_sector(int base_tag, int held, string label);
+    line_t line;
+    for (int added = 0; added < SECTORS; added++) begin
+      line = make_line(base_tag + added, 32 + (base_tag + added) % 96);
+      send_load(line, 4'b0001 << ((added + 1) % SECTORS), "allocating load");
+      send_load(line, 4'b0001 << added, "merge with a new sector");
+      send_load(line, 4'b0001 << added, "merge with a requested sector");
+      wait_answered(held, label);
+      expect_misses(line, 2, "entry extended by a merge");
+    end
+  endtask
+
+  // Wait until only the held loads are left
+  task wait_answered(int held, string label);
+    longint start;
+    start = cycle;
+    while (request_queue.size() > 0 || current_request != null || board.pending_loads() > held) begin
+      @(negedge pins.clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: %0d loads still in flight beside %0d held ones", label, board.pending_loads() - held, held));
+        return;
       end
     end
   endtask
 
-  // A merge adds its own sectors to the entry, and later loads of them merge without a new miss
-  task case_merge_adds_sectors();
-    line_t line;
+  // Hold the lowest entries with slow fills, one more at each step, so that merges and fast fills reach
+  // every entry in turn
+  task case_entry_sweep(line_t hot [$]);
+    line_t held_line;
+    l1t_request recent [$];
+    l1t_request request;
+    longint deadline;
+    int steps;
     int index;
-    note("directed: merges that add each sector");
+    steps = mshr_entries - 8;
+    note($sformatf("directed: merges and fast fills on entries 0 to %0d", steps + 4));
+    deadline = cycle + 170 * steps + 500;
     index = 0;
-    for (int first = 0; first < SECTORS; first++) begin
-      for (int added = 0; added < SECTORS; added++) begin
-        if (added == first) continue;
-        line = make_line(28'h0140 + index, 48 + index % 8);
-        send_load(line, 4'b0001 << first, "allocating load");
-        send_load(line, 4'b0001 << added, "merge with a new sector");
-        send_load(line, 4'b0001 << added, "merge with a requested sector");
-        wait_quiet(10000, "merges that add a sector");
-        expect_misses(line, 2, "entry extended by a merge");
+    for (int step = 0; step < steps; step++) begin
+      set_l2(6, 1);
+      merges_adding_each_sector(28'h0600 + 4 * step, step, "merge sweep");
+
+      // Complete entries under hits before their tags are written
+      set_l2(0, 1);
+      recent.delete();
+      for (int i = 0; i < 3; i++) begin
+        request = make_load(make_line(28'h0800 + index / 96, 32 + index % 96), 4'b0001 << (index % 4), "sweep fast fill");
+        recent.push_back(request);
+        send(request);
         index++;
       end
+      for (int i = 0; i < 16; i++) begin
+        while (request_queue.size() >= 2) @(negedge pins.clk);
+        if (i % 2 == 0) send(make_load(recent[(i / 2) % 3].line, recent[(i / 2) % 3].sectors, "sweep reload"));
+        else send(pool_load(hot, 4'b1111, "sweep hit"));
+      end
+      wait_answered(step, "fast fill sweep");
+
+      // Take one more entry until the deadline
+      set_l2(int'(deadline - cycle), 1);
+      held_line = make_line(28'h0A00 + step, 32 + step % 96);
+      send_load(held_line, 4'b0001, "held entry");
+      wait_misses(held_line, 1, 200);
     end
+    if (cycle > deadline) fail($sformatf("entry sweep overran its slow fills by %0d cycles", cycle - deadline));
+    wait_quiet(20000, "entry sweep");
+    check_entries_free("entry sweep");
+    set_l2(100, 4);
   endtask
 
   // Fast fills under a hit every cycle complete entries before their tags are written, and a one-sector
@@ -455,9 +502,9 @@
     case_dropped_entry_then_hits(hot);
     case_fill_burst_under_hits(hot);
     case_waiter_macro_sharing();
-    case_missing_sector_per_way();
-    case_merge_adds_sectors();
     case_fast_fills_under_hits(hot);
+    case_entry_sweep(hot);
     case_invalidate_all(hot);
+    case_missing_sectors_everywhere();
     check_counters("directed");
   endtask
