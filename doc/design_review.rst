@@ -6,7 +6,10 @@ concrete cases through it: area and pins against the floorplan, budgets across
 stages and corners, the clock and power plans, and the pipeline's hazards. Each
 row gives the failing case, its severity, the fix now in the specification (or
 the reason for none), and the test or run meant to cover it. Rows 17 to 23
-come from a later reading of the plan, and no run was made to find them.
+come from a later reading of the plan, and no run was made to find them. Rows
+24 to 31 come from a reading of the specification as it now stands, and
+nothing was run to find them either. Their fixes are suggestions that the
+specification has not taken up yet.
 
 No model, bench run or sign-off run named below has passed yet, so each is
 marked planned. Bench runs are named by their ``+test`` value.
@@ -214,3 +217,80 @@ marked planned. Bench runs are named by their ``+test`` value.
      - A way matches only when it is unlocked and holds a valid sector. Locked
        ways are reached through the MSHR entry.
      - message model (planned); ``reset_core`` then loads (planned)
+   * - 24
+     - serious
+     - Four of six retry entries are used and the miss queue is full. With
+       loads A and B in flight, two free entries are not fewer than two
+       requests, so req_ready stays high and C is accepted. A, B and C all
+       retry at consecutive edges, and C finds no entry and is lost.
+     - Suggested: hold ``req_ready`` low while the free entries are not more
+       than the requests in the skid register, Q, T and C, counted after the
+       edge at which the flop loads. Restate the ``miss_ready`` row of the
+       interface, which promises six waiting loads.
+     - planned
+   * - 25
+     - serious
+     - Victim misses arrive at every edge. The third pending tag write appears
+       at edge k, the flop holds ``req_ready`` low one cycle later, and the
+       first free T edge is k+3. The loads already in T and Q allocate at k+1
+       and k+2, so a fifth write meets a queue of four. The entry that loses
+       its write never frees.
+     - Suggested: a load that must allocate a victim retries when the queue
+       is full, counting the write made at that edge.
+     - planned
+   * - 26
+     - serious
+     - A drained response misses 8 slots, and its one withheld cycle makes a D
+       slot at e+12. A fill at e+8 completes another entry, F1 counts that
+       slot, and the new first waiter takes it. Or e+9 is a stall edge, so Q
+       is not emptied. The counter is then past 8, nothing more is withheld,
+       and under a stream of hits the response waits without limit.
+     - Suggested: withhold again each cycle while the count is 8 or more and
+       no slot is on its way for the response. Move a withheld cycle off a
+       stall edge, and keep F1 from counting a reserved slot.
+     - planned
+   * - 27
+     - serious
+     - A fill for free entry 5 arrives at edge 0. C allocates entry 5 for line
+       X at edge 1, F1 registers its next state, and F2 accepts the bad fill
+       as X's data. The load returns it, and the true fill is later dropped
+       as already received.
+     - Suggested: check the valid flag as it stood before the F1 edge. Keep a
+       sent mask for each entry and drop a fill for a sector whose miss has
+       not been sent, as the interface should then state.
+     - planned
+   * - 28
+     - serious
+     - A duplicate fill of a complete entry is in F2 when a load of its line
+       that is certain to hit is in C. The load retries because the entry is
+       named in F2, and it answers after more than 7 cycles. No listed event
+       is defined to clear that retry cause.
+     - Suggested: retry only for a fill that F2 accepts, and make such a load
+       eligible in the next cycle. Give the clearing event of every retry
+       cause.
+     - planned
+   * - 29
+     - serious
+     - A drained response in waiter bank 1 is displaced by the buffered fill
+       at edge r and replays at r+1. A merge decided at r sees no new drain
+       read at r+1 and writes bank 1 while the replay reads it again.
+     - Suggested: a replay repeats only the data read and holds the payload in
+       a register. C excludes every waiter read at the edge, including replays
+       and deadline reads.
+     - planned
+   * - 30
+     - serious
+     - ``rst_n`` falls between edges. ``req_ready`` keeps its value until the
+       next edge because its reset is synchronous, so a load is taken there
+       and discarded while the core is in reset. ``miss_valid`` and
+       ``apb_pready`` behave in the same way.
+     - Suggested: clear ``req_ready``, ``rsp_valid``, ``miss_valid`` and
+       ``apb_pready`` asynchronously from their reset synchronizers, and state
+       the short window after assertion.
+     - planned
+   * - 31
+     - minor
+     - With a 50 um checkerboard of bumps, each corner of the 356 x 198 um
+       core is about 79 um from the nearest bump of one rail, not 50 um.
+     - Suggested: give the corner figure and check the corners in the IR map.
+     - planned
