@@ -25,8 +25,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan: die and core, derived in the floorplan run record
-export DIE_AREA  = 0 0 353.970 198.450
-export CORE_AREA = 2.16 2.16 351.810 196.290
+export DIE_AREA  = 0 0 355.320 199.260
+export CORE_AREA = 2.16 2.16 353.160 197.100
 export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2

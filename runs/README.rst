@@ -1,0 +1,32 @@
+Runs
+====
+
+Each run below went from synthesis, or from the stage that changed, through detailed placement,
+with the flow in ``flow/`` at the slow (SS) and fast (FF) corners. Slacks are the func mode's at
+SS on placement parasitics, with the constraints' 25 ps setup uncertainty and 5% derate, and ideal
+clocks. Hold is the worst of both corners before any clock tree or hold repair. Overflow is the
+global router's, from ``flow/congestion.tcl`` on the placed design. No run has been routed, so no
+DRC count exists yet. Area is the standard-cell area of the placed design, without taps and end caps.
+
+===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
+Run  RTL      MSHR  Stage   WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area (um2)  Record
+===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
+A    3c60105  112   placed  -1,255.0  -11,087,814  -0.4       not run   not run  15,261      ``place_halos.rst``
+B    3c60105  112   placed  -847.6    -10,801,804  -15.1      843       not run  15,161      ``place_halos.rst``
+C    ed8b7be  112   placed  -829.0    -10,318,932  -7.6       not run   not run  15,538      ``synthesis_size.rst``
+D    ed8b7be  112   placed  -1,002.8  -11,210,139  -8.2       not run   not run  15,555      ``floorplan_outline.rst``
+E    f9d6752  92    placed  -292.6    -608,411     -13.4      not run   not run  14,527      ``place_repair.rst``
+F    f9d6752  92    placed  -351.1    -583,186     -12.5      not run   not run  14,620      ``place_repair.rst``
+G    f9d6752  92    placed  -43.9     -39,908      -0.4       not run   not run  14,547      ``place_repair.rst``
+G2   f9d6752  92    placed  -71.2     -111,506     -10.0      not run   not run  14,642      ``place_repair.rst``
+H    f9d6752  92    placed  -61.1     -87,006      -10.0      not run   not run  14,981      ``place_repair.rst``
+I    f9d6752  92    placed  -49.9     -37,973      +2.9       326       not run  14,651      ``place_repair.rst``
+J    f9d6752  92    placed  -638.0    -4,124,814   +4.4       not run   not run  15,078      ``place_repair.rst`` (failed)
+K    f9d6752  92    placed  -31.4     -9,156       -0.7       326       not run  14,521      ``place_repair.rst``
+L    e7b4a23  92    placed  +31.0     0            0.0        not run   not run  14,557      ``place_final.rst``
+M    e7b4a23  92    placed  +28.2     0            -5.6       317       not run  14,497      ``place_final.rst``
+===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
+
+Run M is the current placed database (``build/flow/results/asap7/tanglang_l1t/base/3_place.odb``
+and ``3_place.def``). ``floorplan_check.rst`` records the floorplan rules check, including the
+deliberate failure on a turned macro.
