@@ -41,4 +41,5 @@ report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate -path_count 30 > $out_dir/estimate.txt
 write_netlist $out_dir/$top.v
