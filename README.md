@@ -12,8 +12,10 @@ The picture shows the placement of the layout run recorded in `runs/` (data row 
 mirrored column pairs along the north edge, tag and waiter macros in the middle band, logic below).
 
 **The design is not signed off.** The RTL passes its testbench and coverage, and the layout is placed
-on the designed floorplan, but placed setup timing, mutants and every layout-level sign-off check are
-still open (see the table and `signoff/pending`).
+on the designed floorplan with func setup met at SS, but mutants, hold, the clock trees, routing and
+every layout-level sign-off check are still open (see the table and `signoff/pending`). Figures come
+from the commits and runs named in the table; the newest commit of the repository was not run as a
+whole.
 
 ## Targets and results
 
@@ -25,13 +27,15 @@ still open (see the table and `signoff/pending`).
 | One-sector misses to new lines (`narrow_rpc`) | cap 0.75 (stated) | 0.735 | same |
 | Testbench, ten runs on the RTL | all pass | 10 of 10 pass, 26 s | same |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage check, commit 6b05666 |
-| Mutants caught, all modules | at least 85% of 30 | 66.7% (20 of 30), open | sign-off mutants check, commit 6b05666 |
+| Mutants caught, all modules | at least 85% of 30 | 20 to 21 of 30, open | sign-off mutants check, commits 6b05666, b7a6fa2 and 2ed2718 (`runs/mutants.rst`) |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
-| Cells at first synthesis | nearest 85,000 | 91,646 at 128 entries, 85,696 at 112 | `runs/synthesis_size.rst` |
-| Utilization, cells and macros over the core | 63% | see `runs/` | floorplan run record |
-| Func setup slack at SS after placement | at least -42 ps | -638 ps, open | `runs/`, placement run at commit 6eb9969 |
-| SLVT share of cells | at most 35% | 21.1% after placement | same |
-| Insertion delay, both modes | at most 380 ps | not measured on a flow-built tree yet | |
+| Cells, synthesis | nearest 85,000 | 91,646 at 128 entries (first synthesis); 85,682 at 92 after restructuring | `runs/synthesis_size.rst` |
+| Utilization, cells and macros over the core | 63% | 63.0% at the floorplan, 64.3% placed | run M, RTL e7b4a23 (`runs/place_final.rst`) |
+| Func setup slack at SS after placement | at least -42 ps | +28.2 ps (run M); +34.5 ps in a fresh clone at b7a6fa2 | `runs/place_final.rst`; CI trial of `make ci` |
+| SLVT share of cells | at most 35% | 10.6% (run M), 7.6% (b7a6fa2) | same |
+| Hold at FF after placement, ideal clocks | no violation after repair | -5.6 ps (run M), -3.9 ps (b7a6fa2), before any hold repair, open | same |
+| Global-route overflow after placement | 0 before detailed routing | 317 tracks (run M), open | `runs/place_final.rst` |
+| Insertion delay, both modes | at most 380 ps | no flow-built clock tree yet; 333 ps on a scratch tree (not a result) | |
 | Hold, IR drop, DRC, LVS, both modes | signed off | not run yet | |
 
 `signoff/pending` lists every open item with its figure. The protocol models, the specification and
@@ -45,14 +49,22 @@ Closed:
   met.
 - Constraints for both modes, passing sign-off's early checks (lock, sdc, constrained, exceptions, taps)
   on the synthesized netlist and on the placed design.
-- Synthesis counted and `MSHR_ENTRIES` set to 112.
+- Synthesis counted and `MSHR_ENTRIES` set to 92.
 - Floorplan, macro and pin placement, power grid, bumps and scan-flop swap, placed at full size.
 - Own check scripts for scan shift, chains, reset X, insertion delay and cell mix, each seen to fail
   on a bad input.
 
 Open:
-- Placed setup timing (-638 ps against -42 ps); the RTL is being restructured, path by path.
-- Mutants (20 of 30 against 26).
+- Mutants (20 to 21 of 30 against 26); the answered and the unreachable survivors are in
+  `runs/mutants.rst`.
+- Hold before repair (-3.9 to -5.6 ps at FF into waiter bank 0) and 317 tracks of global-route
+  overflow after placement, mostly under the north request pins.
+- The Murphi pipeline model is not finished; only the message model is committed, and `make model` is
+  not wired yet.
+- Review findings 24 to 31 of `doc/design_review.rst` (a reading of the specification) have no fix or
+  test yet.
+- Moving clock sinks to their strip's group gate (`flow/scan_groups.tcl`) leaves the equivalence proof
+  undecided, so the flow does not run it yet.
 - Scan stitching inside the flow, clock trees, routing, GDS and the whole sign-off run in both modes.
 - There is one level, so there is no flat timing across a hierarchy to run.
 
