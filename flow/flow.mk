@@ -12,9 +12,9 @@ FLOW_SDC     ?= $(CURDIR)/constraints/func.sdc
 FLOW_THREADS ?= 8
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Build the MSHR size that comes nearest 85,000 cells, by a synthesis override of the RTL default
-# An empty value builds the RTL's own. The netlist is rebuilt whenever the value changes.
-MSHR_ENTRIES ?= 92
+# Leave the MSHR size empty to build the RTL's own, or override it for a size sweep
+# The netlist is rebuilt whenever the value changes.
+MSHR_ENTRIES ?=
 SYNTH_PARAMETER_FILE = $(SYNTH_OUT_DIR)/parameters.txt
 $(shell mkdir -p $(SYNTH_OUT_DIR); echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" | cmp -s - $(SYNTH_PARAMETER_FILE) || \
   echo "MSHR_ENTRIES=$(MSHR_ENTRIES)" > $(SYNTH_PARAMETER_FILE))
