@@ -1,10 +1,20 @@
-Placed database (runs L and M)
-==============================
+Placed database (runs L to N)
+=============================
 
 The RTL at commit e7b4a23 registers the late-free pick, decodes the drain registers from flops and
 writes the sector state one edge late. With the settings of run K and 92 MSHR entries (85,682 cells,
 18,604 registers) run L met setup at placement with 31 ps to spare. Run M re-sized the outline for
-this netlist, to 351.000 by 194.940 um (63.03%, 1.80 to 1), and is the current placed database.
+this netlist, to 351.000 by 194.940 um (63.03%, 1.80 to 1).
+
+Run N took the RTL at commit b7a6fa2, which holds more of the drain and MSHR state in registers and
+sets its own default to 92 entries, so the flow now builds the RTL's value. Synthesis met the clock
+by its estimate (89,520 cells, 19,112 registers), and the placed design met setup with +28.7 ps
+(TNS 0) and hold with +0.1 ps, at 8.4% SLVT and 15,054 um2. The outline was not re-derived for this
+netlist, so the floorplan utilization is 63.7% (43,605 um2 over 68,424 um2). At RTL freeze it should
+be derived again, which on this netlist gives 43,605 / 0.63 = 69,214 um2, about 353.0 by 196.1 um.
+Run N is the current placed database. Its floorplan rules check passed 33 of 33.
+
+The table below is for run M, whose routing congestion was also measured.
 
 ==========================  ============================
 Figure                      Run M

@@ -58,6 +58,11 @@ On e7b4a23 the other values gave 82,645 (89), 83,383 (90), 83,674 (91) and 86,30
 all eleven builds crosses 85,000 at 91.5. 92 entries is the value that ``flow/flow.mk`` builds, and
 it was also the nearest on f9d6752. Its synthesis has 8.2% SLVT cells (7,004 of 85,660).
 
+The RTL at commit b7a6fa2 took 92 as its own default and holds more state in registers. There 92
+entries give 89,520 cells and 19,112 registers, with the clock met by synthesis' estimate, and the
+sweep moves down: 82,168 (78), 84,745 (80), 86,650 (82), 85,893 (84), 85,655 (86), 87,360 (88). On
+this RTL 80 entries come nearest 85,000. The placed database (run N) is still built at 92.
+
 The path that misses
 --------------------
 
