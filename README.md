@@ -31,9 +31,9 @@ whole.
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
 | Cells, synthesis | nearest 85,000 | 91,646 at 128 entries (first synthesis); 85,682 at 92 after restructuring | `runs/synthesis_size.rst` |
 | Utilization, cells and macros over the core | 63% | 63.0% at the floorplan, 64.3% placed | run M, RTL e7b4a23 (`runs/place_final.rst`) |
-| Func setup slack at SS after placement | at least -42 ps | +28.2 ps (run M); +34.5 ps in a fresh clone at b7a6fa2 | `runs/place_final.rst`; CI trial of `make ci` |
+| Func setup slack at SS after placement | at least -42 ps | +28.2 ps (run M); +28.7 ps in a fresh clone at 08149c0 | `runs/place_final.rst`; CI trial of `make ci` |
 | SLVT share of cells | at most 35% | 10.6% (run M), 7.6% (b7a6fa2) | same |
-| Hold at FF after placement, ideal clocks | no violation after repair | -5.6 ps (run M), -3.9 ps (b7a6fa2), before any hold repair, open | same |
+| Hold at FF after placement, ideal clocks | no violation | -5.6 ps (run M), +0.1 ps in a fresh clone at 08149c0, before any hold repair | same; CI trial |
 | Global-route overflow after placement | 0 before detailed routing | 317 tracks (run M), open | `runs/place_final.rst` |
 | Insertion delay, both modes | at most 380 ps | no flow-built clock tree yet; 333 ps on a scratch tree (not a result) | |
 | Hold, IR drop, DRC, LVS, both modes | signed off | not run yet | |
@@ -57,7 +57,7 @@ Closed:
 Open:
 - Mutants (20 to 21 of 30 against 26); the answered and the unreachable survivors are in
   `runs/mutants.rst`.
-- Hold before repair (-3.9 to -5.6 ps at FF into waiter bank 0) and 317 tracks of global-route
+- Hold before repair (up to -5.6 ps at FF into waiter bank 0 in run M, +0.1 ps at 08149c0) and 317 tracks of global-route
   overflow after placement, mostly under the north request pins.
 - The Murphi pipeline model is not finished; only the message model is committed, and `make model` is
   not wired yet.
