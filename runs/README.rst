@@ -25,7 +25,7 @@ J    f9d6752  92    placed  -638.0    -4,124,814   +4.4       not run   not run 
 K    f9d6752  92    placed  -31.4     -9,156       -0.7       326       not run  14,521      ``place_repair.rst``
 L    e7b4a23  92    placed  +31.0     0            0.0        not run   not run  14,557      ``place_final.rst``
 M    e7b4a23  92    placed  +28.2     0            -5.6       317       not run  14,497      ``place_final.rst``
-N    b7a6fa2  92    placed  +28.7     0            +0.1       not run   not run  15,054      ``place_final.rst``
+N    b7a6fa2  92    placed  +28.7     0            +0.1       1,175     not run  15,054      ``place_final.rst``
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 
 Run N is the current placed database (``build/flow/results/asap7/tanglang_l1t/base/3_place.odb``

@@ -12,9 +12,12 @@ by its estimate (89,520 cells, 19,112 registers), and the placed design met setu
 (TNS 0) and hold with +0.1 ps, at 8.4% SLVT and 15,054 um2. The outline was not re-derived for this
 netlist, so the floorplan utilization is 63.7% (43,605 um2 over 68,424 um2). At RTL freeze it should
 be derived again, which on this netlist gives 43,605 / 0.63 = 69,214 um2, about 353.0 by 196.1 um.
-Run N is the current placed database. Its floorplan rules check passed 33 of 33.
+Run N is the current placed database. Its floorplan rules check passed 33 of 33. Global routing
+left 1,175 tracks of overflow on 0.9% of the die, up from 317 in run M, with the tightest area at
+(217.7, 35.3) um in the MSHR band (110% of what detailed routing can fill). The extra registers of
+this RTL sit there, so that band is the first place to watch when the design is routed.
 
-The table below is for run M, whose routing congestion was also measured.
+The table below is for run M.
 
 ==========================  ============================
 Figure                      Run M

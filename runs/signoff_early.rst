@@ -6,7 +6,8 @@ and shift) and at both corners:
 
   signoff run signoff/tanglang_l1t.toml --early build/flow/results/asap7/tanglang_l1t/base/3_place.def
 
-Run M (the current placed database) gave::
+Run N (the current placed database) gave the same five passes on 66,411 timed endpoints, in 9
+minutes. Run M gave::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  placement    2 of 2 items passed, 28 s
