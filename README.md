@@ -34,7 +34,7 @@ whole.
 | Func setup slack at SS after placement | at least -42 ps | +28.2 ps (run M); +28.7 ps in a fresh clone at 08149c0 | `runs/place_final.rst`; CI trial of `make ci` |
 | SLVT share of cells | at most 35% | 10.6% (run M), 7.6% (b7a6fa2) | same |
 | Hold at FF after placement, ideal clocks | no violation | -5.6 ps (run M), +0.1 ps in a fresh clone at 08149c0, before any hold repair | same; CI trial |
-| Global-route overflow after placement | 0 before detailed routing | 317 tracks (run M), open | `runs/place_final.rst` |
+| Global-route overflow after placement | 0 before detailed routing | 317 tracks (run M), 1,175 (run N, most in the MSHR band), open | `runs/README.rst` |
 | Insertion delay, both modes | at most 380 ps | no flow-built clock tree yet; 333 ps on a scratch tree (not a result) | |
 | Hold, IR drop, DRC, LVS, both modes | signed off | not run yet | |
 
@@ -57,8 +57,8 @@ Closed:
 Open:
 - Mutants (20 to 21 of 30 against 26); the answered and the unreachable survivors are in
   `runs/mutants.rst`.
-- Hold before repair (up to -5.6 ps at FF into waiter bank 0 in run M, +0.1 ps at 08149c0) and 317 tracks of global-route
-  overflow after placement, mostly under the north request pins.
+- Hold before repair (up to -5.6 ps at FF into waiter bank 0 in run M, +0.1 ps at 08149c0) and 1,175 tracks of global-route
+  overflow after placement (run N), most of it in the MSHR band. The outline must be derived again at RTL freeze.
 - The Murphi pipeline model is not finished; only the message model is committed, and `make model` is
   not wired yet.
 - Review findings 24 to 31 of `doc/design_review.rst` (a reading of the specification) have no fix or
