@@ -8,7 +8,7 @@ MSHR entries or, for the first, at 112.
 =====================  ==========  ==============  ===============  ========
 Run                    Commit      All modules     Control logic    Verdict
 =====================  ==========  ==============  ===============  ========
-lead-function          6b05666     20 of 30        17 of 20         FAIL
+first function run     6b05666     20 of 30        17 of 20         FAIL
 ci1 (fresh clone)      b7a6fa2     20 of 30        17 of 20         OPEN
 mutant-check           2ed2718+    21 of 30        17 of 20         OPEN
 =====================  ==========  ==============  ===============  ========
