@@ -33,7 +33,7 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend rtl_args -parameter $parameter
 }
 read_rtl -top $top {*}$rtl_args {*}$::env(SYNTH_RTL)
-# Let the constraints source the sign-off helper
+# Let the constraints source the sign-off SDC procedures
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize
