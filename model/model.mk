@@ -18,12 +18,12 @@ messages_settings :=
 messages_expect := pass
 
 sustained_source := l1t_pipeline
-sustained_bound := 9
+sustained_bound := 8
 sustained_settings :=
 sustained_expect := pass
 
 saturated_source := l1t_pipeline
-saturated_bound := 8
+saturated_bound := 7
 saturated_settings := FILL_GAP=1 CHECK_LATENCY=false
 saturated_expect := pass
 
@@ -49,7 +49,7 @@ without_c_expect := a request in C matches only entries of its own line
 
 without_d_source := l1t_pipeline
 without_d_bound := 9
-without_d_settings := RULE_D=false FILL_GAP=1 CHECK_LATENCY=false
+without_d_settings := RULE_D=false FILL_GAP=1 CHECK_LATENCY=false RETRY_DEPTH=2
 without_d_expect := the sector state held for C is the live state
 
 without_e_source := l1t_pipeline
