@@ -60,7 +60,7 @@ Open:
 - Hold before repair (up to -5.6 ps at FF into waiter bank 0 in run M, +0.1 ps at 08149c0) and 1,175 tracks of global-route
   overflow after placement (run N), most of it in the MSHR band. The outline must be derived again at RTL freeze.
 - The Murphi message and pipeline models are committed and run by `make model` (outside CI); the
-  pipeline model is checked to a bound of 8 or 9 cycles. Their results were not gathered into this
+  pipeline model is checked to a bound of 7 to 9 cycles (see the protocol models document). Their results were not gathered into this
   README, so the models are not counted as passed here.
 - Review findings 24 to 31 of `doc/design_review.rst` (a reading of the specification) have no fix or
   test yet.
