@@ -199,9 +199,9 @@ Results
    * - sustained
      - one fill in four, latency checks
      - 8
-     - SUSTAINED_STATES
-     - SUSTAINED_TIME
-     - SUSTAINED_RESULT
+     - 8,351,804
+     - 172 s
+     - no error
    * - saturated
      - one fill a cycle
      - 7
