@@ -114,7 +114,6 @@ module l1t_apb_regs #(
   // Answer at once, or when the core side answers
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      ready_q         <= 1'b0;
       error_q         <= 1'b0;
       read_data_q     <= 32'd0;
       waiting_q       <= 1'b0;
@@ -122,12 +121,10 @@ module l1t_apb_regs #(
       counter_read_q  <= 1'b0;
       counter_index_q <= 3'd0;
     end else if (transfer_done) begin
-      ready_q     <= 1'b0;
       error_q     <= 1'b0;
       read_data_q <= 32'd0;
     end else if (waiting_q) begin
       if (access_done) begin
-        ready_q     <= 1'b1;
         error_q     <= access_error;
         waiting_q   <= 1'b0;
         read_data_q <= (write_q | access_error) ? 32'd0 : access_read_data[31:0];
@@ -138,9 +135,23 @@ module l1t_apb_regs #(
       counter_read_q  <= ~apb_pwrite & ~core_select[3];
       counter_index_q <= core_select[2:0];
     end else if (transfer_start) begin
-      ready_q     <= 1'b1;
       error_q     <= ~apb_side;
       read_data_q <= (apb_pwrite | ~apb_side) ? 32'd0 : apb_read_value;
+    end
+  end
+
+  // Clear pready as soon as the reset asserts, so no access completes at the next edge and is then lost
+  always_ff @(posedge pclk or negedge apb_reset_n) begin
+    if (!apb_reset_n) begin
+      ready_q <= 1'b0;
+    end else if (transfer_done) begin
+      ready_q <= 1'b0;
+    end else if (waiting_q) begin
+      if (access_done) begin
+        ready_q <= 1'b1;
+      end
+    end else if (transfer_start & ~core_side) begin
+      ready_q <= 1'b1;
     end
   end
 

@@ -454,13 +454,20 @@ module l1t_lookup
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      ready_q <= 1'b0;
       bubble_q <= 1'b0;
       reenter_q <= 1'b0;
     end else begin
-      ready_q <= !skid_valid_next && room && !bubble_next && !reenter_next;
       bubble_q <= bubble_next;
       reenter_q <= reenter_next;
+    end
+  end
+
+  // Clear ready as soon as the reset asserts, so no request is taken at the next edge and then lost
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !skid_valid_next && room && !bubble_next && !reenter_next;
     end
   end
 

@@ -51,14 +51,10 @@ module l1t_miss_queue
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      head_valid_q <= 1'b0;
       store_count_q <= 3'd0;
       read_pointer_q <= 3'd0;
       write_pointer_q <= 3'd0;
     end else begin
-      if (head_free) begin
-        head_valid_q <= !store_empty || push_valid;
-      end
       store_count_q <= store_count_q + {2'd0, store_push} - {2'd0, store_pop};
       if (store_pop) begin
         read_pointer_q <= advance(read_pointer_q);
@@ -66,6 +62,15 @@ module l1t_miss_queue
       if (store_push) begin
         write_pointer_q <= advance(write_pointer_q);
       end
+    end
+  end
+
+  // Clear the port valid as soon as the reset asserts, so L2 takes no miss at the next edge
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_valid_q <= 1'b0;
+    end else if (head_free) begin
+      head_valid_q <= !store_empty || push_valid;
     end
   end
 

@@ -91,10 +91,17 @@ module l1t_response
     if (!core_reset_n) begin
       replay_q  <= 1'b0;
       d_valid_q <= 1'b0;
-      r_valid_q <= 1'b0;
     end else begin
       replay_q  <= replay;
       d_valid_q <= (slot_valid_q || drain_issue_request) && !replay;
+    end
+  end
+
+  // Clear the response valid as soon as the reset asserts
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      r_valid_q <= 1'b0;
+    end else begin
       r_valid_q <= d_valid_q;
     end
   end
