@@ -33,7 +33,6 @@ module l1t_fill_in
   output logic                 complete_predicted,
 
   // F2
-  output logic                 f2_valid,
   output logic [ID_BITS-1:0]   f2_id,
   output logic                 accept,
   output logic                 drop,
@@ -135,7 +134,6 @@ module l1t_fill_in
   assign received = f1_received_q | f1_previous_q;
   assign dropped = f1_dropped_q | f1_drop_q;
 
-  assign f2_valid = f1_valid_q;
   assign f2_id = f1_id_q;
   assign accept = f1_valid_q & f1_entry_valid_q & |(f1_bit & requested & ~received);
   assign drop = f1_valid_q & ~accept;

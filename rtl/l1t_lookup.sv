@@ -87,8 +87,8 @@ module l1t_lookup
   output payload_t                c_payload,
   input  logic                    stall,
 
-  // Fill in F2
-  input  logic                    f2_valid,
+  // Fill accepted in F2
+  input  logic                    f2_accept,
   input  logic [ID_BITS-1:0]      f2_id,
 
   // Withheld cycles and wake events
@@ -298,7 +298,8 @@ module l1t_lookup
   assign way_found = |way_hit;
   assign missing = t_needed_q & ~way_sectors;
   assign unreceived = t_needed_q & ~found_received;
-  assign f2_named = f2_valid && f2_id == found_id;
+  // A dropped fill changes no mask, so only an accepted one makes the load retry
+  assign f2_named = f2_accept && f2_id == found_id;
 
   assign entry_retry = found && (found_dropped || f2_named || (found_draining && |unreceived));
   assign late_hit = found && !entry_retry && !(|unreceived);

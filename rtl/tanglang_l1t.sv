@@ -254,7 +254,6 @@ module tanglang_l1t
   logic [SLOT_BITS-1:0]    fill_entry_head;
   logic [SLOT_BITS-1:0]    fill_entry_tail;
   logic                    complete_predicted;
-  logic                    f2_valid;
   logic [ID_BITS-1:0]      f2_id;
   logic                    fill_accept;
   logic                    fill_drop;
@@ -375,7 +374,7 @@ module tanglang_l1t
     .c_sectors         (c_sectors),
     .c_payload         (c_payload),
     .stall             (stall),
-    .f2_valid          (f2_valid),
+    .f2_accept         (fill_accept),
     .f2_id             (f2_id),
     .withhold_first    (withhold_first),
     .withhold_tag      (withhold_tag),
@@ -560,7 +559,6 @@ module tanglang_l1t
     .merge_add          (merge_add),
     .merge_slot         (slot),
     .complete_predicted (complete_predicted),
-    .f2_valid           (f2_valid),
     .f2_id              (f2_id),
     .accept             (fill_accept),
     .drop               (fill_drop),
