@@ -12,6 +12,8 @@ module l1t_fill_in
 
   // Entry fields read by the F0 id
   output logic [ID_BITS-1:0]   read_id,
+  output logic [1:0]           read_sector,
+  input  logic                 entry_unsent,
   input  logic                 entry_valid,
   input  logic [SET_BITS-1:0]  entry_set,
   input  logic [1:0]           entry_way,
@@ -67,6 +69,7 @@ module l1t_fill_in
   logic [SECTORS-1:0]   f1_merge_add_q;
   logic [SLOT_BITS-1:0] f1_merge_slot_q;
   logic                 f1_drop_q;
+  logic                 f1_unsent_q;
   logic [SECTORS-1:0]   f1_previous_q;
 
   logic                 same_update;
@@ -93,13 +96,14 @@ module l1t_fill_in
   end
 
   assign read_id = f0_id_q;
+  assign read_sector = f0_sector_q;
   assign f0_bit = SECTORS'(1) << f0_sector_q;
   assign f1_bit = SECTORS'(1) << f1_sector_q;
   assign same_update = update_id == f0_id_q;
   assign previous_bit = (accept && f1_id_q == f0_id_q) ? f1_bit : '0;
 
   // Forecast completion for the first waiter's D slot; a merge at this edge is ignored, which only withholds more
-  assign complete_predicted = f0_valid_q & entry_valid & ((entry_received | previous_bit | f0_bit) == entry_requested);
+  assign complete_predicted = f0_valid_q & entry_valid & ~entry_unsent & ((entry_received | previous_bit | f0_bit) == entry_requested);
 
   // F1: register the entry fields with the C and F2 updates of this edge, combined in F2
   always_ff @(posedge clk) begin
@@ -127,6 +131,7 @@ module l1t_fill_in
     f1_merge_slot_q  <= merge_slot;
     f1_drop_q        <= (drop_line & same_update) | drop_all;
     f1_previous_q    <= previous_bit;
+    f1_unsent_q      <= entry_unsent;
   end
 
   // F2: combine, check and complete
@@ -135,7 +140,9 @@ module l1t_fill_in
   assign dropped = f1_dropped_q | f1_drop_q;
 
   assign f2_id = f1_id_q;
-  assign accept = f1_valid_q & f1_entry_valid_q & |(f1_bit & requested & ~received);
+  // Accept only a sector whose miss was sent before the fill came. A sector that a merge adds at the F1 edge,
+  // or whose miss still waits in the miss queue, has not been sent, so its fill is dropped.
+  assign accept = f1_valid_q & f1_entry_valid_q & ~f1_unsent_q & |(f1_bit & f1_requested_q & ~received);
   assign drop = f1_valid_q & ~accept;
   assign complete = accept & ((received | f1_bit) == requested);
   assign set_valid = accept & ~dropped;

@@ -11,6 +11,11 @@ module l1t_miss_queue
   input  logic [ID_BITS-1:0]   push_id,
   output logic                 full,
   output logic                 sent,
+
+  // Fill check: the id and sector are in a miss not yet sent, or sent at the fill's own edge
+  input  logic [ID_BITS-1:0]   probe_id,
+  input  logic [1:0]           probe_sector,
+  output logic                 probe_unsent,
   output logic                 miss_valid,
   input  logic                 miss_ready,
   output logic [LINE_BITS-1:0] miss_line,
@@ -32,6 +37,9 @@ module l1t_miss_queue
   logic                  to_head;
   logic                  store_push;
   logic                  store_pop;
+  logic                  last_sent_q;
+  logic [SECTORS+ID_BITS-1:0] last_q;
+  logic [STORE_DEPTH:0]  probe_hit;
 
   // The head register drives the port, and miss_ready only selects its load and moves the pointers
   assign miss_valid = head_valid_q;
@@ -84,6 +92,40 @@ module l1t_miss_queue
       store_q[write_pointer_q] <= {push_line, push_sectors, push_id};
     end
   end
+
+  // Keep the miss sent at the last edge, which a fill taken at that same edge cannot answer
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      last_sent_q <= 1'b0;
+    end else begin
+      last_sent_q <= sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent) begin
+      last_q <= head_q[SECTORS+ID_BITS-1:0];
+    end
+  end
+
+  // Compare the probe with the head, every occupied store entry and the last miss sent
+  function automatic logic holds(logic [SECTORS+ID_BITS-1:0] entry, logic [ID_BITS-1:0] id, logic [1:0] sector);
+    logic [SECTORS-1:0] sectors;
+    sectors = entry[ID_BITS +: SECTORS];
+    return entry[ID_BITS-1:0] == id && sectors[sector];
+  endfunction
+
+  always_comb begin
+    logic [2:0] offset;
+    probe_hit[STORE_DEPTH] = (head_valid_q && holds(head_q[SECTORS+ID_BITS-1:0], probe_id, probe_sector))
+                             || (last_sent_q && holds(last_q, probe_id, probe_sector));
+    for (int j = 0; j < STORE_DEPTH; j++) begin
+      offset = (3'(j) >= read_pointer_q) ? 3'(j) - read_pointer_q : 3'(j) + 3'(STORE_DEPTH) - read_pointer_q;
+      probe_hit[j] = offset < store_count_q && holds(store_q[j][SECTORS+ID_BITS-1:0], probe_id, probe_sector);
+    end
+  end
+
+  assign probe_unsent = |probe_hit;
 
   // Check that C never pushes into a full queue
   push_when_full: assert property (@(posedge clk) disable iff (!core_reset_n) push_valid |-> !full);

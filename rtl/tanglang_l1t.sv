@@ -245,6 +245,8 @@ module tanglang_l1t
 
   // Fill path
   logic [ID_BITS-1:0]      fill_read_id;
+  logic [1:0]              fill_read_sector;
+  logic                    fill_unsent;
   logic                    fill_entry_valid;
   logic [SET_BITS-1:0]     fill_entry_set;
   logic [1:0]              fill_entry_way;
@@ -529,6 +531,9 @@ module tanglang_l1t
     .push_id      (miss_push_id),
     .full         (miss_full),
     .sent         (miss_sent),
+    .probe_id     (fill_read_id),
+    .probe_sector (fill_read_sector),
+    .probe_unsent (fill_unsent),
     .miss_valid   (miss_valid),
     .miss_ready   (miss_ready),
     .miss_line    (miss_line),
@@ -544,6 +549,8 @@ module tanglang_l1t
     .fill_sector        (fill_sector),
     .fill_data          (fill_data),
     .read_id            (fill_read_id),
+    .read_sector        (fill_read_sector),
+    .entry_unsent       (fill_unsent),
     .entry_valid        (fill_entry_valid),
     .entry_set          (fill_entry_set),
     .entry_way          (fill_entry_way),
