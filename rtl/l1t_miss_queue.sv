@@ -27,6 +27,7 @@ module l1t_miss_queue
   localparam int STORE_DEPTH = MISS_DEPTH - 1;
 
   logic                  head_valid_q;
+  logic                  port_valid_q;
   logic [ENTRY_BITS-1:0] head_q;
   logic [ENTRY_BITS-1:0] store_q [STORE_DEPTH];
   logic [2:0]            store_count_q;
@@ -42,7 +43,7 @@ module l1t_miss_queue
   logic [STORE_DEPTH:0]  probe_hit;
 
   // The head register drives the port, and miss_ready only selects its load and moves the pointers
-  assign miss_valid = head_valid_q;
+  assign miss_valid = port_valid_q;
   assign {miss_line, miss_sectors, miss_id} = head_q;
   assign sent = head_valid_q && miss_ready;
   assign full = head_valid_q && store_count_q == 3'(STORE_DEPTH);
@@ -59,10 +60,14 @@ module l1t_miss_queue
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      head_valid_q <= 1'b0;
       store_count_q <= 3'd0;
       read_pointer_q <= 3'd0;
       write_pointer_q <= 3'd0;
     end else begin
+      if (head_free) begin
+        head_valid_q <= !store_empty || push_valid;
+      end
       store_count_q <= store_count_q + {2'd0, store_push} - {2'd0, store_pop};
       if (store_pop) begin
         read_pointer_q <= advance(read_pointer_q);
@@ -73,12 +78,13 @@ module l1t_miss_queue
     end
   end
 
-  // Clear the port valid as soon as the reset asserts, so L2 takes no miss at the next edge
+  // Copy the head's valid flag for the port, cleared as soon as the reset asserts, so L2 takes no miss at the
+  // next edge. The copy drives only the pin, because the cell with an asynchronous clear has the weakest drive.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      head_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
     end else if (head_free) begin
-      head_valid_q <= !store_empty || push_valid;
+      port_valid_q <= !store_empty || push_valid;
     end
   end
 
