@@ -19,6 +19,7 @@ module l1t_drain
   // Deadline forecast from F1 and the slot already free
   input  logic                    complete_predicted,
   input  logic                    slot_certain,
+  input  logic                    slot_reserved,
 
   // Entries waiting to drain, and their fields
   input  logic [MSHR_ENTRIES-1:0] draining,
@@ -228,20 +229,22 @@ module l1t_drain
   assign next_bank = first_load ? complete_head[7:6]
                    : ((first_valid_q && !first_issue) ? first_waiter_q[7:6] : walk_next_waiter[7:6]);
 
-  // Count the D edges at which the walk had a response waiting and sent none
+  // Count the D edges at which the walk had a response waiting and sent none, up to 7
   assign walk_waiting = (walk_valid_q || pick_found) && !walk_issue;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       wait_count_q <= 3'd0;
-    end else if (walk_waiting) begin
-      wait_count_q <= wait_count_q + 3'd1;
-    end else begin
+    end else if (!walk_waiting) begin
       wait_count_q <= 3'd0;
+    end else if (wait_count_q != 3'd7) begin
+      wait_count_q <= wait_count_q + 3'd1;
     end
   end
 
-  assign withhold_starved = walk_waiting && wait_count_q == 3'd7;
+  // Withhold from the eighth missed slot on, again whenever the empty slot made for the walk was lost to a
+  // stall or taken by a first waiter, and never while one is still on its way
+  assign withhold_starved = walk_waiting && wait_count_q == 3'd7 && !slot_reserved;
   assign withhold_first = complete_predicted && !slot_certain;
   assign withhold_tag = unwritten_done;
 

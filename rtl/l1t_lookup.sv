@@ -96,6 +96,7 @@ module l1t_lookup
   input  logic                    withhold_tag,
   input  logic                    withhold_starved,
   output logic                    slot_certain,
+  output logic                    slot_reserved,
   input  logic                    free_event,
   input  logic                    drain_event,
   input  logic                    miss_event,
@@ -120,6 +121,11 @@ module l1t_lookup
 
   logic                 ready_q;
   logic                 bubble_q;
+  logic                 starved_q;
+  logic                 first_extra_q;
+  logic                 q_reserved_q;
+  logic                 t_reserved_q;
+  logic                 d_reserved_q;
   logic                 reenter_q;
   logic                 skid_valid_q;
   request_t             skid_request_q;
@@ -145,7 +151,8 @@ module l1t_lookup
 
   // Front end: skid register, Q and re-entry
   assign accept = req_valid && ready_q;
-  assign q_free = !q_valid_q || !stall;
+  // An empty Q slot made for a starved drained response stays empty through a stall, so it is not lost
+  assign q_free = !stall || (!q_valid_q && !q_reserved_q);
 
   logic                 retry_any;
   logic [2:0]           retry_pick;
@@ -448,10 +455,36 @@ module l1t_lookup
   assign room = in_flight <= 4'(RETRY_DEPTH - 1) || (fire && !retry && in_flight <= 4'(RETRY_DEPTH));
 
   // A bubble for a D slot or a tag write holds until it leaves Q empty
-  assign want_bubble = withhold_first || withhold_tag || tag_nearly_full || withhold_starved;
-  assign bubble_next = want_bubble || (bubble_q && !(q_free && !skid_valid_q));
+  logic                 bubble_taken;
+
+  assign want_bubble = withhold_first || withhold_tag || tag_nearly_full || withhold_starved || first_extra_q;
+  assign bubble_taken = bubble_q && q_free && !skid_valid_q;
+  assign bubble_next = want_bubble || (bubble_q && !bubble_taken);
   assign reenter_next = retry_any && !bubble_next;
-  assign slot_certain = stall ? !t_valid_q : !q_valid_q;
+
+  // Follow the empty slot made for a starved drained response from Q to the D slot, so no first waiter counts
+  // it as its own. That slot never serves another D slot request: the walk joins only a new bubble, and a
+  // first waiter that asks while it is pending gets one more bubble behind it.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      starved_q <= 1'b0;
+      first_extra_q <= 1'b0;
+      q_reserved_q <= 1'b0;
+      t_reserved_q <= 1'b0;
+      d_reserved_q <= 1'b0;
+    end else begin
+      starved_q <= (withhold_starved && !withhold_first && (!bubble_q || bubble_taken)) || (starved_q && !bubble_taken);
+      first_extra_q <= (withhold_first && starved_q && !bubble_taken) || (first_extra_q && !bubble_taken);
+      q_reserved_q <= (starved_q && bubble_taken) || (q_reserved_q && stall);
+      if (!stall) begin
+        t_reserved_q <= q_reserved_q;
+        d_reserved_q <= t_reserved_q;
+      end
+    end
+  end
+
+  assign slot_reserved = starved_q || q_reserved_q || t_reserved_q || d_reserved_q;
+  assign slot_certain = stall ? !t_valid_q && !t_reserved_q : !q_valid_q && !q_reserved_q;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

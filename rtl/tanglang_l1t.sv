@@ -303,6 +303,7 @@ module tanglang_l1t
   logic                    withhold_tag;
   logic                    withhold_starved;
   logic                    slot_certain;
+  logic                    slot_reserved;
   logic                    event_accept;
   logic                    event_hit;
   logic                    event_merge;
@@ -382,6 +383,7 @@ module tanglang_l1t
     .withhold_tag      (withhold_tag),
     .withhold_starved  (withhold_starved),
     .slot_certain      (slot_certain),
+    .slot_reserved     (slot_reserved),
     .free_event        (free_valid),
     .drain_event       (drain_issue),
     .miss_event        (miss_sent),
@@ -592,6 +594,7 @@ module tanglang_l1t
     .complete_way       (f2_way),
     .complete_predicted (complete_predicted),
     .slot_certain       (slot_certain),
+    .slot_reserved      (slot_reserved),
     .draining           (draining),
     .unwritten_done     (unwritten_done),
     .pick_id            (pick_id),
