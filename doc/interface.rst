@@ -310,12 +310,16 @@ over the one fill port. ``fill_id`` is the miss's ``miss_id`` and
 ``fill_sector`` the sector number. A fill for sector s writes columns 2s and
 2s+1 of the line from ``fill_data[127:0]`` and ``fill_data[255:128]``.
 
-A fill is dropped when its ``fill_id`` names no entry in use (including any id
-of ``MSHR_ENTRIES`` or more), or its sector was not requested by the entry, or
-the entry has already received that sector. A dropped fill writes nothing and
-changes no entry. It pulses event 7, and sets STATUS.FILL_ERROR. An accepted
-fill pulses event 6. A fill that arrives while the core is in reset is ignored
-and counts as neither.
+A fill is accepted only when a miss with the same ``miss_id`` and a
+``miss_sectors`` bit for its sector was sent at an earlier edge than the fill,
+and no fill of that id and sector has been accepted since that miss was sent.
+Every other fill is a bad fill and is dropped. This covers an id of
+``MSHR_ENTRIES`` or more, an id with no miss outstanding, a repeated fill, and
+a fill for a miss that the block has decided but not yet sent, or sends at the
+edge of the fill itself. A dropped fill writes nothing and changes no entry. It
+pulses event 7 and sets STATUS.FILL_ERROR. An accepted fill pulses event 6. A
+fill that arrives while the core is in reset is ignored and counts as
+neither.
 
 A fill for an entry that an invalidate has dropped is accepted as usual. Its
 data serves the loads already waiting on the entry, and the sector does not
@@ -389,7 +393,8 @@ following, and accepted requests are never delayed by it:
 * a tag write of a newly allocated line, in a cycle with no lookup;
 * a D slot for the first waiter of a completed entry, unless a free slot is
   already certain;
-* a D slot for a drained response that has waited 8 cycles;
+* a D slot for a drained response that has missed 8 slots, and again each
+  time a first waiter takes that slot;
 * a retried request going through the lookup again;
 * a full skid register, or a retry queue that could not take every request in
   flight.
@@ -409,9 +414,12 @@ outcome is as follows.
    * - Two loads to one line, back to back, both missing
      - The second merges into the first's entry. It never allocates a second
        entry or way.
-   * - Load whose line's entry takes a fill in the same cycle
-     - The load retries and is decided again later. Whether the fill completes
-       the entry is decided by the masks without that load.
+   * - Load decided in the cycle in which the block accepts a fill for the
+       load's entry (without a stall, a load and a fill taken at the same edge)
+     - The load retries and is decided again at the next edge that the block
+       withholds for it. Whether the fill completes the entry is decided by
+       the masks without that load. A bad fill at that edge has no effect on
+       the load.
    * - Load whose line has a complete entry that is draining and not dropped
      - If every needed sector was received, it is answered from the entry's
        way as a late hit. Otherwise it retries until the entry frees.
@@ -428,8 +436,9 @@ outcome is as follows.
      - Every line and every pending entry as for one line, in one cycle.
    * - Fills of one entry in any order
      - Accepted. The entry completes at the last requested sector.
-   * - Bad fill (unknown id, sector not requested or already received)
-     - Dropped and counted, sets FILL_ERROR, no other effect.
+   * - Bad fill (see Miss and fill contract)
+     - Dropped and counted, sets FILL_ERROR, no other effect. No load retries
+       because of it.
    * - MSHR full (every entry below the limit in use)
      - Loads that need a new entry retry. Hits, late hits and merges go on.
    * - Waiter store full (256 waiting loads)
@@ -441,8 +450,12 @@ outcome is as follows.
    * - Every way of the set awaiting a fill
      - Loads that need a new way in the set retry until one frees.
    * - ``miss_ready`` held low
-     - Hits are answered until six retried loads wait, then ``req_ready``
-       stays low until a miss is sent.
+     - Loads that need a new miss retry. While at most three loads wait in the
+       retry queue, a stream of hits is accepted at one a cycle. With more
+       waiting, ``req_ready`` is low in some cycles, because every request in
+       flight could still need a retry entry. With six waiting, ``req_ready``
+       stays low until one of them can go on, which for a load that needs a
+       miss is after a miss is sent.
    * - Responses out of order
      - Allowed as stated under Ordering and data.
    * - MSHR_LIMIT changed while entries are in use
@@ -473,21 +486,30 @@ Both clocks must run while either reset is asserted. The minimum length of each 
      - Its own domain
      - The other domain
    * - ``rst_n``
-     - From the first ``clk`` edge after assertion until release,
-       ``req_ready``, ``rsp_valid`` and ``miss_valid`` are low and fills are
-       ignored. Every line becomes invalid, every entry, queue and waiter is
-       cleared, counters and FILL_ERROR become 0, and loads and misses in
-       flight are abandoned without a response or a transfer. A request
-       that appears accepted at that first edge is discarded.
+     - ``req_ready``, ``rsp_valid`` and ``miss_valid`` fall when ``rst_n``
+       falls, without waiting for a ``clk`` edge, and stay low until release.
+       Fills are ignored from the first ``clk`` edge after assertion. Every
+       line becomes invalid, every entry, queue and waiter is cleared,
+       counters and FILL_ERROR become 0, and loads and misses in flight are
+       abandoned without a response or a transfer.
      - APB-side registers keep their values. Core-side accesses complete with
        ``apb_pslverr`` as below. After release the core takes the current
        CONTROL and MSHR_LIMIT values.
    * - ``presetn``
-     - From the first ``pclk`` edge after assertion until release,
-       ``apb_pready`` is low and no transfer is accepted. APB registers take
+     - ``apb_pready`` falls when ``presetn`` falls and stays low until
+       release, so no transfer completes. APB registers take
        their reset values and an access in flight is abandoned.
      - The core goes on serving traffic with its last configuration. After
        release it takes the reset values of CONTROL and MSHR_LIMIT.
+
+The four outputs are cleared through their reset synchronizer's asynchronous
+path, which timing bounds at one core period (833 ps) from the reset pin to the
+adjacent unit. In zero-delay simulation they fall in the same time step as the
+reset pin, so no transfer takes place at any edge after the pin falls. In
+silicon, an edge less than 833 ps after the pin falls can still see the old
+value, and a transfer at that edge is lost like every other one in flight. To
+avoid that, the chip must assert a reset while its neighbours are idle or in
+reset themselves.
 
 The L2 interface shares the core reset. L2 must forget every miss sent before
 ``rst_n`` was asserted and send no fill for it.
