@@ -243,7 +243,8 @@ its set is in use.
 A load retries in C when any of the following holds:
 
 * the matched entry is dropped;
-* the matched entry is named by the fill in F2 in the same cycle;
+* the matched entry accepts a fill in F2 in the same cycle (a fill that F2
+  drops changes no mask and makes no load retry);
 * the matched entry is draining (complete) and the load needs a sector that it
   has not received;
 * the load must allocate and no entry below the MSHR limit is free;
@@ -262,12 +263,39 @@ Retry queue and withheld cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The retry queue has six entries and records each load's cause. An entry
-becomes eligible again at the first event that can clear its cause (a fill, an
-entry freeing, a drained response, a miss sent). Eligible entries re-enter Q
-oldest first, each in a cycle made free by holding ``req_ready`` low. Requests
-behind a retried load go on, so a retry never delays a hit. ``req_ready`` is
-also low while the free entries of the queue are fewer than the requests in
-the skid register, Q, T and C.
+becomes eligible again at the first event that can clear its cause, as the
+table below gives. Eligible entries re-enter Q oldest first, each in a cycle
+made free by holding ``req_ready`` low. Requests behind a retried load go on,
+so a retry never delays a hit.
+
+.. list-table:: Retry causes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cause
+     - Eligible again after
+   * - matched entry dropped, or draining without a needed sector
+     - an entry frees
+   * - no free entry below the MSHR limit, or every way of the set locked
+     - an entry frees
+   * - matched entry accepts a fill in F2
+     - the next edge
+   * - no waiter slot outside the bank that the drain reads
+     - a drained response is sent
+   * - miss queue full
+     - a miss is sent
+
+When several causes hold, the first row that applies is recorded. A load that
+re-enters and still cannot go on retries again with its new cause.
+
+``req_ready`` must leave an entry for every request that may still retry. The
+flop loads high only when the waiting loads, the requests in the skid register,
+Q and T and the request accepted at that edge come to at most five, or six
+when the request in C leaves it without retrying. A request accepted in the
+next cycle then finds a free entry even if every one of them retries. With a
+stream of hits this keeps ``req_ready`` high while at most three loads wait,
+and an assertion in the lookup checks in every bench run that the queue never
+overflows.
 
 The block holds ``req_ready`` low for one cycle for the reasons below. A cycle
 that is withheld for a D slot or a tag write leaves Q empty. It takes effect
@@ -286,10 +314,12 @@ one slot can serve a tag write and a drained response together.
      - F1 finds that its fill completes an entry, unless an empty slot already
        reaches D by fill plus 5
    * - Tag write
-     - the pending tag-write queue (4 entries) holds 3 writes, or an entry
-       whose tag is unwritten has no waiter left to drain
+     - the pending tag-write queue (4 entries) holds 3 writes after the edge,
+       counting a write that C queues at that edge, or an entry whose tag is
+       unwritten has no waiter left to drain
    * - Starved drained response
-     - the drain's next response has missed 8 D slots
+     - the drain's next response has missed 8 D slots and no empty slot made
+       for it is on its way to D
    * - Retry re-entry
      - an entry of the retry queue is eligible
 
@@ -309,6 +339,17 @@ so each write carries the whole row. Three rules keep the row exact:
   includes that write.
 * An entry frees only after its tag is written, and the withheld cycle in the
   table above makes sure that it never waits for that.
+
+The queue never overflows, because the count that withholds includes the write
+that C queues at the same edge. Say the third write is queued at edge k. The
+cycle after k is withheld, and at most two loads (those in T and Q after k)
+can still allocate before Q is empty. The load in T allocates at k+1 and the
+queue holds four. At k+2 the load from Q allocates, and T reads nothing at that
+edge because Q was empty, so the oldest write drains and the queue still holds
+four. A stall edge also writes and only lowers the count. The skid register is
+empty after any edge at which C allocates without a stall, so it never defers
+that withheld cycle. An assertion in the tag array checks the bound in every
+bench run.
 
 The second rule closes this case. Ways 0 and 1 share a row {P, R}. Miss A
 takes way 0 and its write is pending. Miss B to another line of the set reads
@@ -374,8 +415,10 @@ Fill path
      - fill register
    * - F1
      - 1
-     - the entry's fields are read by ``fill_id`` and registered as they stand
-       after edge 1; F1 also decides whether the fill will complete the entry
+     - the entry's fields are read by ``fill_id`` and registered with the
+       updates of edge 1, the valid flag as it stood before edge 1; the id and
+       sector are looked up among the misses not yet sent; F1 also decides
+       whether the fill will complete the entry
    * - F2
      - 2
      - the sector's two columns are written or the fill is buffered; the
@@ -394,9 +437,22 @@ update of that edge, and F2 combines them. F2 sets the valid bit only if the
 live dropped flag is clear and no invalidate of the line is in C at the same
 edge, so an invalidate always beats a fill of its line.
 
-F2 drops the fill, and pulses event 7 and the FILL_ERROR pulse, when the id
-names no valid entry, or the sector is not in requested, or it is already in
-received. Because C retries a load whose entry is in F2, no merge changes the
+The valid flag is the exception. F1 takes it as it stood before the F1 edge,
+so an entry allocated at that edge never takes a fill that arrived before it
+was allocated. F2 accepts the fill only when all of the following hold, and
+otherwise drops it and pulses event 7 and the FILL_ERROR pulse:
+
+* the entry was valid before the F1 edge;
+* the sector was in requested before the F1 edge and is not in received;
+* no miss with the fill's id and sector waits in the miss queue, and none was
+  sent at the fill's own F0 edge.
+
+The last two rules keep a fill from being taken for a miss that L2 has not
+seen yet. A sector that a merge adds at the F1 edge counts toward completion
+but cannot be accepted, because its miss is still in the queue. F1 compares
+the fill with the head and the seven stored misses of the queue, and with a
+register that holds the id and sectors of the miss sent at the last edge.
+Because C retries a load whose entry accepts a fill in F2, no merge changes the
 masks of that entry in the same cycle.
 
 Fill buffer and replay
@@ -440,9 +496,17 @@ Each D edge serves one of the following, in this order of priority:
 
 A merge, allocation, invalidate or retry leaving C does not read the data
 macros, so its D slot is free for the drain. Each waiter macro serves one
-access a cycle. The waiter slot chosen in C avoids the bank that the drain
-reads at the D edge of that load, and a waiter is read no earlier than the
-cycle after it is written.
+access a cycle. The waiter slot chosen in C avoids the bank of the drain's next
+response, which is the bank that the drain reads at the D edge of that load,
+and a waiter is read no earlier than the cycle after it is written.
+
+A replay repeats the data read only. A drained response reads its waiter at
+the edge at which its data read goes, so a response that replays reads its
+waiter once, at the repeated read, and stays the drain's next response until
+then. C excludes its bank at every edge up to that one. Replay and deadline
+edges are stall edges, at which C decides nothing and queues no waiter write,
+so a repeated or deadline read never meets a waiter write. The wrapper
+assertion of one access a cycle checks this in every bench run.
 
 The deadline in rule 2 is reached only when a replay has taken the slot that
 the withheld cycle made. The replay is caused by the completing fill, and the
@@ -451,9 +515,23 @@ buffer is empty again after it. The next fill therefore cannot replay, and a
 deadline stall is never followed by a second one from the next fill.
 
 A drained response other than a first waiter is protected by a wait counter.
-It counts the D edges at which that response was ready and got no slot. When it
-reaches 8, ``req_ready`` is low in the next cycle and the empty slot is
-reserved for the drain.
+It counts the D edges at which that response was ready and got no slot, and
+stops at 8. From the eighth missed slot on, the block withholds a cycle
+whenever no empty slot made for that response is on its way to D. The slot is
+followed through Q, T and the D slot, and it is kept for the response in three
+ways:
+
+* it never shares a withheld cycle with a first waiter, so the walk asks again
+  when a first waiter asks in the same cycle, and a first waiter that asks
+  while the slot is pending gets a second withheld cycle behind it;
+* F1 never counts it as the slot that makes a first waiter's own withheld
+  cycle unnecessary;
+* a stall leaves it empty in Q rather than letting a new request in, and the
+  request accepted at that edge waits in the skid register.
+
+A first waiter that is ready at that D edge still takes the slot, by the order
+above, and its own withheld slot then reaches D at most two edges later. The
+walk takes that one, and it also asks again for a new slot at once.
 
 Latency and throughput
 ----------------------
@@ -479,10 +557,10 @@ Latency and throughput
      - F0 0, F1 1, F2 2, D at 3 to 5, R at 4 to 6
    * - Drained response, wait for D
      - at most 16
-     - slots missed at edges e to e+7, ``req_ready`` low after e+8, the
-       empty slot in Q at e+9 and in D at e+12, plus 1 for a full skid
-       register, 2 for a replay and a deadline stall, and 1 for a first waiter
-       taking the slot
+     - slots missed at edges e to e+7, the cycle after e+7 withheld, the
+       empty slot in Q after e+8 and at D at e+11, plus 1 for a full skid
+       register, 2 for a replay and a deadline stall on the way, and 2 for a
+       first waiter taking the slot
    * - Gap between drained responses
      - at most 17
      - one cycle for the list step plus the wait above
@@ -665,9 +743,15 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 ``l1t_reset_sync`` (two flops) in their own domain. The logic behind them uses a
-synchronous reset from ``core_reset_n`` and ``apb_reset_n``. While the core is
-in reset, ``req_ready``, ``rsp_valid`` and ``miss_valid`` are low and fills are
-ignored. While the APB side is in reset, the core keeps its configuration. Each
+synchronous reset from ``core_reset_n`` and ``apb_reset_n``. The four flops
+that drive a handshake output (``req_ready``, ``rsp_valid``, ``miss_valid`` and
+``apb_pready``) also take an asynchronous clear from the same signal, so they
+fall as soon as the reset asserts and no transfer completes at the next edge
+while the logic behind the port is being reset. The ASAP7 flop with a clear
+exists only at the weakest drive, so ``miss_valid`` comes from its own copy of
+the miss queue's head flag, which loads nothing but the pin. These four flops have no scan twin and stay out of the chains. While the core
+is in reset, ``req_ready``, ``rsp_valid`` and ``miss_valid`` are low and fills
+are ignored. While the APB side is in reset, the core keeps its configuration. Each
 side sees the other's reset through ``l1t_sync`` and abandons a handshake in
 flight, and each side sends or takes the configuration again when the other
 leaves reset. The minimum length of either reset is 4 ``pclk`` periods (40 ns),
@@ -823,8 +907,14 @@ Power grid
 The grid has M1 rails, M5 and M6 straps that cross the macros' M4 supply pins,
 and straps on M7, M8 and M9. Signals route on M1 to M7. The bumps lie on a
 50 um grid over the die, VDD and VSS alternating as a checkerboard, which gives
-about 7 x 4 = 28 sites, 14 for each rail. No point is farther than 50 um from a
-bump of the same rail. The bumps are the supply sources on M9 for sign-off.
+about 7 x 4 = 28 sites, 14 for each rail. Inside the bump array no point is
+farther than 50 um from a bump of either rail. The outer bumps sit about 25 um
+inside each edge, so at a corner the nearest bump of one rail is about 35 um
+away and the nearest of the other rail one pitch farther along the edge,
+sqrt(75^2 + 25^2) = 79 um. The corners are therefore the weakest points of the
+grid, and the north-east corner holds R and the output buffers. The bumps are
+the supply sources on M9 for sign-off, and the IR map must be read at the
+corners as well as at the peak.
 
 Timing budgets
 --------------
