@@ -7,9 +7,10 @@ stages and corners, the clock and power plans, and the pipeline's hazards. Each
 row gives the failing case, its severity, the fix now in the specification (or
 the reason for none), and the test or run meant to cover it. Rows 17 to 23
 come from a later reading of the plan, and no run was made to find them. Rows
-24 to 31 come from a reading of the specification as it now stands, and
-nothing was run to find them either. Their fixes are suggestions that the
-specification has not taken up yet.
+24 to 31 come from a reading of the specification, and nothing was run to find
+them either. Their fixes are now in the RTL and the specification. For rows 24,
+25 and 29 the RTL already behaved as the fix asks, and only the specification
+changed.
 
 No model, bench run or sign-off run named below has passed yet, so each is
 marked planned. Bench runs are named by their ``+test`` value.
@@ -223,11 +224,13 @@ marked planned. Bench runs are named by their ``+test`` value.
        loads A and B in flight, two free entries are not fewer than two
        requests, so req_ready stays high and C is accepted. A, B and C all
        retry at consecutive edges, and C finds no entry and is lost.
-     - Suggested: hold ``req_ready`` low while the free entries are not more
-       than the requests in the skid register, Q, T and C, counted after the
-       edge at which the flop loads. Restate the ``miss_ready`` row of the
-       interface, which promises six waiting loads.
-     - planned
+     - The flop loads high only when the waiting loads plus the requests in
+       the skid register, Q, T and the one accepted at that edge are at most
+       five, or six when the request in C goes on. The RTL already counted
+       this way, and the specification and the ``miss_ready`` row of the
+       interface now state it.
+     - assertion that the retry queue never overflows, in every bench run;
+       bench case planned
    * - 25
      - serious
      - Victim misses arrive at every edge. The third pending tag write appears
@@ -235,9 +238,13 @@ marked planned. Bench runs are named by their ``+test`` value.
        first free T edge is k+3. The loads already in T and Q allocate at k+1
        and k+2, so a fifth write meets a queue of four. The entry that loses
        its write never frees.
-     - Suggested: a load that must allocate a victim retries when the queue
-       is full, counting the write made at that edge.
-     - planned
+     - The threshold counts the write that C queues at the same edge, so the
+       withheld cycle follows the third write at once and the queue peaks at
+       four. The RTL already counted so, and the specification now gives the
+       rule and the derivation. No retry condition is added, since no input
+       could reach it.
+     - assertion that the tag-write queue never overflows, in every bench
+       run; bench case planned
    * - 26
      - serious
      - A drained response misses 8 slots, and its one withheld cycle makes a D
@@ -245,52 +252,57 @@ marked planned. Bench runs are named by their ``+test`` value.
        slot, and the new first waiter takes it. Or e+9 is a stall edge, so Q
        is not emptied. The counter is then past 8, nothing more is withheld,
        and under a stream of hits the response waits without limit.
-     - Suggested: withhold again each cycle while the count is 8 or more and
-       no slot is on its way for the response. Move a withheld cycle off a
-       stall edge, and keep F1 from counting a reserved slot.
-     - planned
+     - The counter stops at 8, and the slot made for the response is followed
+       to D. The block withholds again whenever none is on its way, a stall
+       keeps the slot empty in Q, F1 never counts it, and it never shares a
+       withheld cycle with a first waiter.
+     - bench case planned
    * - 27
      - serious
      - A fill for free entry 5 arrives at edge 0. C allocates entry 5 for line
        X at edge 1, F1 registers its next state, and F2 accepts the bad fill
        as X's data. The load returns it, and the true fill is later dropped
        as already received.
-     - Suggested: check the valid flag as it stood before the F1 edge. Keep a
-       sent mask for each entry and drop a fill for a sector whose miss has
-       not been sent, as the interface should then state.
-     - planned
+     - F1 already took the valid flag from before its edge. F2 now accepts
+       only a sector requested before the F1 edge and not found among the
+       unsent misses of the miss queue or the miss sent at the fill's own
+       edge. The interface defines a bad fill by the misses sent.
+     - bench case planned
    * - 28
      - serious
      - A duplicate fill of a complete entry is in F2 when a load of its line
        that is certain to hit is in C. The load retries because the entry is
        named in F2, and it answers after more than 7 cycles. No listed event
        is defined to clear that retry cause.
-     - Suggested: retry only for a fill that F2 accepts, and make such a load
-       eligible in the next cycle. Give the clearing event of every retry
-       cause.
-     - planned
+     - Only a fill that F2 accepts makes a load retry, and such a load is
+       eligible at the next edge. The specification gives the clearing event
+       of every retry cause in a table.
+     - bench case planned
    * - 29
      - serious
      - A drained response in waiter bank 1 is displaced by the buffered fill
        at edge r and replays at r+1. A merge decided at r sees no new drain
        read at r+1 and writes bank 1 while the replay reads it again.
-     - Suggested: a replay repeats only the data read and holds the payload in
-       a register. C excludes every waiter read at the edge, including replays
-       and deadline reads.
-     - planned
+     - None needed in the RTL. The waiter is read only at the edge at which
+       the data read goes, so a replayed response reads it once, and C
+       excludes its bank until then. Replay and deadline edges are stalls, at
+       which C queues no waiter write. The specification now says so.
+     - wrapper assertion of one access a cycle, in every bench run; bench
+       case planned
    * - 30
      - serious
      - ``rst_n`` falls between edges. ``req_ready`` keeps its value until the
        next edge because its reset is synchronous, so a load is taken there
        and discarded while the core is in reset. ``miss_valid`` and
        ``apb_pready`` behave in the same way.
-     - Suggested: clear ``req_ready``, ``rsp_valid``, ``miss_valid`` and
-       ``apb_pready`` asynchronously from their reset synchronizers, and state
-       the short window after assertion.
-     - planned
+     - The four flops take an asynchronous clear from their reset
+       synchronizer. The interface states that they fall with the reset pin,
+       within one core period in silicon.
+     - bench case planned
    * - 31
      - minor
      - With a 50 um checkerboard of bumps, each corner of the 356 x 198 um
        core is about 79 um from the nearest bump of one rail, not 50 um.
-     - Suggested: give the corner figure and check the corners in the IR map.
-     - planned
+     - The specification gives the 79 um corner figure and asks for the IR
+       map to be read at the corners.
+     - sign-off IR map at the corners (planned)
