@@ -50,7 +50,7 @@ Ports
 -----
 
 All ports are synchronous to ``clk`` unless the table says otherwise. The
-parameter ``MSHR_ENTRIES`` (default 92, legal 48 to 160) sets the number of
+parameter ``MSHR_ENTRIES`` (default 82, legal 48 to 160) sets the number of
 MSHR entries and changes no port width.
 
 .. list-table:: Ports

@@ -35,7 +35,7 @@ floorplan, clocking and budgets.
      - at most 6 cycles
      - bench figure ``fill_latency_max``
    * - MSHR entries
-     - 92 (legal 48 to 160)
+     - 82 (legal 48 to 160)
      - parameter ``MSHR_ENTRIES``
    * - Cells
      - about 85,000, about 15,000 um2
@@ -662,12 +662,13 @@ half the logic, which is why 48 entries cut the size by about a third. The
 first synthesis counts the cells, and ``MSHR_ENTRIES`` is then set to come
 nearest 85,000. At 128 entries the first synthesis gave 91,646 cells, and at
 112 entries 85,696, the nearest of those tried. Restructuring the RTL for the
-clock then added cells, and at 92 entries the restructured RTL gives 85,682
-(see the synthesis size record in the run records), so the block is built
-with 92 entries. With four sectors an entry, 368 sectors can be outstanding,
-which covers a 368-cycle round trip at one fill a cycle, or the 512-cycle round
-trip at up to seven fills in ten cycles. The sustained workload (one fill in
-four cycles) needs 32 entries.
+clock and the fixes of the design review then added cells. On the final RTL 92
+entries give 89,697 cells and 82 entries 85,421, the nearest of the sizes
+tried (see the synthesis size record in the run records), so the block is
+built with 82 entries. With four sectors an entry, 328 sectors can be
+outstanding, which covers a 328-cycle round trip at one fill a cycle, or the
+512-cycle round trip at up to five fills in eight cycles. The sustained
+workload (one fill in four cycles) needs 32 entries.
 
 Clocks and modes
 ----------------

@@ -1,7 +1,7 @@
 // APB register slave
 
 module l1t_apb_regs #(
-  parameter int MSHR_ENTRIES = 92
+  parameter int MSHR_ENTRIES = 82
 ) (
   input  logic        pclk,
   input  logic        apb_reset_n,

@@ -1,7 +1,7 @@
 // APB and core clock crossings
 
 module l1t_cdc #(
-  parameter int MSHR_ENTRIES = 92
+  parameter int MSHR_ENTRIES = 82
 ) (
   input  logic        pclk,
   input  logic        apb_reset_n,

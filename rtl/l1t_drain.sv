@@ -3,7 +3,7 @@
 module l1t_drain
   import l1t_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 92
+  parameter int MSHR_ENTRIES = 82
 ) (
   input  logic                    clk,
   input  logic                    core_reset_n,

@@ -3,7 +3,7 @@
 module tanglang_l1t
   import l1t_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 92
+  parameter int MSHR_ENTRIES = 82
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -63,6 +63,61 @@ entries give 89,520 cells and 19,112 registers, with the clock met by synthesis'
 sweep moves down: 82,168 (78), 84,745 (80), 86,650 (82), 85,893 (84), 85,655 (86), 87,360 (88). On
 this RTL 80 entries come nearest 85,000. The placed database (run N) is still built at 92.
 
+Size at RTL freeze
+------------------
+
+The design review fixes (commits bfece84 to c051336) changed the cell count
+little at 92 entries. The synthesis estimate of the layout stayed within the
+clock at every step.
+
+==========  ============================================  =======  =========  ==========
+RTL         Change                                        Cells    Registers  Estimate
+==========  ============================================  =======  =========  ==========
+d9c02df     before the fixes                              89,520   19,112     +7 ps
+d00bbee     handshake clear, fill checks                  89,456   19,126     +2 ps
+d164105     own flop for ``miss_valid``                   89,553   19,132     +3 ps
+c051336     slot kept for a starved drained response      89,697   19,132     +4 ps
+==========  ============================================  =======  =========  ==========
+
+One build of the starved-response change without the ``miss_valid`` copy
+missed by 11 ps, on the path from the miss queue's head flag to the pin:
+
+.. code-block:: text
+
+   Path from u_miss_queue.head_valid_q$_DFFE_PN0P_/QN to miss_valid slack -11.090
+
+The flop with an asynchronous clear exists only at the weakest drive, and as
+the head flag it also loaded the queue's control. With a copy that drives only
+the pin the path left the list of worst paths in every later build.
+
+The sweep was then repeated on c051336 with the same command.
+
+============  =======  =========  ==========  ==========
+MSHR_ENTRIES  Cells    Registers  Area (um2)  Estimate
+============  =======  =========  ==========  ==========
+79            84,302   18,222     40,714.5    +10 ps
+80            83,505   18,292     40,674.9    +2 ps
+81            83,802   18,362     40,727.5    +2 ps
+82            85,421   18,432     40,883.5    +3 ps
+83            86,638   18,502     41,013.3    +2 ps
+84            83,768   18,572     40,763.3    -3 ps
+85            86,105   18,642     40,988.7    0 ps
+86            86,451   18,712     41,065.5    +2 ps
+92            89,697   19,132     41,459.1    +4 ps
+============  =======  =========  ==========  ==========
+
+Registers grow by 70 an entry, and the cells still scatter by up to 2,900
+between neighbours. 82 entries (85,421 cells, 421 over the aim) come nearest
+85,000 and are the RTL's default from the commit that follows c051336. The
+default gives the same netlist as the override (85,421 cells). Of those
+cells, 22 are macros, and the standard cells take 12,110.9 um2 against
+28,772.7 um2 for the macros in Liberty. The bench passes at 82 entries, and
+its one-sector run then accepts 0.492 loads a cycle against 0.548 at 92,
+because fewer entries cover its round trip. That run has no target.
+
+For comparison, the first synthesis gave 91,646 cells at 128 entries, and
+the RTL before the fixes gave 89,520 at 92.
+
 The path that misses
 --------------------
 
@@ -77,3 +132,4 @@ What was not checked
 --------------------
 
 The counts were not repeated with other seeds, and no equivalence check was run on these netlists.
+Only the default size (82) and 92 were run through the bench.
