@@ -38,14 +38,14 @@ floorplan, clocking and budgets.
      - 82 (legal 48 to 160)
      - parameter ``MSHR_ENTRIES``
    * - Cells
-     - about 85,000, about 15,000 um2
-     - estimate, measured at first synthesis
+     - about 85,000; 85,421 and 12,111 um2 at RTL freeze
+     - synthesis of the frozen RTL
    * - Macros
      - 22, 29,418 um2
      - macro views
    * - Core outline
-     - about 356 x 198 um at 63% utilization
-     - derived below, fixed at RTL freeze
+     - about 350.5 x 194.7 um at 63% utilization
+     - derived below from the frozen RTL
    * - Insertion delay
      - at most 380 ps in both modes
      - requirement
@@ -670,6 +670,37 @@ outstanding, which covers a 328-cycle round trip at one fill a cycle, or the
 512-cycle round trip at up to five fills in eight cycles. The sustained
 workload (one fill in four cycles) needs 32 entries.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 012ed1f with ``MSHR_ENTRIES`` = 82. From then on it
+changes only for a reason that a report, a review or a failing test gives. The
+figures below come from synthesis of that commit at the slow corner, with the
+synthesis estimate of the layout meeting 833 ps with 3 ps to spare.
+
+.. list-table:: Synthesis of the frozen RTL
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells
+     - 85,399
+     - 12,110.9
+   * - of which registers
+     - 18,432
+     - 
+   * - Macros, by their Liberty views
+     - 22
+     - 28,772.7
+   * - Macros, by their LEF outlines
+     - 22
+     - 29,418.4
+
+The outline that follows is given under Floorplan. The layout's own measured
+area, after scan, taps and repair, is added when the layout is final.
+
 Clocks and modes
 ----------------
 
@@ -817,9 +848,35 @@ does. The macro area is checked against the macro sizes:
 With about 15,000 um2 of cells, the core needs (15,000 + 29,418) / 0.63 =
 70,505 um2. At 1.8 to 1 that is a height of sqrt(70,505 / 1.8) = 197.9 um and
 a width of 356.2 um, so the core is about 356 x 198 um with the long edges
-north and south. The outline is fixed at RTL freeze from the measured cell
-area. Every 1,000 um2 of cells more adds about 1,590 um2 of core, which is
-2.2 um of height and 4.0 um of width at the same ratio.
+north and south. Every 1,000 um2 of cells more adds about 1,590 um2 of core,
+which is 2.2 um of height and 4.0 um of width at the same ratio.
+
+At RTL freeze the outline is derived again from the measured cells. Utilization
+counts the macros by their LEF outlines, and the scan swap and the taps are
+added to the synthesized cells as the layout will place them.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - Standard cells as synthesized
+     - 12,110.9
+   * - Scan swap, about 18,420 flops at 0.0729 um2 each (estimate)
+     - 1,343.0
+   * - Taps and end caps (as in the last floorplan)
+     - 110
+   * - Macros by their LEF outlines
+     - 29,418.4
+   * - Total
+     - 42,982.3
+
+The core needs 42,982.3 / 0.63 = 68,226 um2. At 1.8 to 1 that is
+sqrt(68,226 / 1.8) = 194.7 um high and 350.4 um wide. In whole sites (0.054 um)
+and rows (0.27 um) that is 6,490 sites by 721 rows, 350.46 x 194.67 um, which
+gives 63.0% and 1.800 to 1. The eight data column pairs take 331.52 um of that
+width, which leaves about 9.5 um on each side of the data row.
 
 .. list-table:: Floorplan bands, north to south
    :header-rows: 1
