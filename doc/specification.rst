@@ -38,7 +38,8 @@ floorplan, clocking and budgets.
      - 82 (legal 48 to 160)
      - parameter ``MSHR_ENTRIES``
    * - Cells
-     - about 85,000; 85,421 and 12,111 um2 at RTL freeze
+     - about 85,000; at RTL freeze 85,421 with the 22 macros, 12,111 um2 of
+       standard cells
      - synthesis of the frozen RTL
    * - Macros
      - 22, 29,418 um2
