@@ -94,9 +94,9 @@ The L2 interface shares the core reset. It must meet the following:
 
 The block takes every fill that arrives and cannot hold one off. A fill that
 names no pending sector is dropped and flagged in STATUS.FILL_ERROR. Up to
-``MSHR_ENTRIES`` entries (92) can have misses outstanding, with ids 0 to
-``MSHR_ENTRIES`` - 1, which covers a 368-cycle round trip at one fill a
-cycle, and the 512-cycle round trip at up to seven fills in ten cycles. The latency bounds hold
+``MSHR_ENTRIES`` entries (82) can have misses outstanding, with ids 0 to
+``MSHR_ENTRIES`` - 1, which covers a 328-cycle round trip at one fill a
+cycle, and the 512-cycle round trip at up to five fills in eight cycles. The latency bounds hold
 while fills come at most one in four cycles.
 
 Test

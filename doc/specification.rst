@@ -583,6 +583,11 @@ The tag macros have one port, so the rate can never exceed one minus the new
 lines allocated per cycle. With one-sector misses to new lines and one fill in
 four cycles, a new line comes every four cycles and the rate is at most
 1 - 1/4 = 0.75. This is a property of the design, and the bench reports it.
+The MSHR file caps the same stream sooner. Each new line holds an entry for
+the 512-cycle round trip, so 82 entries allow 82/512 = 0.16 new lines a cycle.
+In the bench's stream every third load needs a new line, so at most about
+3 x 0.16 = 0.48 loads a cycle are accepted (the bench measured 0.492, since
+some lines merge).
 
 .. list-table:: MSHR sizing
    :header-rows: 1
