@@ -71,6 +71,8 @@ package l1t_ref_pkg;
     int unsigned min_version;
     bit          expect_hit;
     bit          timed;
+    longint      offer_cycle;
+    int          latency_bound;
     string       label;
 
     function new(bit [1:0] kind, line_t line, bit [31:0] mask, bit [159:0] offset);
@@ -82,6 +84,8 @@ package l1t_ref_pkg;
       this.accept_cycle = -1;
       this.expect_hit = 1'b0;
       this.timed = 1'b0;
+      this.offer_cycle = -1;
+      this.latency_bound = 0;
       this.label = "";
     endfunction
 
@@ -232,6 +236,7 @@ package l1t_ref_pkg;
     longint    ready_cycle;
     bit        bad;
     bit        suspect;
+    bit        exact;
     longint    miss_cycle;
     int unsigned version;
   endclass
@@ -246,6 +251,8 @@ package l1t_ref_pkg;
     bit              duplicate_next;
     int              jitter;
     bit              shuffle;
+    bit              hold;
+    longint          planned [int];
     longint          last_fill_cycle;
     int              mshr_entries;
     int              mshr_limit;
@@ -262,6 +269,7 @@ package l1t_ref_pkg;
       fill_interval = 4;
       jitter = 0;
       shuffle = 1'b0;
+      hold = 1'b0;
       duplicate_next = 1'b0;
       last_fill_cycle = -1000;
       mshr_entries = 128;
@@ -282,6 +290,7 @@ package l1t_ref_pkg;
     function void reset();
       entries.delete();
       pending.delete();
+      planned.delete();
     endfunction
 
     function int outstanding_entries();
@@ -354,6 +363,12 @@ package l1t_ref_pkg;
           fill.line = line;
           fill.ready_cycle = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
           fill.bad = 1'b0;
+          fill.exact = 1'b0;
+          if (planned.exists(SECTORS * id + s)) begin
+            fill.exact = 1'b1;
+            fill.ready_cycle = planned[SECTORS * id + s];
+            planned.delete(SECTORS * id + s);
+          end
           fill.suspect = suspect;
           fill.miss_cycle = cycle;
           // L2 reads the line when the miss arrives
@@ -381,10 +396,34 @@ package l1t_ref_pkg;
       fill.line = '0;
       fill.ready_cycle = cycle;
       fill.bad = 1'b1;
+      fill.exact = 1'b0;
       fill.suspect = 1'b0;
       fill.miss_cycle = cycle;
       fill.version = 0;
       pending.push_front(fill);
+    endfunction
+
+    // Queue a bad fill for one exact edge
+    function void inject_bad_at(int id, int sector, longint cycle);
+      inject_bad(id, sector, cycle);
+      pending[0].exact = 1'b1;
+    endfunction
+
+    // Send the fill of a miss that is still to come at an exact edge, or at once if the miss is later
+    function void plan_fill(int id, int sector, longint cycle);
+      planned[SECTORS * id + sector] = cycle;
+    endfunction
+
+    // Send a queued fill at an exact edge instead of by the schedule
+    function bit release_fill(int id, int sector, longint cycle);
+      foreach (pending[i]) begin
+        if (!pending[i].bad && pending[i].id == id && pending[i].sector == sector) begin
+          pending[i].exact = 1'b1;
+          pending[i].ready_cycle = cycle;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // Choose the fill for the next edge
@@ -392,11 +431,21 @@ package l1t_ref_pkg;
       int ready [$];
       int pick;
       l1t_fill fill;
-      if (cycle - last_fill_cycle < fill_interval) begin
+
+      // Timed fills go at their own edge, ahead of the schedule
+      foreach (pending[i]) begin
+        if (pending[i].exact && pending[i].ready_cycle <= cycle) begin
+          fill = pending[i];
+          pending.delete(i);
+          last_fill_cycle = cycle;
+          return fill;
+        end
+      end
+      if (hold || cycle - last_fill_cycle < fill_interval) begin
         return null;
       end
       foreach (pending[i]) begin
-        if (pending[i].ready_cycle <= cycle) begin
+        if (!pending[i].exact && pending[i].ready_cycle <= cycle) begin
           ready.push_back(i);
           if (!shuffle) break;
         end
@@ -484,7 +533,7 @@ package l1t_ref_pkg;
     endfunction
 
     // Count the lines that have used each set
-    function void note_miss(line_t line);
+    function void note_line(line_t line);
       int set;
       line_t known [$];
       set = int'(line[6:0]);

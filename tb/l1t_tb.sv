@@ -100,7 +100,6 @@ class l1t_bench;
   int          mshr_entries;
 
   // APB reset tracking, counted in APB edges
-  int          apb_reset_edges;
   int          apb_release_edges;
   bit          apb_in_reset;
 
@@ -111,6 +110,7 @@ class l1t_bench;
 
   // Request driver
   l1t_request  request_queue [$];
+  l1t_request  timed_requests [$];
   l1t_request  current_request;
   int          offer_percent;
   bit          junk_inputs;
@@ -237,6 +237,12 @@ class l1t_bench;
     request_queue.push_back(request);
   endtask
 
+  // Offer a request at an exact edge, after those already timed
+  task send_timed(longint edge_number, l1t_request request);
+    request.offer_cycle = edge_number;
+    timed_requests.push_back(request);
+  endtask
+
   task send_load(line_t line, bit [3:0] sectors, string label = "");
     send(make_load(line, sectors, label));
   endtask
@@ -273,18 +279,14 @@ class l1t_bench;
     end
     if (!checks_on) return;
 
-    // Outputs must rest while the core is held in reset
-    if (core_in_reset && (core_reset_edges >= 2 || core_release_edges > 0)) begin
+    // Outputs fall with rst_n, so they must rest from the first edge after it falls
+    if (core_in_reset) begin
       where = $sformatf("while the core is in reset (edge %0d after rst_n fell, %0d after it rose)", core_reset_edges,
                         core_release_edges);
       if (pins.req_ready !== 1'b0) fail({"req_ready is high ", where});
       if (pins.rsp_valid !== 1'b0) fail({"rsp_valid is high ", where});
       if (pins.miss_valid !== 1'b0) fail({"miss_valid is high ", where});
       if (pins.fill_valid === 1'b1) fills_in_reset++;
-      miss_prev_stalled = 1'b0;
-      return;
-    end
-    if (core_in_reset) begin
       miss_prev_stalled = 1'b0;
       return;
     end
@@ -332,7 +334,6 @@ class l1t_bench;
       if (trace) note($sformatf("cycle %0d miss id %0d line %09h sectors %04b", now, pins.miss_id, pins.miss_line,
                                 pins.miss_sectors));
       l2.accept_miss(now, pins.miss_line, pins.miss_sectors, int'(pins.miss_id), suspect);
-      cache.note_miss(pins.miss_line);
       line_misses[pins.miss_line] = (line_misses.exists(pins.miss_line) ? line_misses[pins.miss_line] : 0) + 1;
       line_last_miss_cycle[pins.miss_line] = now;
       line_last_miss_id[pins.miss_line] = int'(pins.miss_id);
@@ -349,6 +350,8 @@ class l1t_bench;
                                      !(current_fill != null && current_fill.line == current_request.line) &&
                                      board.uncertain_for_line(current_request.line) == 0;
         if (current_request.expect_hit) certain_hits++;
+        // Count the line in its set from acceptance, because its miss may come after later loads
+        cache.note_line(current_request.line);
         accepted_loads++;
         if (count_enabled) count_loads++;
         if (count_enabled && current_request.expect_hit) count_certain_hits++;
@@ -372,6 +375,9 @@ class l1t_bench;
       last_progress_cycle = now;
       if (done != null) begin
         latency = int'(now - 1 - done.accept_cycle);
+        if (done.latency_bound > 0 && latency > done.latency_bound) begin
+          fail($sformatf("%s took %0d cycles, bound %0d", done.describe(), latency, done.latency_bound));
+        end
         if (done.expect_hit) begin
           if (latency > hit_latency_max) hit_latency_max = latency;
           if (hit_latency_bound > 0 && latency > hit_latency_bound) begin
@@ -447,7 +453,10 @@ class l1t_bench;
 
   // Choose the inputs for the next edge
   task drive_edge(longint next);
-    // Requests
+    // Requests, those for an exact edge first
+    if (current_request == null && timed_requests.size() > 0 && !pins.scan_en) begin
+      if (timed_requests[0].offer_cycle <= next) current_request = timed_requests.pop_front();
+    end
     if (current_request == null && request_queue.size() > 0 && !pins.scan_en) begin
       if (offer_percent >= 100 || $urandom_range(99) < offer_percent) begin
         current_request = request_queue.pop_front();
@@ -529,7 +538,6 @@ class l1t_bench;
 
   function void check_apb_edge();
     if (pins.presetn === 1'b0) begin
-      apb_reset_edges++;
       apb_release_edges = 0;
       apb_in_reset = 1'b1;
     end else begin
@@ -538,11 +546,10 @@ class l1t_bench;
       // the third edge still comes from a flop in reset.
       if (apb_release_edges > 3) begin
         apb_in_reset = 1'b0;
-        apb_reset_edges = 0;
       end
     end
     if (checks_on && !pins.scan_en) begin
-      if (apb_in_reset && (apb_reset_edges >= 2 || apb_release_edges > 0) && pins.apb_pready !== 1'b0) begin
+      if (apb_in_reset && pins.apb_pready !== 1'b0) begin
         fail("apb_pready is high while the APB domain is in reset");
       end
       if (!apb_in_reset && pins.apb_pslverr === 1'b1 && !(pins.apb_psel === 1'b1 && pins.apb_penable === 1'b1 && pins.apb_pready === 1'b1)) begin
@@ -759,8 +766,8 @@ class l1t_bench;
   task wait_quiet(int limit = 20000, string what = "");
     longint start;
     start = cycle;
-    while (request_queue.size() > 0 || current_request != null || board.pending_loads() > 0 ||
-           l2.queued_fills() > 0) begin
+    while (request_queue.size() > 0 || timed_requests.size() > 0 || current_request != null ||
+           board.pending_loads() > 0 || l2.queued_fills() > 0) begin
       @(negedge pins.clk);
       if (cycle - start > limit) begin
         fail($sformatf("%s did not finish in %0d cycles: %0d queued, %0d loads in flight, %0d fills in L2", what,
@@ -785,7 +792,7 @@ class l1t_bench;
   task wait_sent(int limit = 20000);
     longint start;
     start = cycle;
-    while (request_queue.size() > 0 || current_request != null) begin
+    while (request_queue.size() > 0 || timed_requests.size() > 0 || current_request != null) begin
       @(negedge pins.clk);
       if (cycle - start > limit) begin
         fail($sformatf("requests not accepted in %0d cycles, %0d queued", limit, request_queue.size()));
@@ -995,7 +1002,6 @@ class l1t_bench;
     core_reset_edges = 0;
     core_release_edges = 0;
     core_in_reset = 1'b1;
-    apb_reset_edges = 0;
     apb_release_edges = 0;
     apb_in_reset = 1'b1;
     current_request = null;
