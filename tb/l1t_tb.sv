@@ -952,6 +952,7 @@ class l1t_bench;
   `include "l1t_case_directed.svh"
   `include "l1t_case_stalls.svh"
   `include "l1t_case_registers.svh"
+  `include "l1t_case_review.svh"
 
   task finish_run();
     if (finished) return;

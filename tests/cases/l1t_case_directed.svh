@@ -502,6 +502,10 @@
     case_dropped_entry_then_hits(hot);
     case_fill_burst_under_hits(hot);
     case_waiter_macro_sharing();
+    case_tag_write_queue();
+    case_fill_before_miss();
+    case_duplicate_fill_beside_hits();
+    case_replay_beside_merges();
     case_fast_fills_under_hits(hot);
     case_entry_sweep(hot);
     case_invalidate_all(hot);

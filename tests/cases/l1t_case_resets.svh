@@ -216,6 +216,8 @@
     reg_expect(REG_COUNTER_BASE, 32'(value), '1, "load counter held through the APB reset");
     note($sformatf("resets: %0d loads while the APB domain was in reset", accepted_loads - loads_before));
 
+    case_apb_reset_over_reads();
+
     // Counting follows CONTROL again
     set_count_enable(1'b1);
     reg_write(REG_COUNTER_CLEAR, 32'h1);

@@ -139,7 +139,9 @@
     stall_miss_backpressure(hot);
     stall_locked_set();
     stall_full_miss_queue(hot);
+    case_retry_queue_full(hot);
     case_drain_under_hits(hot);
+    case_starved_drain(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
   endtask
