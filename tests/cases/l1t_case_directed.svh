@@ -481,6 +481,172 @@
     set_l2(100, 4);
   endtask
 
+  // Invalidate every line that a set has held, so that its ways fill from way 0 again
+  task empty_set(int set);
+    line_t known [$];
+    if (cache.set_lines.exists(set)) known = cache.set_lines[set];
+    foreach (known[i]) send_invalidate(known[i]);
+    wait_quiet(2000, "empty a set");
+  endtask
+
+  // A victim allocation in way 1 meets the tag write of the line that took way 0 from the same line
+  task case_tag_write_beside_victim();
+    line_t resident;
+    line_t emptied;
+    line_t newcomer;
+    line_t others [2];
+    longint base;
+    int evictions;
+    note("directed: tag write of a victim beside a second victim in the same row");
+    set_l2(20, 1);
+    evictions = 0;
+    for (int round = 0; round < 8; round++) begin
+      empty_set(120 + round % 4);
+      resident = make_line(28'h6000 + round, 120 + round % 4);
+      emptied = make_line(28'h6010 + round, 120 + round % 4);
+      others[0] = make_line(28'h6020 + round, 120 + round % 4);
+      others[1] = make_line(28'h6030 + round, 120 + round % 4);
+      newcomer = make_line(28'h6040 + round, 120 + round % 4);
+
+      // Ways 0 to 3 in order, then touch ways 1 to 3 so that way 0 is the oldest
+      send_load(resident, 4'b0011, "resident in way 0");
+      send_load(emptied, 4'b0001, "way 1");
+      send_load(others[0], 4'b1111, "way 2");
+      send_load(others[1], 4'b1111, "way 3");
+      wait_quiet(2000, "four ways");
+      send_load(emptied, 4'b0001, "touch way 1");
+      send_load(others[0], 4'b1111, "touch way 2");
+      send_load(others[1], 4'b1111, "touch way 3");
+      wait_quiet(2000, "touch");
+      l2.hold = 1'b1;
+
+      // The newcomer evicts way 0, way 1 loses its sectors, and the evicted line takes way 1
+      base = cycle + 6;
+      send_timed(base, make_load(newcomer, 4'b0010, "evicts way 0"));
+      send_timed(base + 1, make_invalidate(emptied));
+      send_timed(base + 2, make_load(resident, 4'b0011, "takes way 1"));
+      l2.plan_fill(0, 1, base + 3 + round / 2);
+      wait_sent(100);
+      cycles(12);
+      if (misses_of(resident) == 2) evictions++;
+      l2.hold = 1'b0;
+      wait_quiet(3000, "tag write beside a victim");
+
+      // Each line answers with its own data and stays in its way
+      send_load(resident, 4'b0011, "evicted line again");
+      send_load(newcomer, 4'b0010, "newcomer again");
+      wait_quiet(2000, "both lines again");
+      expect_misses(newcomer, 1, "line that took way 0");
+    end
+    note($sformatf("directed: the newcomer evicted way 0 in %0d of 8 rounds", evictions));
+    set_l2(100, 4);
+  endtask
+
+  // A load that allocates on its resident way takes a free entry whose line field still names the next load's line
+  task case_stale_line_field();
+    line_t first;
+    line_t second;
+    l1t_request request;
+    longint base;
+    note("directed: allocation on a resident way into an entry that last held the next load's line");
+    set_l2(20, 4);
+    for (int round = 0; round < 6; round++) begin
+      empty_set(124 + round % 2);
+      first = make_line(28'h6100 + round, 124 + round % 2);
+      second = make_line(28'h6110 + round, 124 + round % 2);
+
+      // Entry 0 serves the first line, then the second, so it is free and names the second
+      send_load(first, 4'b0001, "sector 0 of the first line");
+      wait_quiet(2000, "first line");
+      send_load(second, 4'b0001, "sector 0 of the second line");
+      wait_quiet(2000, "second line");
+
+      base = cycle + 6;
+      send_timed(base, make_load(first, 4'b0011, "allocates on its way"));
+      request = make_load(second, 4'b0001, "hit behind the allocation");
+      request.latency_bound = 7;
+      send_timed(base + 1 + round / 2, request);
+      wait_quiet(2000, "stale line field");
+      expect_misses(second, 1, "line of the stale field");
+    end
+    set_l2(100, 4);
+  endtask
+
+  // A fill arrives during a replay stall while a load of the filled line waits in C
+  task case_fill_during_replay();
+    line_t emptied;
+    line_t allocated;
+    line_t resident;
+    longint base;
+    note("directed: fill during a replay stall with a load of its line in C");
+    for (int round = 0; round < 12; round++) begin
+      set_l2(20, 1);
+      empty_set(126 + round % 2);
+      emptied = make_line(28'h6200 + round, 126 + round % 2);
+      resident = make_line(28'h6210 + round, 126 + round % 2);
+      allocated = make_line(28'h6220 + round, 126 + round % 2);
+      send_load(emptied, 4'b0001, "way 0");
+      send_load(resident, 4'b0001, "way 1");
+      wait_quiet(2000, "two ways");
+      send_invalidate(emptied);
+      wait_quiet(2000, "way 0 emptied");
+
+      // Entries 0 and 1, with fills at every edge into the half that the hit reads
+      l2.hold = 1'b1;
+      base = cycle + 6;
+      send_timed(base, make_load(allocated, 4'b0011, "allocates way 0"));
+      send_timed(base + 2, make_load(resident, 4'b0011, "misses sector 1 of way 1"));
+      send_timed(base + 4, make_load(resident, 4'b0001, "late hit"));
+      send_timed(base + 5 + round % 4, make_load(resident, 4'b0011, "in C during the stall"));
+      l2.plan_fill(0, 1, base + 4);
+      l2.plan_fill(0, 0, base + 5);
+      l2.plan_fill(1, 1, base + 6 + round / 4);
+      wait_sent(100);
+      cycles(12);
+      l2.hold = 1'b0;
+      wait_quiet(3000, "fill during a replay");
+      expect_misses(resident, 2, "resident line with one missing sector");
+      if (line_last_miss_id[allocated] != 0 || line_last_miss_id[resident] != 1) begin
+        fail($sformatf("entries %0d and %0d were allocated with every entry free, expected 0 and 1",
+                       line_last_miss_id[allocated], line_last_miss_id[resident]));
+      end
+    end
+    set_l2(100, 4);
+  endtask
+
+  // The completing fill meets a full fill buffer under hits to the same half, so the read replays just
+  // before the first waiter's slot
+  task case_completing_fill_replay();
+    line_t emptied;
+    line_t allocated;
+    line_t resident;
+    longint base;
+    note("directed: completing fill meets a full fill buffer under hits");
+    set_l2(20, 4);
+    for (int round = 0; round < 4; round++) begin
+      empty_set(118 + round % 2);
+      emptied = make_line(28'h6300 + round, 118 + round % 2);
+      resident = make_line(28'h6310 + round, 118 + round % 2);
+      allocated = make_line(28'h6320 + round, 118 + round % 2);
+      send_load(emptied, 4'b0001, "way 0");
+      send_load(resident, 4'b1111, "way 1");
+      wait_quiet(2000, "two ways");
+      send_invalidate(emptied);
+      wait_quiet(2000, "way 0 emptied");
+
+      l2.hold = 1'b1;
+      base = cycle + 6;
+      send_timed(base, make_load(allocated, 4'b0011, "allocates way 0"));
+      for (int i = 3; i < 40; i++) send_timed(base + i, make_load(resident, 4'b1111, "hit in the same half"));
+      l2.plan_fill(0, 1, base + 4);
+      l2.plan_fill(0, 0, base + 8 + round);
+      wait_sent(100);
+      l2.hold = 1'b0;
+      wait_quiet(3000, "completing fill replay");
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_directed();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -506,6 +672,10 @@
     case_fill_before_miss();
     case_duplicate_fill_beside_hits();
     case_replay_beside_merges();
+    case_tag_write_beside_victim();
+    case_stale_line_field();
+    case_fill_during_replay();
+    case_completing_fill_replay();
     case_fast_fills_under_hits(hot);
     case_entry_sweep(hot);
     case_invalidate_all(hot);
