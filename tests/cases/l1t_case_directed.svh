@@ -403,9 +403,9 @@
     longint deadline;
     int steps;
     int index;
-    steps = mshr_entries - 8;
-    note($sformatf("directed: merges and fast fills on entries 0 to %0d", steps + 4));
-    deadline = cycle + 170 * steps + 500;
+    steps = mshr_entries - 2;
+    note($sformatf("directed: merges and fast fills on entries 0 to %0d", steps + 1));
+    deadline = cycle + 220 * steps + 500;
     index = 0;
     for (int step = 0; step < steps; step++) begin
       set_l2(6, 1);
@@ -426,6 +426,25 @@
         else send(pool_load(hot, 4'b1111, "sweep hit"));
       end
       wait_answered(step, "fast fill sweep");
+
+      // A whole-line entry holds the oldest tag write, so the one-sector entries behind it finish first and
+      // free only once their own tags are written. Reload them at every edge meanwhile, so that a load in
+      // that window must find the entry or the tag.
+      set_l2(0, 1, 0, 1'b1);
+      recent.delete();
+      for (int i = 0; i < 3; i++) begin
+        request = make_load(make_line(28'h0800 + index / 96, 32 + index % 96),
+                            (i == 0) ? 4'b1111 : 4'b0001 << (index % 4), "sweep late free");
+        recent.push_back(request);
+        send(request);
+        index++;
+      end
+      for (int i = 0; i < 20; i++) begin
+        while (request_queue.size() >= 2) @(negedge pins.clk);
+        send(make_load(recent[1 + i % 2].line, recent[1 + i % 2].sectors, "reload before the tag write"));
+      end
+      wait_answered(step, "late free sweep");
+      foreach (recent[i]) expect_misses(recent[i].line, 1, "line reloaded before its tag write");
 
       // Take one more entry until the deadline
       set_l2(int'(deadline - cycle), 1);
