@@ -49,5 +49,6 @@ export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/scan_place.tcl
 export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_repair.tcl
