@@ -1,0 +1,275 @@
+# Clock tree finish and timing repair
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set pad_master BUFx2_ASAP7_75t_SL
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# List the nets below a clock net that drive registers, with the place of their driver
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend leaves {*}[leaf_nets [output_net $inst]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend pins {*}[register_clock_pins [output_net $inst]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+# Read the clock arrival of a register pin at the slow corner, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 980 "No rising clk arrival at $pin."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Take every twentieth register, which gives the mean of a group to well under a picosecond
+proc sample {pins} {
+  set kept {}
+  for {set i 0} {$i < [llength $pins]} {incr i 20} {
+    lappend kept [lindex $pins $i]
+  }
+  return $kept
+}
+
+# Find the group gates again
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_test_clock\W+g_group\W+(\d)\W+u_gate\W+u_icg$} [$inst getName] -> group]} {
+    dict set gates $group $inst
+  }
+}
+
+# Hang each macro on the register tree of its group
+# A macro clock pin loads as much as 25 fF, which would slow every register on a shared leaf, so
+# each macro gets a leaf buffer of its own. It is fed from the net above the nearest register leaf,
+# which gives the macro about the arrival of those registers.
+set macro_master BUFx12f_ASAP7_75t_SL
+set hung 0
+foreach entry $::clock_macros {
+  lassign $entry name group
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach leaf [leaf_nets [[[dict get $gates $group] findITerm GCLK] getNet]] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_master] clk_macro_$hung]
+  set macro_net [odb::dbNet_create $block clk_macro_${hung}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  set macro_box [$inst getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on %s from %s, %.1f um from the leaf" $name [$macro_net getName] \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  incr hung
+}
+
+# Measure the group trees and the ungated branch
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set group_pins {}
+dict for {group gate} $gates {
+  dict set group_pins $group [sample [register_clock_pins [[$gate findITerm GCLK] getNet]]]
+}
+set ungated_pins [register_clock_pins $::clock_ungated_net]
+
+proc group_means {group_pins} {
+  set means {}
+  dict for {group pins} $group_pins {
+    dict set means $group [mean_arrival $pins]
+  }
+  return $means
+}
+
+# Pad the early groups at their gate's clock pin
+# A group whose mean lies more than the tolerance under the mean of all four gets one small buffer
+# (about 14 ps at SS) ahead of its gate per round. Later groups are left alone, which keeps the
+# insertion delay at that of the slowest tree.
+set tolerance 10.0
+set pads 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [group_means $group_pins]
+  set target [expr {[tcl::mathop::+ {*}[dict values $means]] / 4.0}]
+  puts "Clock tree: group means [dict map {group mean} $means {format %.1f $mean}] ps, target [format %.1f $target] ps"
+  set padded 0
+  dict for {group mean} $means {
+    if {$target - $mean > $tolerance} {
+      set gate [dict get $gates $group]
+      lassign [$gate getLocation] gate_x gate_y
+      insert_buffer -buffer_cell $pad_master -load_pins [list "[$gate getName]/CLK"] \
+        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+        -buffer_name clk_pad_g$group -net_name clk_pad_g$group
+      incr padded
+      incr pads
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Pad the ungated branch to the mean of the groups
+set target [expr {[tcl::mathop::+ {*}[dict values [group_means $group_pins]]] / 4.0}]
+set driver [$block findInst clk_ungated_0]
+lassign [$driver getLocation] driver_x driver_y
+for {set round 0} {$round < 30} {incr round} {
+  set ungated [mean_arrival $ungated_pins]
+  if {$target - $ungated <= $tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $pad_master -load_pins [list clk_ungated_0/A] \
+    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name clk_pad_ungated -net_name clk_pad_ungated
+  incr pads
+  estimate_parasitics -placement
+}
+# Pad each macro's own leaf buffer up to the mean of its group
+set macro_pads 0
+set index 0
+foreach entry $::clock_macros {
+  lassign $entry name group
+  set group_mean [mean_arrival [dict get $group_pins $group]]
+  for {set round 0} {$round < 20} {incr round} {
+    if {$group_mean - [clock_arrival "$name/clk"] <= $tolerance} {
+      break
+    }
+    set buffer [$block findInst clk_macro_$index]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    insert_buffer -buffer_cell $pad_master -load_pins [list clk_macro_$index/A] \
+      -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+      -buffer_name clk_pad_macro_$index -net_name clk_pad_macro_$index
+    incr macro_pads
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: %s at %.1f ps, group %d at %.1f ps" $name [clock_arrival "$name/clk"] $group $group_mean]
+  incr index
+}
+incr pads $macro_pads
+
+puts [format "Clock tree: %d macros hung, %d pad buffers, groups at %.1f ps, ungated branch at %.1f ps" \
+  $hung $pads $target [mean_arrival $ungated_pins]]
+
+# Read the constraints again now that the tree exists
+# The port budgets count from the mean arrival at the registers, which only a built tree gives.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the repair
+set reports $::env(REPORTS_DIR)
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+report_clock_latency -digits 1
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/4_cts_hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "Hold buffers: %d, %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
