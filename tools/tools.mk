@@ -10,3 +10,7 @@ SYNTH_RUN = $(SYNTH_EXE) --run-record $(SYNTH_OUT_DIR)/run_record.json $(CURDIR)
 
 # Hand the router to the layout flow
 PNR_MAKE_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# Keep the tree builder from spending skew on data paths, which would move the port registers
+# away from the mean arrival that the port budgets count from, and keep the tree through repair
+export CLOCK_TREE_EXTRA_ARGS = -max_skew 0
