@@ -52,3 +52,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/scan_place.tcl
 export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_repair.tcl
+
+# Routing layers: signals on M2 to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/scan_place.tcl
+export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_repair.tcl
+
+# Clock trees: own trunk to the group gates, then register trees below them
+export PRE_CTS_TCL            = $(flow_dir)/clock_trunk.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 32
+export CTS_CLUSTER_DIAMETER   = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(flow_dir)/cts_repair.tcl
+export LAYOUT_SDC             = $(abspath $(flow_dir)/../constraints/layout.sdc)
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL   = $(flow_dir)/global_route.tcl
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+export POST_FINAL_REPORT_TCL  = $(flow_dir)/final_report.tcl
