@@ -226,6 +226,10 @@ package l1t_ref_pkg;
     longint    complete_cycle;
     bit        first_served;
     bit        active;
+    longint    response_cycle;
+    int        latency;
+    int        bound;
+    string     what;
   endclass
 
   // Fill waiting in L2
@@ -253,6 +257,7 @@ package l1t_ref_pkg;
     bit              shuffle;
     bit              hold;
     longint          planned [int];
+    l1t_l2_entry     unsettled [$];
     longint          last_fill_cycle;
     int              mshr_entries;
     int              mshr_limit;
@@ -291,6 +296,7 @@ package l1t_ref_pkg;
       entries.delete();
       pending.delete();
       planned.delete();
+      unsettled.delete();
     endfunction
 
     function int outstanding_entries();
@@ -353,8 +359,16 @@ package l1t_ref_pkg;
         entries[id] = entry;
         allocations++;
       end
+      // A merge's miss sent after a late hit shows that the entry was not complete then
       entry.requested |= sectors;
       entry.complete_cycle = -1;
+      entry.first_served = 1'b0;
+      foreach (unsettled[i]) begin
+        if (unsettled[i] == entry) begin
+          unsettled.delete(i);
+          break;
+        end
+      end
       for (int s = 0; s < SECTORS; s++) begin
         if (sectors[s]) begin
           fill = new();
@@ -465,16 +479,22 @@ package l1t_ref_pkg;
       return fill;
     endfunction
 
-    // Cycles from the completing fill to the first waiter's response
-    function int first_waiter_latency(line_t line, longint cycle);
+    // Note the cycles from the completing fill to the first response of the line after it. The figure stays
+    // unsettled until every load accepted before that response has its own, because a merge's miss that the
+    // block still holds can extend the entry.
+    function void note_first_response(line_t line, longint cycle, int bound, string what);
       foreach (entries[i]) begin
         if (entries[i].active && entries[i].line == line && entries[i].complete_cycle >= 0 &&
             !entries[i].first_served && entries[i].complete_cycle < cycle) begin
           entries[i].first_served = 1'b1;
-          return int'(cycle - 1 - entries[i].complete_cycle);
+          entries[i].response_cycle = cycle;
+          entries[i].latency = int'(cycle - 1 - entries[i].complete_cycle);
+          entries[i].bound = bound;
+          entries[i].what = what;
+          unsettled.push_back(entries[i]);
+          return;
         end
       end
-      return -1;
     endfunction
 
     // Book a fill at the edge that samples it, true when it completes its entry

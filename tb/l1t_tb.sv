@@ -384,15 +384,16 @@ class l1t_bench;
             fail($sformatf("hit %s took %0d cycles, bound %0d", done.describe(), latency, hit_latency_bound));
           end
         end
-        latency = l2.first_waiter_latency(done.line, now);
-        if (latency >= 0) begin
-          if (latency > fill_latency_max) fill_latency_max = latency;
-          if (fill_latency_bound > 0 && latency > fill_latency_bound) begin
-            fail($sformatf("first waiter %s came %0d cycles after its completing fill, bound %0d",
-                           done.describe(), latency, fill_latency_bound));
-          end
-        end
+        l2.note_first_response(done.line, now, fill_latency_bound, done.describe());
         check_drain(done, now);
+      end
+    end
+
+    // Judge first waiters once nothing accepted before them is left
+    for (int i = l2.unsettled.size() - 1; i >= 0; i--) begin
+      if (!board.accepted_before(l2.unsettled[i].line, l2.unsettled[i].response_cycle)) begin
+        settle_fill_latency(l2.unsettled[i]);
+        l2.unsettled.delete(i);
       end
     end
 
@@ -425,6 +426,14 @@ class l1t_bench;
     end
     drain_model_messages();
   endtask
+
+  function void settle_fill_latency(l1t_l2_entry entry);
+    if (entry.latency > fill_latency_max) fill_latency_max = entry.latency;
+    if (entry.bound > 0 && entry.latency > entry.bound) begin
+      fail($sformatf("first waiter %s came %0d cycles after its completing fill, bound %0d", entry.what,
+                     entry.latency, entry.bound));
+    end
+  endfunction
 
   // Follow the waiters of one entry as it drains
   task track_drain(bit [19:0] dests [$]);
