@@ -394,6 +394,31 @@
     end
   endtask
 
+  // Two victim misses leave two tag writes pending while hits keep the tag macros busy. The younger, one-sector
+  // entry completes first, and after its tag write the older one's, so it frees late. Its line is loaded
+  // at every edge meanwhile, and each load must find the entry or the written tag rather than miss again.
+  task late_free_behind_older(int step, line_t hot [$]);
+    line_t older;
+    line_t younger;
+    longint base;
+    set_l2(20, 1);
+    l2.hold = 1'b1;
+    older = make_line(28'h0B00 + step, 32 + (step + 40) % 96);
+    younger = make_line(28'h0B80 + step, 32 + (step + 41) % 96);
+    base = cycle + 4;
+    send_timed(base, make_load(older, 4'b1111, "older victim"));
+    send_timed(base + 1, make_load(younger, 4'b0001, "younger victim"));
+    for (int i = 2; i <= 14; i++) send_timed(base + i, pool_load(hot, 4'b1111, "hit over pending tag writes"));
+    for (int i = 15; i <= 40; i++) send_timed(base + i, make_load(younger, 4'b0001, "load around a late free"));
+    wait_misses(younger, 1, 100);
+    if (!l2.release_fill(line_last_miss_id[younger], 0, base + 14)) fail("no fill of the younger victim is queued");
+    wait_sent(200);
+    l2.hold = 1'b0;
+    wait_answered(step, "late free behind an older tag write");
+    expect_misses(younger, 1, "line loaded around its late free");
+    expect_misses(older, 1, "older victim");
+  endtask
+
   // Hold the lowest entries with slow fills, one more at each step, so that merges and fast fills reach
   // every entry in turn
   task case_entry_sweep(line_t hot [$]);
@@ -405,7 +430,7 @@
     int index;
     steps = mshr_entries - 2;
     note($sformatf("directed: merges and fast fills on entries 0 to %0d", steps + 1));
-    deadline = cycle + 220 * steps + 500;
+    deadline = cycle + 230 * steps + 500;
     index = 0;
     for (int step = 0; step < steps; step++) begin
       set_l2(6, 1);
@@ -426,25 +451,7 @@
         else send(pool_load(hot, 4'b1111, "sweep hit"));
       end
       wait_answered(step, "fast fill sweep");
-
-      // A whole-line entry holds the oldest tag write, so the one-sector entries behind it finish first and
-      // free only once their own tags are written. Reload them at every edge meanwhile, so that a load in
-      // that window must find the entry or the tag.
-      set_l2(0, 1, 0, 1'b1);
-      recent.delete();
-      for (int i = 0; i < 3; i++) begin
-        request = make_load(make_line(28'h0800 + index / 96, 32 + index % 96),
-                            (i == 0) ? 4'b1111 : 4'b0001 << (index % 4), "sweep late free");
-        recent.push_back(request);
-        send(request);
-        index++;
-      end
-      for (int i = 0; i < 20; i++) begin
-        while (request_queue.size() >= 2) @(negedge pins.clk);
-        send(make_load(recent[1 + i % 2].line, recent[1 + i % 2].sectors, "reload before the tag write"));
-      end
-      wait_answered(step, "late free sweep");
-      foreach (recent[i]) expect_misses(recent[i].line, 1, "line reloaded before its tag write");
+      late_free_behind_older(step, hot);
 
       // Take one more entry until the deadline
       set_l2(int'(deadline - cycle), 1);
