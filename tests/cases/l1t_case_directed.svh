@@ -673,6 +673,50 @@
     set_l2(100, 4);
   endtask
 
+  // Two waiter lists take the waiter slots in turn. One drains, merges into a third entry take the slots
+  // that it freed, and then the other drains, so every response must still carry its own payload.
+  task case_interleaved_waiter_lists();
+    line_t lists [2];
+    line_t third;
+    int ids [2];
+    int first;
+    int pick;
+    longint start;
+    note("directed: interleaved waiter lists, with freed slots taken again before the other list drains");
+    set_l2(20, 4);
+    l2.hold = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      lists[0] = make_line(28'h6400 + round, 100 + 2 * round);
+      lists[1] = make_line(28'h6410 + round, 101 + 2 * round);
+      third = make_line(28'h6420 + round, 110 + round);
+      for (int i = 0; i < 120; i++) begin
+        pick = (round < 2) ? i % 2 : $urandom_range(1);
+        send_load(lists[pick], 4'b1111, "interleaved waiter");
+      end
+      wait_sent(1000);
+      wait_misses(lists[0], 1);
+      wait_misses(lists[1], 1);
+      ids[0] = line_last_miss_id[lists[0]];
+      ids[1] = line_last_miss_id[lists[1]];
+
+      // Drain one list, refill its slots, then drain the other
+      first = round % 2;
+      release_sectors(ids[first], 4'b1111, cycle + 4, 4);
+      start = cycle;
+      while (board.pending_for_line(lists[first]) > 0 && cycle - start < 2000) @(negedge pins.clk);
+      for (int i = 0; i < 60; i++) send_load(third, 4'b0001, "takes a freed slot");
+      wait_sent(1000);
+      wait_misses(third, 1);
+      release_sectors(ids[1 - first], 4'b1111, cycle + 4, 4);
+      start = cycle;
+      while (board.pending_for_line(lists[1 - first]) > 0 && cycle - start < 2000) @(negedge pins.clk);
+      release_sectors(line_last_miss_id[third], 4'b0001, cycle + 4, 4);
+      wait_quiet(3000, "interleaved waiter lists");
+    end
+    l2.hold = 1'b0;
+    set_l2(100, 4);
+  endtask
+
   task run_directed();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -702,6 +746,7 @@
     case_stale_line_field();
     case_fill_during_replay();
     case_completing_fill_replay();
+    case_interleaved_waiter_lists();
     case_fast_fills_under_hits(hot);
     case_entry_sweep(hot);
     case_invalidate_all(hot);
