@@ -126,6 +126,33 @@
     wait_quiet(20000, "full miss queue");
   endtask
 
+  // Under a hit every cycle, each drained response costs one withheld cycle, and the first waiter one more.
+  // The entry's line sits in the other half from the hits, so no fill replays a read.
+  task stall_drain_withheld(line_t hot [$]);
+    line_t half_hot [$];
+    line_t line;
+    longint offered;
+    longint accepted;
+    int withheld;
+    note("stalls: withheld cycles of a drain under hits");
+    foreach (hot[i]) if (hot[i][0] == 1'b0) half_hot.push_back(hot[i]);
+    set_l2(200, 4);
+    for (int round = 0; round < 2; round++) begin
+      line = make_line(28'h4600 + round, 41 + 2 * round);
+      for (int i = 0; i < 12; i++) send_load(line, 4'b1111, "drained waiter");
+      wait_sent(200);
+      cycles(20);
+      offered = offered_cycles;
+      accepted = accepted_requests;
+      offer_hits(half_hot, 400, "hit beside a drain");
+      withheld = int'((offered_cycles - offered) - (accepted_requests - accepted));
+      wait_quiet(5000, "drain under hits");
+      note($sformatf("stalls: %0d cycles withheld while 12 waiters drained under hits", withheld));
+      if (withheld > 12) fail($sformatf("%0d cycles withheld for a drain of 12 waiters, at most 12 may be", withheld));
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_stalls();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -142,6 +169,7 @@
     case_retry_queue_full(hot);
     case_drain_under_hits(hot);
     case_starved_drain(hot);
+    stall_drain_withheld(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
   endtask
