@@ -26,3 +26,21 @@ read data end to the south. The check then exits 1::
 
 Note that the pin side of that macro did not change, so ``data_pairs`` still passed. The chain
 checks (24 chains, balance within 2%) have not run on a stitched design yet.
+
+Stitched chains
+---------------
+
+On the first stitched placement (run O) the chain trace stopped after 766 flops of chain 15,
+because repair had put an inverter pair into one link. The check now follows buffers, inverters
+and lockup latches, and also checks that each shift edge clocks at most 30% of the scan flops and
+each chain only one group, that pclk flops sit in group 3 chains with a lockup latch before the
+first clk flop, and that no chain ends on a synchronizer's first stage. On the placed DEF of the
+frozen RTL all checks passed (24 chains of 767 to 768 flops, 25.0% on each edge).
+
+To see the new checks fail, a copy of that DEF had the last flop of chain 0 renamed as a first
+synchronizer stage and one flop of chain 1 moved onto the pclk group tree::
+
+  check scan_edges: FAIL (flops per shift edge group 0 25.0%, group 1 25.0%, group 2 25.0%, group 3 25.0%, 1 chains with more than one group)
+  check scan_pclk: FAIL (1 pclk flops outside group 3, 1 pclk to clk joins without a lockup latch)
+  check scan_chain_ends: FAIL (1 chains ending on a synchronizer first stage [0])
+  floorplan: 33 passed, 3 failed

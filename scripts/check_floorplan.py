@@ -24,6 +24,7 @@ WAITER_MACRO = "fakeram7_64x256"
 EAST_PORTS = ("apb_", "scan_", "clk", "pclk", "rst_n", "presetn")
 CHAINS = 24
 CHAIN_BALANCE = 0.02
+EDGE_SHARE_MAX = 30.0
 
 # Rotations that keep the pins on the given side, for macros whose pins are on the west edge in N
 PIN_SIDE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
@@ -47,6 +48,120 @@ class Checks:
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+PASS_THROUGH = re.compile(r"(BUFx|INVx|CKINV|HB\dx|DLLx)")
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK")
+
+
+def check_chains(checks, design, cells, scan_flops):
+    """Trace each chain from its scan input, through repair buffers and lockup latches."""
+    net_of = {}
+    loads = {}
+    driver = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if pin in OUTPUT_PINS and inst in cells:
+                driver[net] = inst
+            elif inst == "PIN":
+                continue
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def next_flops(net):
+        # Search a few cells deep for the SI pins that a net reaches, and the lockups passed
+        found = []
+        latches = []
+        frontier = [(net, [])]
+        for _ in range(12):
+            following = []
+            for current, passed in frontier:
+                for inst, pin in loads.get(current, []):
+                    if inst in scan_flops and pin == "SI":
+                        found.append((inst, passed))
+                    elif inst in cells and PASS_THROUGH.match(cells[inst][0]) and pin in ("A", "D"):
+                        output = net_of.get((inst, "Y"), net_of.get((inst, "Q")))
+                        if output is not None:
+                            following.append((output, passed + [inst]))
+            frontier = following
+        return found
+
+    def group_of(inst):
+        # Follow the clock net up through the tree to a group gate
+        current = net_of.get((inst, "CLK"))
+        for _ in range(40):
+            source = driver.get(current)
+            if source is None:
+                return None
+            name = unescape(source)
+            match = re.search(r"u_test_clock\.g_group\[(\d)\]\.u_gate\.u_icg$", name)
+            if match:
+                return f"clk_g{match.group(1)}"
+            if re.search(r"u_test_clock\.u_pclk_gate\.u_icg$", name):
+                return "pclk_g3"
+            current = net_of.get((source, "A"))
+        return None
+
+    lengths = []
+    traced = set()
+    mixed = []
+    ends_on_first_stage = []
+    unlatched = []
+    group_flops = {}
+    pclk_outside = 0
+    broken_ends = []
+    for chain in range(CHAINS):
+        current = net_of.get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        clocks = []
+        latched = []
+        while current is not None:
+            found = [(inst, passed) for inst, passed in next_flops(current) if inst not in traced]
+            if len(found) != 1:
+                break
+            inst, passed = found[0]
+            traced.add(inst)
+            order.append(inst)
+            clocks.append(group_of(inst))
+            latched.append(any(cells[cell][0].startswith("DLLx") for cell in passed))
+            current = net_of.get((inst, "QN"))
+        lengths.append(len(order))
+        if not order:
+            continue
+        groups = {clock[-1] for clock in clocks if clock}
+        if len(groups) != 1 or None in clocks:
+            mixed.append(chain)
+        group = clocks[0][-1] if clocks[0] else "?"
+        group_flops[group] = group_flops.get(group, 0) + len(order)
+        pclk_outside += sum(1 for clock in clocks if clock == "pclk_g3" and group != "3")
+        for position in range(1, len(order)):
+            if clocks[position - 1] == "pclk_g3" and clocks[position] != "pclk_g3" and not latched[position]:
+                unlatched.append(chain)
+        if re.search(r"\.stage1_q", unescape(order[-1])):
+            ends_on_first_stage.append(chain)
+        reach = {current}
+        for _ in range(12):
+            reach |= {net_of.get((inst, "Y")) for net in list(reach) for inst, pin in loads.get(net, [])
+                      if inst in cells and PASS_THROUGH.match(cells[inst][0]) and pin == "A"}
+        if not any(("PIN", f"scan_out[{chain}]") in design["nets"].get(net, []) for net in reach if net):
+            broken_ends.append(chain)
+
+    longest = max(lengths)
+    shortest = min(lengths)
+    total = len(scan_flops)
+    balanced = longest > 0 and (longest - shortest) <= CHAIN_BALANCE * longest
+    checks.report("scan_chains", sum(lengths) == total and balanced and not broken_ends,
+                  f"{CHAINS} chains of {shortest} to {longest} flops, {sum(lengths)} of {total} traced, "
+                  f"{len(broken_ends)} not reaching their scan_out")
+    shares = {group: 100.0 * count / total for group, count in sorted(group_flops.items())}
+    checks.report("scan_edges", len(shares) == 4 and max(shares.values()) <= EDGE_SHARE_MAX and not mixed,
+                  "flops per shift edge " + ", ".join(f"group {g} {share:.1f}%" for g, share in shares.items())
+                  + f", {len(mixed)} chains with more than one group")
+    checks.report("scan_pclk", pclk_outside == 0 and not unlatched,
+                  f"{pclk_outside} pclk flops outside group 3, {len(unlatched)} pclk to clk joins without a lockup latch")
+    checks.report("scan_chain_ends", not ends_on_first_stage,
+                  f"{len(ends_on_first_stage)} chains ending on a synchronizer first stage {ends_on_first_stage[:4]}")
 
 
 def read_config(path):
@@ -469,31 +584,7 @@ def main():
                       f"not stitched yet: every SI pin is on scan_in_tie"
                       + (", chain checks skipped as asked" if args.allow_unstitched else ""))
     else:
-        net_of = {}
-        loads = {}
-        for net, terms in design["nets"].items():
-            for inst, pin in terms:
-                net_of[(inst, pin)] = net
-                if pin == "SI" and inst in scan_flops:
-                    loads.setdefault(net, []).append(inst)
-        lengths = []
-        for chain in range(CHAINS):
-            current = net_of.get(("PIN", f"scan_in[{chain}]"))
-            length = 0
-            visited = set()
-            while current is not None:
-                nexts = loads.get(current, [])
-                if len(nexts) != 1 or nexts[0] in visited:
-                    break
-                visited.add(nexts[0])
-                length += 1
-                current = net_of.get((nexts[0], "QN"))
-            lengths.append(length)
-        longest = max(lengths)
-        shortest = min(lengths)
-        balanced = longest > 0 and (longest - shortest) <= CHAIN_BALANCE * longest
-        checks.report("scan_chains", sum(lengths) == len(scan_flops) and balanced,
-                      f"{CHAINS} chains of {shortest} to {longest} flops, {sum(lengths)} of {len(scan_flops)} traced")
+        check_chains(checks, design, cells, scan_flops)
 
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed", flush=True)
     return 0 if checks.failed == 0 else 1
