@@ -222,7 +222,18 @@ for {set chain 0} {$chain < [llength $listed_chains]} {incr chain} {
     lappend traced_names [lindex $flop 0]
   }
   if {$listed_names ne $traced_names} {
-    lappend misses "chain $chain: the flop order differs from the chain file"
+    set position 0
+    while {[lindex $listed_names $position] eq [lindex $traced_names $position]} {
+      incr position
+    }
+    set outside 0
+    foreach name $traced_names {
+      if {$name ni $listed_names} {
+        incr outside
+      }
+    }
+    lappend misses "chain $chain: the flop order differs from the chain file from position $position\
+      ([lindex $traced_names $position], listed [lindex $listed_names $position]), $outside flops not listed in this chain"
   }
   if {[dict get $expected inverted] != $inversions % 2} {
     lappend misses "chain $chain: $inversions inversions, the chain file gives inverted\

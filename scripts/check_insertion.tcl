@@ -26,6 +26,15 @@ foreach library $libraries {
 read_db $::env(SCAN_DB)
 puts "insertion check: [file tail $::env(SCAN_DB)] at SS"
 
+# Stop on a database without a clock tree
+# Before the tree is built the figure is only the gates' own delay, which says nothing of the limit.
+set tree_cells [llength [get_cells -quiet clkbuf_*]]
+if {$tree_cells == 0} {
+  puts "insertion check: FAIL, no clock tree buffers in [file tail $::env(SCAN_DB)], so insertion delay cannot be measured"
+  exit 1
+}
+puts "insertion check: $tree_cells clock tree buffers"
+
 # Read both modes with propagated clocks
 # The func mode holds scan_en low, which sets the group gates' test pins and stops the clock at them
 # in the timer. The hold is taken off here, because the gates' clock arcs do not depend on it.
