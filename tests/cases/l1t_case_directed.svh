@@ -646,8 +646,15 @@
     line_t emptied;
     line_t allocated;
     line_t resident;
+    l1t_request request;
+    l1t_request hits [$];
     longint base;
+    int earlier_fill_max;
+    int hit_max;
     note("directed: completing fill meets a full fill buffer under hits");
+    earlier_fill_max = fill_latency_max;
+    fill_latency_max = 0;
+    hit_max = 0;
     set_l2(20, 4);
     for (int round = 0; round < 4; round++) begin
       empty_set(118 + round % 2);
@@ -663,13 +670,27 @@
       l2.hold = 1'b1;
       base = cycle + 6;
       send_timed(base, make_load(allocated, 4'b0011, "allocates way 0"));
-      for (int i = 3; i < 40; i++) send_timed(base + i, make_load(resident, 4'b1111, "hit in the same half"));
+      hits.delete();
+      for (int i = 3; i < 40; i++) begin
+        request = make_load(resident, 4'b1111, "hit in the same half");
+        request.latency_bound = 7;
+        hits.push_back(request);
+        send_timed(base + i, request);
+      end
       l2.plan_fill(0, 1, base + 4);
       l2.plan_fill(0, 0, base + 8 + round);
       wait_sent(100);
       l2.hold = 1'b0;
       wait_quiet(3000, "completing fill replay");
+      foreach (hits[i]) begin
+        if (hits[i].response_cycle - 1 - hits[i].accept_cycle > hit_max) begin
+          hit_max = int'(hits[i].response_cycle - 1 - hits[i].accept_cycle);
+        end
+      end
     end
+    note($sformatf("directed: completing fill replay, first waiter at most %0d cycles after its fill, hits at most %0d",
+                   fill_latency_max, hit_max));
+    if (earlier_fill_max > fill_latency_max) fill_latency_max = earlier_fill_max;
     set_l2(100, 4);
   endtask
 
