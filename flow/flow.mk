@@ -86,7 +86,89 @@ RUN_SCRIPT ?=
 flow-run:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
 
+# Copy the chain definitions that the stitching writes, for the shift simulation and the hand-off
+.PHONY: scan-chains
+scan-chains:
+	cp $(FLOW_RESULTS)/scan_chains.txt $(CURDIR)/flow/scan_chains.txt
+
 # Copy the bump list that the grid step writes, for the sign-off configuration
 .PHONY: bumps
 bumps:
 	cp $(FLOW_RESULTS)/bumps.toml $(CURDIR)/flow/bumps.toml
+
+# Clock trees, routing and the final layout
+.PHONY: cts route final cts-clean route-clean final-clean
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish
+
+cts-clean:
+	$(FLOW_MAKE) clean_cts clean_route clean_finish
+
+route-clean:
+	$(FLOW_MAKE) clean_route clean_finish
+
+final-clean:
+	$(FLOW_MAKE) clean_finish
+
+# Rerun one stage on the saved database of the stage before it, for example make redo-cts
+redo-%:
+	$(FLOW_MAKE) do-$*
+
+
+# Timing ECO on the routed layout
+# The ECO reads the final layout and its SPEF, repairs what is left and saves the result as the
+# filled stage of the eco variant, whose final report and GDS the stock flow then writes.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tanglang_l1t/eco
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(FLOW_RESULTS) \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views of the ECO's layout: GDS, abstract, a timing model for each corner, netlist, SPEF and
+# both modes' SDC
+# Each timing model is written in a session of its own, from the functional constraints without
+# set_driving_cell.
+VIEWS_DIR   ?= $(FLOW_WORK)/views
+VIEWS_SDC    = $(VIEWS_DIR)/func_views.sdc
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/,tanglang_l1t.gds tanglang_l1t.lef tanglang_l1t_slow.lib \
+               tanglang_l1t_fast.lib tanglang_l1t.v tanglang_l1t.spef func.sdc shift.sdc)
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(FLOW_RESULTS)/6_final.gds:
+	$(MAKE) final
+
+$(VIEWS_SDC): constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	sed -e '/^set_driving_cell/d' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/tanglang_l1t_%.lib: $(ECO_RESULTS)/6_final.gds $(VIEWS_SDC) flow/views.tcl
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$* VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_SDC=$(VIEWS_SDC) RUN_LOG_NAME_STEM=views_$*
+
+$(VIEWS_DIR)/tanglang_l1t.lef: $(VIEWS_DIR)/tanglang_l1t_slow.lib
+
+$(VIEWS_DIR)/tanglang_l1t.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tanglang_l1t.v: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(VIEWS_DIR)/tanglang_l1t.spef: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(ECO_RESULTS)/6_final.spef $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

@@ -1,0 +1,101 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE)
+set reports $::env(REPORTS_DIR)
+file mkdir $::env(RESULTS_DIR) $reports
+
+# Read the final layout with the extracted wires of both corners
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts "ECO $label:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state before
+
+# Note each cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair the limits, then setup and hold, on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Mend the slew and load limits that the new hold cells may break
+repair_design
+
+# Legalize only the new and resized cells
+# Every other cell is locked while the placer runs, so that the routed wires around it stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net that touches a changed cell
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$master getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# Route the touched nets again and fill the rows
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Save the patched layout as the filled stage of the ECO variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+estimate_parasitics -global_routing
+report_state "after, by global route estimates"
