@@ -8,11 +8,14 @@ SCAN_SIM  = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --top l1t_scan_tb -f
 RESET_SIM = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --top l1t_reset_tb -f
 PNR_BATCH = $(PNR_EXE) -threads 4 -exit
 
-# Take the newest database of the flow
+# Take the last stage of the newest flow run
 # The final stage has its own netlist and parasitics. An earlier stage gets a netlist written from its
 # database, and its wires are estimated from the placement.
+ifndef LAYOUT_STAGE_INCLUDED
+include $(CURDIR)/tools/layout_stage.mk
+endif
 SCAN_RESULTS ?= $(or $(FLOW_RESULTS),$(CURDIR)/build/flow/results/asap7/tanglang_l1t/base)
-SCAN_STAGE   ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(if $(wildcard $(SCAN_RESULTS)/$(stage).odb),$(stage))))
+SCAN_STAGE   ?= $(call last_stage,$(SCAN_RESULTS))
 SCAN_DB      ?= $(SCAN_RESULTS)/$(SCAN_STAGE).odb
 SCAN_CHAINS  ?= $(CURDIR)/flow/scan_chains.txt
 SCAN_WORK     = $(CURDIR)/build/scan
