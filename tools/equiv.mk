@@ -3,11 +3,15 @@
 ifndef FLOW_NETLIST
 include $(CURDIR)/flow/flow.mk
 endif
+ifndef LAYOUT_STAGE_INCLUDED
+include $(CURDIR)/tools/layout_stage.mk
+endif
 
 EQUIV_EXE     ?= eqcheck
 EQUIV_THREADS ?= 4
-# End a proof after eight minutes, so that a run with its set-up stays within ten
-EQUIV_WALL    ?= 480
+# End a proof after four minutes
+# Every proof that passed took 50 to 70 s, and a spent budget is a failure like any other.
+EQUIV_WALL    ?= 240
 EQUIV_TOP      = tanglang_l1t
 EQUIV_CLOCKS   = clk pclk
 
@@ -28,9 +32,8 @@ EQUIV_LIBERTY   = $(foreach vt,RVT LVT SLVT,$(foreach lib,$(EQUIV_CELL_LIBS),$(E
 EQUIV_REF = $(SYNTH_EXE) ref --top $(EQUIV_TOP) $(if $(MSHR_ENTRIES),-G MSHR_ENTRIES=$(MSHR_ENTRIES)) \
             $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib))
 
-# Newest layout database first
-EQUIV_LAYOUT_STAGES ?= 6_final 5_route 4_cts 3_place
-EQUIV_SCAN_OUTPUT    = scan_out
+EQUIV_SCAN_OUTPUT = scan_out
+EQUIV_STAGE      ?= $(call last_stage,$(FLOW_RESULTS))
 
 .PHONY: equiv equiv-synth equiv-layout
 
@@ -68,37 +71,46 @@ $(EQUIV_DIR)/layout/in/ref.v: $(RTL_FILES) $(SYNTH_PARAMETER_FILE)
 
 # Write the job and run one proof in its folder
 # Only exit 0 is a pass. No difference found, a spent budget and a refused job all end otherwise.
-define equiv_prove
-	@cd $(1) && rm -f job.yaml eqcheck.out eqcheck.log report.json result.txt && \
+equiv_prove = cd $(1) && rm -f job.yaml eqcheck.out eqcheck.log report.json result.txt && \
 	EQUIV_TOP=$(EQUIV_TOP) EQUIV_LIBERTY="$(EQUIV_LIBERTY)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
 	EQUIV_CONSTANTS="$(2)" EQUIV_HINTS=$(EQUIV_STAGES_DIR)/stages EQUIV_THREADS=$(EQUIV_THREADS) \
-	EQUIV_WALL=$(EQUIV_WALL) tclsh $(CURDIR)/tools/equiv_job.tcl job.yaml
-	@echo "equiv: proving $(notdir $(1)) netlist, $(EQUIV_THREADS) threads, $(EQUIV_WALL) s at most"
-	@cd $(1) && start=$$(date +%s); \
+	EQUIV_WALL=$(EQUIV_WALL) tclsh $(CURDIR)/tools/equiv_job.tcl job.yaml && \
+	echo "equiv: proving $(notdir $(1)) netlist, $(EQUIV_THREADS) threads, $(EQUIV_WALL) s at most" && \
+	start=$$(date +%s); \
 	$(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -h 'Verdict' eqcheck.out > result.txt || tail -5 eqcheck.out > result.txt; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> result.txt; \
 	sed 's/^.*\] Verdict/Verdict/' result.txt; exit $$status
-endef
 
 equiv-synth: $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_STAGES_NETLIST)
 	@cp $(FLOW_NETLIST) $(EQUIV_DIR)/synth/in/net.v
-	$(call equiv_prove,$(EQUIV_DIR)/synth,)
+	@$(call equiv_prove,$(EQUIV_DIR)/synth,)
 
-# Write the netlist of the newest layout database
+# Write the netlist of the last layout database
 # A layout built from an older synthesis netlist cannot match the RTL, so that is reported at once.
+# The writer also makes a copy with every clock sink back on the RTL's group gate.
+EQUIV_LAYOUT_DB = $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
+EQUIV_CLOCK_DIR = $(EQUIV_DIR)/layout_rtl_clocks
+
 equiv-layout: $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_STAGES_NETLIST)
-	@database=""; \
-	for stage in $(EQUIV_LAYOUT_STAGES); do \
-	  if [ -f $(FLOW_RESULTS)/$$stage.odb ]; then database=$(FLOW_RESULTS)/$$stage.odb; break; fi; \
-	done; \
-	[ -n "$$database" ] || { echo "equiv: no layout database in $(FLOW_RESULTS)"; exit 1; }; \
-	cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_NETLIST) || { \
-	  echo "equiv: $$database was built from another synthesis netlist than $(FLOW_NETLIST)"; exit 1; }; \
-	echo "equiv: layout netlist from $$database"; \
-	EQUIV_DB=$$database EQUIV_NETLIST=$(EQUIV_DIR)/layout/in/$(EQUIV_TOP).v \
+	@[ -n "$(EQUIV_STAGE)" ] || { echo "equiv: no layout database in $(FLOW_RESULTS)"; exit 1; }
+	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_NETLIST) || { \
+	  echo "equiv: $(EQUIV_LAYOUT_DB) was built from another synthesis netlist than $(FLOW_NETLIST)"; exit 1; }
+	@echo "equiv: layout netlist from $(EQUIV_LAYOUT_DB)"
+	@mkdir -p $(EQUIV_CLOCK_DIR)/in
+	@EQUIV_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb EQUIV_CLOCK_MAP=$(EQUIV_CLOCK_DIR)/clock_map.txt \
+	$(PNR_EXE) -threads $(EQUIV_THREADS) -no_init -exit $(CURDIR)/tools/equiv_clock_map.tcl \
+	  > $(EQUIV_CLOCK_DIR)/clock_map.log 2>&1 || { tail -20 $(EQUIV_CLOCK_DIR)/clock_map.log; exit 1; }
+	@EQUIV_DB=$(EQUIV_LAYOUT_DB) EQUIV_NETLIST=$(EQUIV_DIR)/layout/in/$(EQUIV_TOP).v \
 	EQUIV_NETLIST_COPY=$(EQUIV_DIR)/layout/in/net.v EQUIV_REMOVED_PORT=$(EQUIV_SCAN_OUTPUT) \
+	EQUIV_CLOCK_MAP=$(EQUIV_CLOCK_DIR)/clock_map.txt EQUIV_RTL_CLOCKS_COPY=$(EQUIV_CLOCK_DIR)/in/net.v \
 	$(PNR_EXE) -threads $(EQUIV_THREADS) -no_init -exit $(CURDIR)/tools/equiv_netlist.tcl \
-	  > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/layout/netlist.log; exit 1; }; \
-	grep '^Equivalence netlist' $(EQUIV_DIR)/layout/netlist.log
-	$(call equiv_prove,$(EQUIV_DIR)/layout,scan_en=0)
+	  > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/layout/netlist.log; exit 1; }
+	@grep '^Equivalence' $(EQUIV_DIR)/layout/netlist.log
+	@( $(call equiv_prove,$(EQUIV_DIR)/layout,scan_en=0) ) || { \
+	  echo "equiv: FAIL on the layout netlist; proving the copy with the RTL's clock grouping to locate the cause"; \
+	  cp $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_DIR)/layout/in/ref.v.boxes $(EQUIV_CLOCK_DIR)/in/; \
+	  ( $(call equiv_prove,$(EQUIV_CLOCK_DIR),scan_en=0) ) && \
+	    echo "equiv: the copy passes, so what stays open are the clock pins that the layout moved" || \
+	    echo "equiv: the copy fails as well, so more than the clock grouping is open"; \
+	  exit 1; }

@@ -32,3 +32,32 @@ foreach bterm [$block getBTerms] {
 }
 puts "Equivalence netlist: $removed scan output bits taken off the copy"
 write_verilog -remove_cells $physical_cells $::env(EQUIV_NETLIST_COPY)
+
+# Write a copy with every clock sink on the group gate that the RTL gives it
+# With scan_en held at 0 every group gate is open, so this copy differs from the layout's netlist only
+# in clock pins. Its proof tells whether anything but the regrouping stays open.
+if {[info exists ::env(EQUIV_CLOCK_MAP)] && $::env(EQUIV_CLOCK_MAP) ne ""} {
+  set in [open $::env(EQUIV_CLOCK_MAP)]
+  set moved 0
+  set missing 0
+  while {[gets $in line] >= 0} {
+    lassign $line name pin gate_name
+    set inst [$block findInst $name]
+    set gate [$block findInst $gate_name]
+    if {$inst eq "NULL" || $gate eq "NULL"} {
+      incr missing
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set net [[$gate findITerm GCLK] getNet]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  close $in
+  puts "Equivalence netlist: $moved clock sinks put back on the RTL's group gates, $missing not found"
+  write_verilog -remove_cells $physical_cells $::env(EQUIV_RTL_CLOCKS_COPY)
+}
+
