@@ -12,6 +12,8 @@ const
   LOAD_LIMIT: 3;
   INVALIDATES: true;
   INVALIDATES_ALL: true;
+  WATCH_LINES: true;
+  WATCH_ALL: true;
   SECTOR_LOADS: true;
   RULE_CHECKS: true;
   HIT_LIMIT: 7;
@@ -26,7 +28,7 @@ const
   ENTRY_COUNT: 2;
   SLOT_COUNT: 3;
   RETRY_DEPTH: 3;
-  MISS_DEPTH: 1;
+  MISS_DEPTH: 2;
 
 type
   line_t: scalarset(LINE_COUNT);
@@ -34,11 +36,12 @@ type
   entry_t: scalarset(ENTRY_COUNT);
   sector_t: scalarset(SECTOR_COUNT);
   position_t: 0..ENTRY_COUNT-1;
-  slot_t: 0..SLOT_COUNT-1;
+  slot_t: scalarset(SLOT_COUNT);
+  place_t: 0..SLOT_COUNT-1;
   bank_t: 0..1;
   need_t: 1..3;
-  age_t: 0..HIT_LIMIT+1;
-  first_age_t: 0..FIRST_LIMIT+1;
+  age_t: 0..HIT_LIMIT;
+  first_age_t: 0..FIRST_LIMIT;
   drain_wait_t: 0..DRAIN_LIMIT;
   progress_t: 0..PROGRESS_LIMIT;
   gap_t: 0..FILL_GAP-1;
@@ -118,11 +121,12 @@ type
     complete: boolean;
     tag_written: boolean;
     count: slot_count_t;
-    list: array [slot_t] of slot_t;
+    list: array [place_t] of slot_t;
     first_age: first_age_t;
   end;
 
   slot_rec: record
+    bank: bank_t;
     used: boolean;
     written: boolean;
     request: request_t;
@@ -234,11 +238,6 @@ begin
   error "one way only";
 end;
 
-function bank_of(k: slot_t): bank_t;
-begin
-  return k / 2;
-end;
-
 function empty_request(): request_t;
 var r: request_t;
 begin
@@ -263,76 +262,139 @@ end;
 
 -- Reset
 
--- Start from any tag contents, since the tag macros are not reset, and from any resident sectors
-ruleset same: boolean; first: line_t; oldest: way_t; resident_first: 0..2; resident_second: 0..2; one: sector_t; stale: line_t do
-  startstate "reset"
-  var seen: boolean; amount: 0..2;
-  begin
-    undefine p;
-    p.ready := true;
-    p.free_due := false;
-    p.retry_due := false;
-    p.skid := empty_request();
-    p.q := bubble(OPEN);
-    p.t := empty_request();
-    p.read.kind := IDLE;
-    p.waiter_write.valid := false;
-    seen := false;
-    for w: way_t do
-      if !seen | same then
-        p.tag_macro[w] := first;
-      else
-        for l: line_t do
-          if l != first then
-            p.tag_macro[w] := l;
-          end;
+-- Tags and the line fields of free entries are not reset, so they start undefined and any read of them fails
+startstate "reset"
+var placed: 0..SLOT_COUNT;
+begin
+  undefine p;
+  p.ready := true;
+  p.free_due := false;
+  p.retry_due := false;
+  p.skid := empty_request();
+  p.q := bubble(OPEN);
+  p.t := empty_request();
+  p.read.kind := IDLE;
+  p.waiter_write.valid := false;
+  p.tag_write_count := 0;
+  for w: way_t do
+    p.lock[w] := false;
+    p.valid[w] := no_sectors();
+  end;
+  p.buffer.valid := false;
+  for e: entry_t do
+    p.entries[e].valid := false;
+    for s: sector_t do
+      p.l2[e][s].pending := false;
+    end;
+  end;
+  -- Put two waiter slots in bank 0 and one in bank 1
+  placed := 0;
+  for k: slot_t do
+    p.slots[k].used := false;
+    p.slots[k].bank := placed < 2 ? 0 : 1;
+    placed := placed + 1;
+  end;
+  p.retry_count := 0;
+  p.miss_count := 0;
+  p.drain_count := 0;
+  p.drain_wait := 0;
+  p.f0.valid := false;
+  p.f1.valid := false;
+  p.gap := FILL_GAP - 1;
+  p.outstanding := 0;
+  p.marked := false;
+  p.quiet := false;
+  p.idle_cycles := 0;
+end;
+
+-- Idle fields
+
+function owner_of(w: way_t): entry_t;
+begin
+  for e: entry_t do
+    if p.entries[e].valid & p.entries[e].way = w then
+      return e;
+    end;
+  end;
+  error "locked way without an entry";
+end;
+
+-- A way's tag matters while the way can match or will unlock with valid sectors
+function tag_live(w: way_t): boolean;
+var e: entry_t;
+begin
+  if p.lock[w] then
+    e := owner_of(w);
+    return p.entries[e].tag_written & !p.entries[e].dropped;
+  end;
+  return any_set(p.valid[w]);
+end;
+
+-- A sector's data matters while a hit, a waiter or a pending read can still reach it
+function data_live(w: way_t; s: sector_t): boolean;
+begin
+  if p.read.kind = HIT & p.read.way = w & p.read.request.need[s] then
+    return true;
+  end;
+  if p.read.kind = DRAIN & p.read.way = w then
+    return true;
+  end;
+  if p.lock[w] then
+    return p.entries[owner_of(w)].received[s];
+  end;
+  return p.valid[w][s];
+end;
+
+-- Undefine every copy of a dead tag and every dead sector, so that states differing only there are one state
+procedure clear_idle();
+var spare: boolean;
+begin
+  spare := false;
+  for w: way_t do
+    if !p.lock[w] & !any_set(p.valid[w]) then
+      spare := true;
+    end;
+    if !tag_live(w) then
+      undefine p.tag_macro[w];
+      for k: position_t do
+        if k < p.tag_write_count & p.tag_writes[k].way != w then
+          undefine p.tag_writes[k].row[w];
         end;
       end;
-      seen := true;
-    end;
-    p.tag_write_count := 0;
-    seen := false;
-    for w: way_t do
-      p.lock[w] := false;
-      amount := seen ? resident_second : resident_first;
-      if seen & same then
-        amount := 0;
+      if p.t.kind != NONE then
+        undefine p.held.row[w];
       end;
-      for s: sector_t do
-        p.valid[w][s] := amount = 2 | (amount = 1 & s = one);
-        if p.valid[w][s] then
-          p.data[w][s].line := p.tag_macro[w];
-          p.data[w][s].old := false;
+    end;
+    for s: sector_t do
+      if p.buffer.valid & p.buffer.sector = s & !isundefined(p.buffer.way) & p.buffer.way = w then
+        -- the macro under a full buffer is overwritten before any read takes it
+        if !data_live(w, s) then
+          undefine p.buffer.way;
+          undefine p.buffer.data;
         end;
+        undefine p.data[w][s];
+      elsif !data_live(w, s) then
+        undefine p.data[w][s];
       end;
-      seen := true;
     end;
-    p.lru := oldest;
-    p.buffer.valid := false;
+  end;
+  if p.t.kind != NONE then
     for e: entry_t do
-      p.entries[e].valid := false;
-      if !RULE_C then
-        -- the line field of a free entry is not reset
-        p.entries[e].line := stale;
-      end;
-      for s: sector_t do
-        p.l2[e][s].pending := false;
+      if !p.entries[e].valid then
+        undefine p.held.match[e];
+        undefine p.held.bypass[e];
       end;
     end;
-    for k: slot_t do
-      p.slots[k].used := false;
+  end;
+
+  -- The victim is an empty way while one exists, and every allocation sets the LRU bit again
+  if spare then
+    undefine p.lru;
+    if p.t.kind != NONE then
+      if exists w: way_t do !p.held.lock[w] & !any_set(p.held.valid[w]) end then
+        undefine p.held.lru;
+      end;
     end;
-    p.retry_count := 0;
-    p.miss_count := 0;
-    p.drain_count := 0;
-    p.drain_wait := 0;
-    p.f0.valid := false;
-    p.f1.valid := false;
-    p.gap := FILL_GAP - 1;
-    p.outstanding := 0;
-    p.marked := false;
-    p.quiet := false;
-    p.idle_cycles := 0;
   end;
 end;
 
@@ -353,10 +415,13 @@ var
   reads: mask_t;
   read_way: way_t;
   replay: boolean;
+  deadline: boolean;
+  stall: boolean;
   buffer_writes: boolean;
   fill_writes: boolean;
   access: 0..3;
   answer: request_t;
+  consider: boolean;
   decide: boolean;
   matched: boolean;
   match_entry: entry_t;
@@ -466,7 +531,7 @@ begin
 
   -- Check the waiter macros
   if o.waiter_write.valid & o.read.kind = DRAIN & !replay then
-    assert bank_of(o.waiter_write.slot) != bank_of(o.read.slot) "waiter macro takes two accesses in one cycle";
+    assert o.slots[o.waiter_write.slot].bank != o.slots[o.read.slot].bank "waiter macro takes two accesses in one cycle";
   end;
   if o.waiter_write.valid then
     p.slots[o.waiter_write.slot].written := true;
@@ -482,7 +547,7 @@ begin
     end;
     for s: sector_t do
       if answer.need[s] then
-        if o.buffer.valid & o.buffer.way = read_way & o.buffer.sector = s then
+        if o.buffer.valid & o.buffer.sector = s & !isundefined(o.buffer.way) & o.buffer.way = read_way then
           assert o.buffer.data.line = answer.line "response carries another line's data";
           assert !(answer.after & o.buffer.data.old) "response older than an invalidate accepted before its load";
         else
@@ -507,8 +572,9 @@ begin
       end;
       undefine p.entries[o.read.entry].first_age;
       undefine p.slots[o.read.slot];
+      p.slots[o.read.slot].bank := o.slots[o.read.slot].bank;
       p.slots[o.read.slot].used := false;
-      for k: slot_t do
+      for k: place_t do
         if k + 1 < o.entries[o.read.entry].count then
           p.entries[o.read.entry].list[k] := o.entries[o.read.entry].list[k+1];
         end;
@@ -519,10 +585,136 @@ begin
     end;
   end;
 
+  -- Find a first waiter at its deadline
+  deadline := false;
+  if !replay then
+    drain_found := false;
+    for k: position_t do
+      if !drain_found & k < o.drain_count then
+        if p.entries[o.drain_order[k]].count > 0 & !isundefined(p.entries[o.drain_order[k]].first_age) then
+          drain_found := true;
+          drain_entry := o.drain_order[k];
+        end;
+      end;
+    end;
+    if drain_found then
+      drain_slot := p.entries[drain_entry].list[0];
+      deadline := p.entries[drain_entry].first_age >= FIRST_LIMIT - 2 &
+                  (o.slots[drain_slot].written | (o.waiter_write.valid & o.waiter_write.slot = drain_slot));
+    end;
+  end;
+
+  -- Search the MSHR for the request in C
+  consider := o.t.kind != NONE & !replay;
+  matched := false;
+  if consider & o.t.kind != INVALIDATE_ALL then
+    for e: entry_t do
+      if !matched & o.entries[e].valid then
+        if o.held.match[e] | (o.held.bypass[e] & o.entries[e].line = o.t.line) then
+          matched := true;
+          match_entry := e;
+        end;
+      end;
+    end;
+  end;
+
+  -- Let an invalidate in C beat the fill of the same line
+  if f2 & consider then
+    if o.t.kind = INVALIDATE_ALL | (o.t.kind = INVALIDATE & matched & match_entry = f2_entry) then
+      f2_sets_valid := false;
+    end;
+  end;
+
+  -- Classify the load in C
+  is_hit := false;
+  outcome := 0;
+  if consider & o.t.kind = LOAD then
+    for w: way_t do
+      eff_valid[w] := o.held.valid[w];
+      if f2 & f2_sets_valid & f2_way = w then
+        eff_valid[w][f2_sector] := true;
+      end;
+    end;
+    resident := false;
+    for w: way_t do
+      if !resident & !o.held.lock[w] & any_set(eff_valid[w]) then
+        if o.held.row[w] = o.t.line then
+          resident := true;
+          resident_way := w;
+        end;
+      end;
+    end;
+
+    -- outcome 1 hit, 2 late hit, 3 merge, 4 allocate resident way, 5 allocate victim, 6 retry
+    entry_free := exists e: entry_t do !o.entries[e].valid end;
+    if matched then
+      for s: sector_t do
+        extra[s] := o.t.need[s] & !o.entries[match_entry].requested[s];
+      end;
+      if f2 & f2_entry = match_entry then
+        outcome := 6;
+      elsif o.entries[match_entry].dropped then
+        outcome := 6;
+      elsif covers(o.entries[match_entry].received, o.t.need) then
+        outcome := 2;
+        target_way := o.entries[match_entry].way;
+      elsif o.entries[match_entry].complete then
+        outcome := 6;
+      elsif any_set(extra) & o.miss_count = MISS_DEPTH then
+        outcome := 6;
+      else
+        outcome := 3;
+      end;
+    elsif resident & covers(eff_valid[resident_way], o.t.need) then
+      outcome := 1;
+      target_way := resident_way;
+    elsif resident then
+      if entry_free & o.miss_count < MISS_DEPTH then
+        outcome := 4;
+        target_way := resident_way;
+      else
+        outcome := 6;
+      end;
+    else
+      -- The first empty way stands for the lowest-numbered one, because empty unlocked ways hold nothing else
+      victim_found := false;
+      for w: way_t do
+        if !victim_found & !o.held.lock[w] & !any_set(o.held.valid[w]) then
+          victim := w;
+          victim_found := true;
+        end;
+      end;
+      if victim_found then
+      elsif !o.held.lock[o.held.lru] then
+        victim := o.held.lru;
+        victim_found := true;
+      elsif !o.held.lock[other_way(o.held.lru)] then
+        victim := other_way(o.held.lru);
+        victim_found := true;
+      end;
+      if victim_found & entry_free & o.miss_count < MISS_DEPTH then
+        outcome := 5;
+        target_way := victim;
+      else
+        outcome := 6;
+      end;
+    end;
+    is_hit := outcome = 1 | outcome = 2;
+  end;
+
+  -- Stall Q, T and C for a replay, or for a first waiter at its deadline that displaces a hit
+  stall := replay;
+  if deadline & is_hit then
+    stall := true;
+    is_hit := false;
+    outcome := 0;
+  end;
+  decide := consider & !stall;
+
   -- Pick the tag port user
   capture := false;
   retry_enters := false;
-  if !replay then
+  if !stall then
     if o.q.kind != NONE then
       capture := true;
     elsif o.retry_count > 0 & o.q.claim = RETRY then
@@ -557,27 +749,6 @@ begin
     progress := true;
   end;
 
-  -- Search the MSHR for the request in C
-  decide := o.t.kind != NONE & !replay;
-  matched := false;
-  if decide & o.t.kind != INVALIDATE_ALL then
-    for e: entry_t do
-      if !matched & o.entries[e].valid then
-        if o.held.match[e] | (o.held.bypass[e] & o.entries[e].line = o.t.line) then
-          matched := true;
-          match_entry := e;
-        end;
-      end;
-    end;
-  end;
-
-  -- Let an invalidate in C beat the fill of the same line
-  if f2 & decide then
-    if o.t.kind = INVALIDATE_ALL | (o.t.kind = INVALIDATE & matched & match_entry = f2_entry) then
-      f2_sets_valid := false;
-    end;
-  end;
-
   -- Update the entry in fill stage 2
   if f2 then
     p.entries[f2_entry].received := f2_received;
@@ -596,7 +767,9 @@ begin
 
   -- Write the data macros and the fill buffer
   if buffer_writes then
-    p.data[o.buffer.way][o.buffer.sector] := o.buffer.data;
+    if !isundefined(o.buffer.way) then
+      p.data[o.buffer.way][o.buffer.sector] := o.buffer.data;
+    end;
     undefine p.buffer;
     p.buffer.valid := false;
   end;
@@ -612,100 +785,34 @@ begin
     end;
   end;
 
-  -- Decide in C
-  is_hit := false;
-  outcome := 0;
-  alloc_done := false;
-  new_write.valid := false;
-  new_miss := false;
-  if decide then
+  -- Apply an invalidate
+  if decide & o.t.kind = INVALIDATE then
     for w: way_t do
-      eff_valid[w] := o.held.valid[w];
-      if f2 & f2_sets_valid & f2_way = w then
-        eff_valid[w][f2_sector] := true;
-      end;
-    end;
-    resident := false;
-    if o.t.kind != INVALIDATE_ALL then
-      for w: way_t do
-        if !resident & row_for_c[w] = o.t.line & !o.held.lock[w] & any_set(eff_valid[w]) then
-          resident := true;
-          resident_way := w;
-        end;
-      end;
-    end;
-
-    if o.t.kind = INVALIDATE then
-      for w: way_t do
-        if row_for_c[w] = o.t.line & !o.held.lock[w] then
+      if !o.held.lock[w] & any_set(o.held.valid[w]) then
+        if row_for_c[w] = o.t.line then
           p.valid[w] := no_sectors();
         end;
       end;
-      if matched then
-        p.entries[match_entry].dropped := true;
-        p.valid[o.entries[match_entry].way] := no_sectors();
-      end;
-      progress := true;
-    elsif o.t.kind = INVALIDATE_ALL then
-      for w: way_t do
-        p.valid[w] := no_sectors();
-      end;
-      for e: entry_t do
-        if o.entries[e].valid then
-          p.entries[e].dropped := true;
-        end;
-      end;
-      progress := true;
-    else
-      -- outcome 1 hit, 2 late hit, 3 merge, 4 allocate resident way, 5 allocate victim, 6 retry
-      entry_free := exists e: entry_t do !o.entries[e].valid end;
-      if matched then
-        for s: sector_t do
-          extra[s] := o.t.need[s] & !o.entries[match_entry].requested[s];
-        end;
-        if f2 & f2_entry = match_entry then
-          outcome := 6;
-        elsif o.entries[match_entry].dropped then
-          outcome := 6;
-        elsif covers(o.entries[match_entry].received, o.t.need) then
-          outcome := 2;
-          target_way := o.entries[match_entry].way;
-        elsif o.entries[match_entry].complete then
-          outcome := 6;
-        elsif any_set(extra) & o.miss_count = MISS_DEPTH then
-          outcome := 6;
-        else
-          outcome := 3;
-        end;
-      elsif resident & covers(eff_valid[resident_way], o.t.need) then
-        outcome := 1;
-        target_way := resident_way;
-      elsif resident then
-        if entry_free & o.miss_count < MISS_DEPTH then
-          outcome := 4;
-          target_way := resident_way;
-        else
-          outcome := 6;
-        end;
-      else
-        victim_found := false;
-        if !o.held.lock[o.held.lru] then
-          victim := o.held.lru;
-          victim_found := true;
-        elsif !o.held.lock[other_way(o.held.lru)] then
-          victim := other_way(o.held.lru);
-          victim_found := true;
-        end;
-        if victim_found & entry_free & o.miss_count < MISS_DEPTH then
-          outcome := 5;
-          target_way := victim;
-        else
-          outcome := 6;
-        end;
-      end;
-      is_hit := outcome = 1 | outcome = 2;
     end;
+    if matched then
+      p.entries[match_entry].dropped := true;
+      p.valid[o.entries[match_entry].way] := no_sectors();
+    end;
+    progress := true;
+  elsif decide & o.t.kind = INVALIDATE_ALL then
+    for w: way_t do
+      p.valid[w] := no_sectors();
+    end;
+    for e: entry_t do
+      if o.entries[e].valid then
+        p.entries[e].dropped := true;
+      end;
+    end;
+    progress := true;
   end;
+  alloc_done := false;
+  new_write.valid := false;
+  new_miss := false;
 
   -- Pick the next drained response, first waiters ahead
   drain_found := false;
@@ -736,11 +843,13 @@ begin
   -- Take a waiter slot away from the bank that the drain reads
   if outcome = 3 | outcome = 4 | outcome = 5 then
     slot_found := false;
-    for k: slot_t do
-      if !slot_found & !o.slots[k].used then
-        if !(drain_issued & bank_of(k) = bank_of(drain_slot)) then
-          slot_found := true;
-          slot_pick := k;
+    for b: bank_t do
+      for k: slot_t do
+        if !slot_found & !o.slots[k].used & o.slots[k].bank = b then
+          if !(drain_issued & b = o.slots[drain_slot].bank) then
+            slot_found := true;
+            slot_pick := k;
+          end;
         end;
       end;
     end;
@@ -756,9 +865,7 @@ begin
     p.read.way := target_way;
     undefine p.read.entry;
     undefine p.read.slot;
-    if outcome = 1 then
-      p.lru := other_way(target_way);
-    end;
+    p.lru := other_way(target_way);
     progress := true;
   elsif outcome >= 3 & outcome <= 5 then
     p.slots[slot_pick].used := true;
@@ -972,7 +1079,7 @@ begin
   elsif !o.ready & o.retry_due then
     claim := RETRY;
   end;
-  if replay then
+  if stall then
     if accepted then
       assert o.skid.kind = NONE "skid register overflow";
       p.skid := offer;
@@ -995,7 +1102,7 @@ begin
   end;
 
   -- Capture T or hold it for C
-  if replay then
+  if stall then
     p.t := o.t;
     p.held.row := row_for_c;
     if RULE_D then
@@ -1024,40 +1131,44 @@ begin
     end;
     p.held.valid := p.valid;
     p.held.lock := p.lock;
-    p.held.lru := p.lru;
+    if isundefined(p.lru) then
+      undefine p.held.lru;
+    else
+      p.held.lru := p.lru;
+    end;
   else
     p.t := empty_request();
     undefine p.held;
   end;
 
-  -- Advance the ages
-  if p.skid.kind = LOAD & !isundefined(p.skid.age) & p.skid.age <= HIT_LIMIT then
-    p.skid.age := p.skid.age + 1;
-  end;
-  if p.q.kind = LOAD & !isundefined(p.q.age) & p.q.age <= HIT_LIMIT then
-    p.q.age := p.q.age + 1;
-  end;
-  if p.t.kind = LOAD & !isundefined(p.t.age) & p.t.age <= HIT_LIMIT then
-    p.t.age := p.t.age + 1;
-  end;
-  if p.read.kind = HIT & !isundefined(p.read.request.age) & p.read.request.age <= HIT_LIMIT then
-    p.read.request.age := p.read.request.age + 1;
-  end;
-  for e: entry_t do
-    if p.entries[e].valid & !isundefined(p.entries[e].first_age) & p.entries[e].first_age <= FIRST_LIMIT then
-      p.entries[e].first_age := p.entries[e].first_age + 1;
+  -- Advance the ages, saturating at the first value that fails its check
+  if CHECK_LATENCY then
+    if p.skid.kind = LOAD & !isundefined(p.skid.age) & p.skid.age < HIT_LIMIT then
+      p.skid.age := p.skid.age + 1;
     end;
-  end;
-  if !CHECK_LATENCY then
+    if p.q.kind = LOAD & !isundefined(p.q.age) & p.q.age < HIT_LIMIT then
+      p.q.age := p.q.age + 1;
+    end;
+    if p.t.kind = LOAD & !isundefined(p.t.age) & p.t.age < HIT_LIMIT then
+      p.t.age := p.t.age + 1;
+    end;
+    if p.read.kind = HIT & !isundefined(p.read.request.age) & p.read.request.age < HIT_LIMIT then
+      p.read.request.age := p.read.request.age + 1;
+    end;
+  else
     undefine p.skid.age;
     undefine p.q.age;
     undefine p.t.age;
     if p.read.kind = HIT then
       undefine p.read.request.age;
     end;
-    for e: entry_t do
-      if p.entries[e].valid then
-        undefine p.entries[e].first_age;
+  end;
+
+  -- The design's own first-waiter counter stops at the deadline, so without latency checks the model stops there too
+  for e: entry_t do
+    if p.entries[e].valid & !isundefined(p.entries[e].first_age) then
+      if p.entries[e].first_age < (CHECK_LATENCY ? FIRST_LIMIT : FIRST_LIMIT - 2) then
+        p.entries[e].first_age := p.entries[e].first_age + 1;
       end;
     end;
   end;
@@ -1073,7 +1184,7 @@ begin
         end;
       end;
     end;
-    if p.buffer.valid & p.buffer.data.line = watch_line then
+    if p.buffer.valid & !isundefined(p.buffer.data.line) & p.buffer.data.line = watch_line then
       p.buffer.data.old := true;
     end;
     if p.f1.valid & p.f1.data.line = watch_line then
@@ -1101,7 +1212,8 @@ begin
         end;
       end;
     end;
-    if (p.buffer.valid & p.buffer.data.old) | (p.f1.valid & p.f1.data.old) | (p.f0.valid & p.f0.data.old) then
+    if (p.buffer.valid & !isundefined(p.buffer.data.old) & p.buffer.data.old) | (p.f1.valid & p.f1.data.old) |
+       (p.f0.valid & p.f0.data.old) then
       any_old := true;
     end;
     for e: entry_t do
@@ -1183,6 +1295,15 @@ begin
       p.idle_cycles := o.idle_cycles + 1;
     end;
   end;
+
+  -- Saturate the fill gap when no fill can come within two edges
+  if p.miss_count = 0 & !(exists e: entry_t do exists s: sector_t do p.l2[e][s].pending end end) then
+    if p.gap + 2 >= FILL_GAP - 1 then
+      p.gap := FILL_GAP - 1;
+    end;
+  end;
+
+  clear_idle();
 end;
 
 -- Environment
@@ -1204,10 +1325,10 @@ begin
     return false;
   end;
   if code = INVALIDATE_LINE | code = WATCH_LINE then
-    return INVALIDATES & !front_invalidate() & (code = INVALIDATE_LINE | !p.marked);
+    return INVALIDATES & !front_invalidate() & (code = INVALIDATE_LINE | (WATCH_LINES & !p.marked));
   end;
   if code = INVALIDATE_EVERY | code = WATCH_EVERY then
-    return INVALIDATES_ALL & !front_invalidate() & (code = INVALIDATE_EVERY | !p.marked);
+    return INVALIDATES_ALL & !front_invalidate() & (code = INVALIDATE_EVERY | (WATCH_ALL & !p.marked));
   end;
   if code = LOAD_ONE then
     return SECTOR_LOADS & p.outstanding < LOAD_LIMIT;
@@ -1339,7 +1460,7 @@ begin
   if p.lock[w] then
     return exists e: entry_t do p.entries[e].valid & p.entries[e].way = w & p.entries[e].line = l end;
   end;
-  return any_set(p.valid[w]) & p.tag_macro[w] = l;
+  return any_set(p.valid[w]) & !isundefined(p.tag_macro[w]) & p.tag_macro[w] = l;
 end;
 
 function held_loads(): 0..16;
@@ -1370,8 +1491,9 @@ invariant "an unlocked valid sector holds the line in its tag"
   forall w: way_t do
     forall s: sector_t do
       p.lock[w] | !p.valid[w][s] |
-      (p.buffer.valid & p.buffer.way = w & p.buffer.sector = s ? p.buffer.data.line = p.tag_macro[w]
-        : !isundefined(p.data[w][s].line) & p.data[w][s].line = p.tag_macro[w])
+      (p.buffer.valid & p.buffer.sector = s & !isundefined(p.buffer.way) & p.buffer.way = w ?
+        !isundefined(p.tag_macro[w]) & p.buffer.data.line = p.tag_macro[w]
+        : !isundefined(p.data[w][s].line) & !isundefined(p.tag_macro[w]) & p.data[w][s].line = p.tag_macro[w])
     end
   end;
 
@@ -1398,15 +1520,15 @@ invariant "a pending tag write carries the current tag of every other way"
   forall k: position_t do
     k >= p.tag_write_count |
     forall x: way_t do
-      x = p.tag_writes[k].way |
-      (exists j: position_t do j < k & p.tag_writes[j].way = x end) |
-      p.tag_writes[k].row[x] = p.tag_macro[x]
+      x = p.tag_writes[k].way | !tag_live(x) |
+      (!isundefined(p.tag_writes[k].row[x]) & p.tag_writes[k].row[x] = p.tag_macro[x])
     end
   end;
 
-invariant "fill stage 1 holds the current masks of its entry"
+invariant "fill stage 1 holds the current fields of its entry"
   !RULE_CHECKS | !p.f1.valid | !p.f1.fields.valid | !p.entries[p.f1.entry].valid |
-  (p.f1.fields.requested = p.entries[p.f1.entry].requested & p.f1.fields.received = p.entries[p.f1.entry].received);
+  (p.f1.fields.requested = p.entries[p.f1.entry].requested & p.f1.fields.received = p.entries[p.f1.entry].received &
+   p.f1.fields.dropped = p.entries[p.f1.entry].dropped);
 
 invariant "a request in C matches only entries of its own line"
   !RULE_CHECKS | p.t.kind = NONE | p.t.kind = INVALIDATE_ALL |
