@@ -2,9 +2,13 @@ include = [
   "signoff/tanglang_l1t.limits.toml",
   "signoff/constraints.toml",
   "signoff/power_$variant.toml",
+  "flow/bumps.toml",
 ]
 name = "tanglang_l1t-$variant"
 design = "design.json"
+
+# The routed design's constraint audit takes over an hour, so every time-out is stretched
+patience = 8
 
 [vars]
 variant = "func"
