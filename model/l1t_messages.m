@@ -9,6 +9,7 @@ const
   LOAD_COUNT: 3;
   MISS_DEPTH: 2;
   VERSION_TOP: 7;
+  RESIDENT_ALLOCATION: true;
 
 type
   line_t: scalarset(LINE_COUNT);
@@ -251,7 +252,7 @@ begin
 
   -- hit or allocate on the resident way
   for w: way_t do
-    if resident(w, l) then
+    if resident(w, l) & (RESIDENT_ALLOCATION | covers(ways[w].valid, need)) then
       if covers(ways[w].valid, need) then
         respond(i, w);
       elsif has_free_entry() & waiters_used() < WAITER_COUNT & miss_count < MISS_DEPTH then
