@@ -12,7 +12,7 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT     = build/signoff
 
 .DEFAULT_GOAL := help
-.PHONY: help ci bench function flow-slack early floorplan-check signoff signoff-func signoff-shift
+.PHONY: help ci bench function flow-slack early floorplan-check route-check signoff signoff-func signoff-shift
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -42,16 +42,26 @@ floorplan-check: place
 flow-slack: place
 	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place
 
-ci: function flow-slack early floorplan-check .WAIT equiv
+# Detailed routing at full size, for continuous integration
+route-check: route
+
+ci: function flow-slack early floorplan-check .WAIT route-check .WAIT equiv
 
 # Whole sign-off of both modes
+# A whole run holds about 36 GB at its peak, so each goes at four jobs, and --record keeps the run's
+# main figures in runs/signoff.csv for the record check.
+SIGNOFF_WHOLE_JOBS ?= 4
+
 signoff-func:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tanglang_l1t-func
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-func
 
 signoff-shift:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tanglang_l1t-shift
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-shift
 
-signoff: flow-clean place
+# The level from a clean build to the ECO's GDS, both modes' sign-off, the own checks and the views
+signoff: flow-clean
+	$(MAKE) eco
 	$(MAKE) signoff-func
 	$(MAKE) signoff-shift
 	$(MAKE) scan-checks
+	$(MAKE) views
