@@ -2,49 +2,83 @@ Mutant runs
 ===========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and needs
-26 and 14 of them caught. Both runs below used the testbench of the commit named and the RTL at 92
-MSHR entries or, for the first, at 112.
+26 and 14 of them caught. The last run passes both bars with the testbench of 16201c0 and the frozen
+RTL at 82 MSHR entries.
 
-=====================  ==========  ==============  ===============  ========
-Run                    Commit      All modules     Control logic    Verdict
-=====================  ==========  ==============  ===============  ========
-first function run     6b05666     20 of 30        17 of 20         FAIL
-ci1 (fresh clone)      b7a6fa2     20 of 30        17 of 20         OPEN
-mutant-check           2ed2718+    21 of 30        17 of 20         OPEN
-=====================  ==========  ==============  ===============  ========
+=====================  ==========  ====  ==============  ===============  ========
+Run                    Bench       MSHR  All modules     Control logic    Verdict
+=====================  ==========  ====  ==============  ===============  ========
+first function run     6b05666     112   20 of 30        17 of 20         FAIL
+ci1 (fresh clone)      b7a6fa2     92    20 of 30        17 of 20         OPEN
+mutant-check           2ed2718+    92    21 of 30        17 of 20         OPEN
+mutants-v              d9c02df     92    24 of 30        17 of 20         OPEN
+mutants-v2             bab2ed6     82    25 of 30        17 of 20         OPEN
+mutants-v3             16201c0     82    27 of 30        17 of 20         pass
+=====================  ==========  ====  ==============  ===============  ========
 
-The draw hit single MSHR entries (47, 76, 78) and a single set (32), which the first directed cases
-did not reach. Commit 7cbbcd0 sweeps merges and fast fills over every MSHR entry and missing sectors
-over every set; each of those survivors then failed in a scratch copy of the RTL. No whole mutant
-run has been made on 7cbbcd0 yet, so its score is not known.
+The check's own run of mutants-v3 ends in FAIL only because the pending row for mutants no longer
+has anything under it::
 
-Survivors answered by a new check, each seen to fail on a scratch copy of the RTL with the mutant:
+  FAIL  mutants      2 of 3 items passed, 1018 s
+          fail pending/*: nothing fails under the pending row tanglang_l1t:mutants: remove the row
 
-====================================================  ===========================================
-Survivor                                              Check that now fails
-====================================================  ===========================================
-late free lost for one MSHR entry                     MSHR_IN_USE must read 0 once quiet (directed)
-merge loses sector 2 for one entry                    merge sweep over every entry (directed)
-way 1 sector 0 set by any fill in one set             missing-sector sweep over every set (directed)
-miss queue full at 6 instead of 8                     12 loads with miss_ready low (stalls)
-APB reset released one edge early                     apb_pready low until the third pclk edge (reset_apb)
-====================================================  ===========================================
+In all three of the last runs the check could not try the survivors for equivalence or for
+differences that no output uses. Its proof did not finish in 15 minutes, and its spread analysis
+ended with exit -9, so every survivor below is a real survivor to the check.
 
-Survivors that change nothing the specification fixes at the ports, so no rule can be tested. They
-stay survivors, and the bars allow for some:
+Survivors and the cases that answer them
+----------------------------------------
 
-* ``u_apb_regs.counter_read_q`` cleared when a transfer ends: every core-side access reloads it
+mutants-v (RTL d9c02df at 92 entries) left three survivors that change behaviour at the ports:
+
+* ``u_waiter_store.read_vector`` with slot 48 decoded as slot 49 on the walk. Slot 48 is freed one
+  read late, or one read early while another list still waits in it. The directed run now interleaves
+  two waiter lists, drains one, lets merges into a third entry take the freed slots and then drains
+  the other. On a scratch copy of the RTL with either decode fault a response carries another load's
+  payload. mutants-v3 catches it in the random run.
+* ``u_mshr.late_vector`` with ``tag_written`` stuck at 1 for entry 78. The entry frees one edge
+  before its tag is written, and a load decided at that edge finds neither the entry nor the tag and
+  misses again. The sweep of late frees had never made entry 78 free late. Each sweep step now leaves
+  two victim tag writes pending under hits, completes the younger one-sector entry first and loads its
+  line at every edge, so every entry from 1 to 81 frees late once. The line's second miss fails the
+  directed run.
+* ``u_mshr.late_vector`` reading entry 95 for entry 91. At 82 entries it left the draw.
+
+mutants-v2 added one more on the RTL with the row 26 fix:
+
+* ``u_lookup.starved_q`` never set. The block then withholds a second cycle for a starved drained
+  response whose slot is already on its way. The stalls run now counts the withheld cycles of a
+  twelve-waiter drain under a hit every cycle, with the line in the other half from the hits so that
+  no fill replays a read. The interface allows one for the first waiter and one for each drained
+  response. The fault gives 13, the RTL 12.
+
+Survivors that change nothing the specification fixes at the ports, so no rule can be tested:
+
+* ``u_apb_regs.counter_read_q`` cleared when a transfer ends. Every core-side access loads it again
   before it is read.
-* ``u_apb_regs.counter_read_q`` inverted, and a counter's bit 41 stuck: they show only once a counter
-  passes 2^32 events, far beyond any run.
-* ``u_test_clock.phase_q[1]`` and ``u_test_clock.pclk_enable_q`` stuck: they choose which flops
-  advance during shift, and the RTL ties ``scan_out`` low, so only the stitched netlist's shift
+* A counter's bit 41 inverted (``u_counters.high_q``). It shows only once a counter passes 2^32
+  events, far beyond any run.
+* ``u_test_clock.phase_q[1]`` and ``u_test_clock.pclk_enable_q`` stuck at 0. They only choose which
+  flops advance during shift, and the RTL ties ``scan_out`` low, so only the stitched netlist's shift
   simulation can see them.
-* waiter bank 0 enabled every cycle: the extra reads are never used.
-* ``u_cdc.config_seen_q`` inverted: the core takes a new configuration about two cycles sooner, and
-  the specification only bounds that delay from above.
-* late free with ``tag_written`` stuck at 1: no effect was found at the ports. It is not proved
-  equivalent, because the check's own proof did not finish in its time.
+* Waiter bank 0 enabled in every cycle. The extra reads are never used, because a payload is taken
+  only at the edge after its own read.
+* ``u_cdc.config_seen_q`` inverted. The core takes a new CONTROL or MSHR_LIMIT value about two cycles
+  sooner, and the interface only bounds that delay from above.
 
-Two survivors of the last draw (a waiter-slot read decode bit, and an entry index bit of the late
-vector that points beyond the 92 entries) were not analysed.
+Before and after
+----------------
+
+=========================================  ============  ============
+Survivor                                   mutants-v     mutants-v3
+=========================================  ============  ============
+waiter slot 48 walk decode                 survived      caught
+entry 78 freed before its tag write        survived      caught
+entry 91 late vector reads entry 95        survived      not drawn
+starved slot reservation never set         not drawn     caught
+the six above without a port rule          survived      survived
+=========================================  ============  ============
+
+The ten bench runs took 18.4 s together in the sign-off bench check of 16201c0, against 20.5 s in
+mutants-v, and the coverage check gives 99.75% of lines and of branches. Every run also passes in the
+simulator with a two-state random start.
