@@ -231,6 +231,19 @@ set moved 0
 foreach unit $units {
   set group [unit_group $unit $edges]
   set net [dict get $group_nets $group]
+
+  # Leave each macro on the gate that synthesis gave it
+  # A macro is disabled in shift, so its gate does not change the shift edges, while the
+  # equivalence checks compare its clock pin as a signal against the synthesized netlist.
+  if {[dict get $unit kind] eq "macro"} {
+    set own [[lindex [dict get $unit sinks] 0] getNet]
+    dict for {index gate_net} $group_nets {
+      if {$gate_net eq $own} {
+        lset macro_count $index [expr {[lindex $macro_count $index] + 1}]
+      }
+    }
+    continue
+  }
   foreach iterm [dict get $unit sinks] {
     if {[$iterm getNet] ne $net} {
       $iterm disconnect
