@@ -173,7 +173,9 @@ set tree_nets [list [$::clock_ungated_net getName] [[[$pclk_gate findITerm GCLK]
 dict for {group gate} $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-set tree_args [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) \
+# The trees get no wide-spacing rule. Their root nets crossed the pin wall of waiter bank 2 with
+# double spacing, which left the last global-route overflow of the layout there.
+set tree_args [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets]
 if {[info exists ::env(CLOCK_TREE_EXTRA_ARGS)]} {

@@ -61,18 +61,18 @@ proc register_clock_pins {net} {
 }
 
 # Read the clock arrival of a register pin at the slow corner, midway between early and late
-proc clock_arrival {pin} {
+proc clock_arrival {pin {clock clk}} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 980 "No rising clk arrival at $pin."
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    utl::error FLW 980 "No rising $clock arrival at $pin."
   }
   return [expr {($early + $late) / 2.0}]
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock clk}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
+    set sum [expr {$sum + [clock_arrival $pin $clock]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -94,12 +94,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each macro on the register tree of its group
+# Hang each macro on the clock tree of its group
 # A macro clock pin loads as much as 25 fF, which would slow every register on a shared leaf, so
-# each macro gets a leaf buffer of its own. It is fed from the net above the nearest register leaf,
-# which gives the macro about the arrival of those registers.
-set macro_master BUFx12f_ASAP7_75t_SL
+# each macro gets a leaf buffer of its own. Near a register leaf of its group, that buffer is fed
+# from the net above the leaf, which gives the macro about the arrival of those registers. A macro
+# that lies in another strip than its group (each keeps the gate that synthesis gave it) is fed
+# from the first buffer of its group tree instead, through a chain of trunk buffers at most
+# 100 um apart that both halves of a data column, or both banks of a waiter pair, share.
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set chain_step [expr {100 * $dbu}]
+set near_leaf [expr {40 * $dbu}]
 set hung 0
+set chained 0
+set chain_ends {}
+
+# Find the first buffer of a group tree and the net that it drives
+proc root_buffer {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return $gate
+}
+
+proc root_net {gate} {
+  return [output_net [root_buffer $gate]]
+}
+
+# Name the macros that share a chain: both halves of a data column, or a pair of waiter banks
+proc macro_partners {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^(.*g_column\[\d+\]\.g_half\[)\d(\].*)$} $plain -> head tail]} {
+    return [list [string map {[ \\[ ] \\]} ${head}0$tail] [string map {[ \\[ ] \\]} ${head}1$tail]]
+  }
+  if {[regexp {^(.*g_bank\[)(\d)(\].*)$} $plain -> head bank tail]} {
+    set first [expr {$bank - $bank % 2}]
+    return [lmap other [list $first [expr {$first + 1}]] {string map {[ \\[ ] \\]} $head$other$tail}]
+  }
+  return [list $name]
+}
+
 foreach entry $::clock_macros {
   lassign $entry name group
   set inst [$block findInst $name]
@@ -107,9 +142,16 @@ foreach entry $::clock_macros {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  set gate [dict get $gates $group]
   set best NULL
   set best_distance 0
-  foreach leaf [leaf_nets [[[dict get $gates $group] findITerm GCLK] getNet]] {
+  foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -117,31 +159,58 @@ foreach entry $::clock_macros {
       set best_distance $distance
     }
   }
-  set leaf_driver NULL
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
+  if {$best_distance <= $near_leaf} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[[$iterm getInst] findITerm A] getNet]
+      }
     }
+  } elseif {[dict exists $chain_ends $name]} {
+    set source [dict get $chain_ends $name]
+  } else {
+    set source [root_net $gate]
+    set root [root_buffer $gate]
+    lassign [$root getLocation] step_x step_y
+    set length [expr {abs($buffer_x - $step_x) + abs($y - $step_y)}]
+    set steps [expr {int(ceil($length / double($chain_step))) - 1}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set share [expr {$step / double($steps + 1)}]
+      set along [expr {$share * $length}]
+      set run_x [expr {abs($buffer_x - $step_x)}]
+      if {$along <= $run_x} {
+        set place_x [expr {$step_x + ($buffer_x > $step_x ? $along : -$along)}]
+        set place_y $step_y
+      } else {
+        set place_x $buffer_x
+        set place_y [expr {$step_y + ($y > $step_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set link [odb::dbInst_create $block $::trunk_master clk_macro_${hung}_link_$step]
+      set link_net [odb::dbNet_create $block clk_macro_${hung}_link_${step}_net]
+      $link_net setSigType CLOCK
+      [$link findITerm A] connect $source
+      [$link findITerm Y] connect $link_net
+      $link setLocation [expr {round($place_x)}] [expr {round($place_y)}]
+      $link setPlacementStatus PLACED
+      set source $link_net
+    }
+    foreach partner [macro_partners $name] {
+      dict set chain_ends $partner $source
+    }
+    incr chained
   }
-  set parent [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_master] clk_macro_$hung]
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_$hung]
   set macro_net [odb::dbNet_create $block clk_macro_${hung}_net]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
-  set macro_box [$inst getBBox]
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
-  }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s on %s from %s, %.1f um from the leaf" $name [$macro_net getName] \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s on %s from %s, %.1f um from the nearest leaf of group %d" $name \
+    [$macro_net getName] [$source getName] [expr {$best_distance / double($dbu)}] $group]
   incr hung
 }
+puts "Clock tree: $chained macros fed from their group gate through a chain"
 
 # Measure the group trees and the ungated branch
 set_propagated_clock [all_clocks]
@@ -203,6 +272,31 @@ for {set round 0} {$round < 30} {incr round} {
   incr pads
   estimate_parasitics -placement
 }
+# Pad pclk at its pin to the mean of the groups
+# clk and pclk run in phase in shift and the scan ports are timed against both, so the APB
+# registers are clocked with the core registers. A shorter pclk tree would let the pclk budgets
+# reach the core registers early and miss hold in shift.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_test_clock\W+u_pclk_gate\W+u_icg$} [$inst getName]]} {
+    set pclk_gate $inst
+  }
+}
+set pclk_pins [sample [register_clock_pins [[$pclk_gate findITerm GCLK] getNet]]]
+set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set pclk_x [expr {[$pin_box xMin] / double($dbu) - 3.0}]
+set pclk_y [expr {[$pin_box yMin] / double($dbu)}]
+for {set round 0} {$round < 40} {incr round} {
+  set pclk_mean [mean_arrival $pclk_pins pclk]
+  if {$target - $pclk_mean <= $tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $pad_master -net [get_nets pclk] -location [list $pclk_x $pclk_y] \
+    -buffer_name clk_pad_pclk -net_name clk_pad_pclk
+  incr pads
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: pclk registers at %.1f ps after %d rounds" [mean_arrival $pclk_pins pclk] $round]
+
 # Pad each macro's own leaf buffer up to the mean of its group
 set macro_pads 0
 set index 0
