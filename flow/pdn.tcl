@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 1.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 1.5
+# Offset the M9 straps so that each 16 um bump, on the 50 um grid, covers two straps of its own net
+# for VDD and VSS alike. At an offset of 1.5 um a VSS bump covered one strap and a VDD bump two, so
+# VSS had half the feed points and the larger drop.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 5.34
 
 # Join the layers
 # The V6 and V8 cuts that pdngen packs by default stand closer than the rule deck allows, so both
