@@ -2,26 +2,34 @@ Protocol models
 ===============
 
 The lookup, MSHR and fill protocol of Tanglang-L1T is checked with two Murphi
-models before its RTL is trusted. The message model treats every request, miss,
-fill and response as one atomic step and checks the protocol itself. The
-pipeline model is cycle accurate: one rule firing is one clock edge, and it
-holds every stage and table that reads the protocol state and writes it later.
-Both are checked with rumur. They are not part of CI.
+models. The message model treats every request, miss, fill and response as one
+atomic step and checks the protocol itself. The pipeline model is cycle
+accurate. One rule firing is one clock edge, and the model holds every stage
+and table that reads the protocol state and writes it later. Both are checked
+with rumur, and every search explores the whole reachable state space from
+reset. They are not part of CI.
 
 Running the models
 ------------------
 
 You run every check from the repository root with ``make model`` (the top
-Makefile includes ``model/model.mk``) or with
-``make -f model/model.mk model``. A single run is ``make -f model/model.mk
-model-NAME``. Each run writes its variant, its generated C and its log to
-``build/model/``, prints one result line, and the ``model`` target prints a
-summary and fails if any run failed. A run that times out (300 s) fails.
+Makefile includes ``model/model.mk``) or with ``make -f model/model.mk
+model``. A single run is ``make -f model/model.mk model-NAME``. Each run writes
+its variant, its generated C and its log to ``build/model/``, and prints one
+result line with its states, rules fired and time. The ``model`` target runs
+them one after another, prints a summary and fails if any run failed.
 
-You need the Debian package ``rumur``. The checkers are compiled with
-``cc -O2 -mcx16`` and run with 4 threads. The pipeline variants are made by
-editing the constants at the top of ``model/l1t_pipeline.m``, so you can also
-build one by hand: set the constants, then ``rumur --threads 4 --bound N``.
+A run passes only in two cases. A run of the design must end its search with
+no error. A run with a planted fault must end on the property that the fault
+is meant to break. A run that is stopped at 300 s, that runs out of its 6 GB
+of memory, or whose log has no final state count fails. No run has a depth
+bound. The checker keeps every state whole in its seen set, with no hash
+compaction, so a result is exact for the space it explored.
+
+You need the Debian package ``rumur``. The checkers are compiled with ``cc -O2
+-mcx16`` and run with 4 threads. A variant is made by editing the constants at
+the top of the model, so you can also build one by hand. Set the constants,
+then run ``rumur --threads 4`` on the file.
 
 Message model
 -------------
@@ -29,10 +37,10 @@ Message model
 The message model (``model/l1t_messages.m``) holds one set of two ways, two
 lines, two MSHR entries, three waiter slots, two sectors a line, a miss queue
 of two and three loads. Lines, ways, entries and loads are scalarsets, so
-rumur folds symmetric states. Its steps are: a load (one sector or both), its
+rumur folds symmetric states. Its steps are a load (one sector or both), its
 retry, an invalidate of one line, an invalidate of everything, L2 accepting a
-miss, a fill of any requested sector in any order, and one drained response.
-A fill, miss or response that the state does not expect is an error.
+miss, a fill of any requested sector in any order, and one drained response. A
+fill, miss or response that the state does not expect is an error.
 
 Data is a version number per line. L2 bumps it when an invalidate is accepted,
 a load records the version at its acceptance, and L2 returns the version it
@@ -42,13 +50,13 @@ every step.
 
 The loads can stop at any point, and from then on only retries, misses, fills
 and drains run. In that mode every step except a failed retry makes progress,
-so a state from which some load is never answered shows as a deadlock, which
-rumur reports.
+and a failed retry leaves the state as it was. A state from which some load is
+never answered therefore has no step that changes it, and rumur reports it as
+a deadlock.
 
-The model leaves out the pipeline timing, the tag write delay (a victim's tag
-is written at allocation), the drain order across entries and a fourth load.
-With three loads and three waiter slots the waiter store never fills, so that
-retry is not reached here. The pipeline model reaches it.
+The constant ``RESIDENT_ALLOCATION`` turns off the allocation on the resident
+way. A sector miss of a resident line then takes a victim, and the run
+``without_resident`` must find the line in two ways.
 
 Pipeline model
 --------------
@@ -65,24 +73,63 @@ half:
   forwarding, and replays;
 * three waiter slots in two single-port banks (two slots in bank 0, one in
   bank 1), the smallest split in which a drain read and a waiter write can meet;
-* two MSHR entries with lists, the drain queue and drain engine, a retry queue
-  of three, a miss queue of one, and F0, F1 and F2;
+* two MSHR entries with lists, the drain queue and drain engine with the
+  first-waiter counter and its deadline, a retry queue of three, a miss queue
+  of two, and F0, F1 and F2;
 * ``req_ready`` from a flop, with the withheld cycles listed below.
 
-A response is checked when its read is performed, so R is implied one edge
-later. Data carries its line, so a response with another line's data is
-caught. Freshness uses a watched invalidate: the environment may mark any one
+The model starts from reset. The tag macros and the line fields of free
+entries are not reset, so they start undefined, and rumur stops with an error
+if the model ever reads them. L2 accepts every miss in the next cycle and
+delivers any accepted sector at any later edge that the fill rate allows. At
+most three loads are outstanding and at most one invalidate is in the front
+end. The retry queue of three therefore never fills before the load limit
+does, so it behaves as the queue of six. A response is checked when its read
+is performed, so R is implied one edge later. Data carries its line, so a
+response with another line's data is caught.
+
+Freshness uses a watched invalidate. The environment may mark any one
 invalidate, every copy of that line's data then existing (macros, buffer, F0,
 F1 and fills L2 has accepted) is old, and every later load of that line must
-not read old data. The watch is dropped once no old data is left. This finds
-the same faults as version numbers at a fraction of the states.
+not read old data. The watch is dropped once no old data is left, and then
+another invalidate can be watched. The constants ``WATCH_LINES`` and
+``WATCH_ALL`` allow the watch on line and whole-cache invalidates.
 
-The model starts from any tag contents (the tag macros are not reset) and any
-resident sectors, so a collision needs no warm-up. L2 accepts every miss in
-the next cycle and delivers any accepted sector at any later edge, subject to
-the fill rate. The environment may stop traffic with the front end empty, and
-from then on L2 must deliver as soon as the fill rate allows. Loads must then
-make progress within 24 cycles.
+The environment may stop traffic with the front end empty. From then on L2
+must deliver as soon as the fill rate allows, and loads must make progress
+within 24 cycles. Progress is a decision in C other than a retry, a tag write,
+a fill, a miss sent, a response or a free. Each load allocates or merges once,
+so a stopped run has finitely many progress steps, and a state from which a
+load is never answered shows as 24 cycles without one.
+
+Reducing the state
+~~~~~~~~~~~~~~~~~~
+
+Each reduction below leaves the reachable behavior of the design as it is.
+
+* Lines, ways, entries, sectors and waiter slots are scalarsets. A slot carries
+  its bank as a field. A free slot is taken from bank 0 before bank 1, as in
+  the design, and two free slots of one bank hold nothing else.
+* At the end of every edge the model undefines what no later step can read. A
+  way's tag is dead while the way is unlocked and empty, or locked by an entry
+  that is dropped or whose tag write is pending, and every copy of a dead tag
+  is undefined (macro, pending writes, the row held for C). A sector's data is
+  dead unless the way is unlocked with the sector valid, the entry that locks
+  the way has received it, or the read register will read it. The macro under
+  a full fill buffer is undefined because the buffer is written before any
+  read takes it. When a buffered fill is dead, its data and way are
+  undefined and only its sector stays, because that is all the replay rule
+  reads. The LRU bit is undefined while an empty unlocked way exists, because
+  that way is the victim and every allocation sets the bit again. Match and
+  bypass bits of free entries are undefined.
+* The victim is the first empty unlocked way found. That stands for the
+  lowest-numbered one of the specification, because two empty unlocked ways
+  differ in nothing after the step above.
+* The hit age saturates at 7 and the first-waiter age at 6, the first values
+  that fail their checks. Without latency checks the hit age is undefined and
+  the first-waiter age stops at 4, the deadline, as the design's counter does.
+* The fill gap counter is set to its end when no fill can arrive within the
+  next two edges.
 
 Rules checked in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,21 +164,58 @@ pipeline, that a second reading of the plan added.
 Properties
 ~~~~~~~~~~
 
-Both models check that every load gets exactly one response, with its own
-line's data and none older than an invalidate accepted before it, that a line
-is in at most one way, that no two entries hold one line or one way, that a
-way is locked exactly while an entry holds it, and that nothing deadlocks. The
-pipeline model also checks that no data, waiter or tag macro takes two
-accesses in a cycle, that an unlocked valid sector holds the line in its tag,
-that a drained response never waits 16 cycles for a D slot, and, at one fill in
-four cycles, that a hit takes at most 7 cycles port to port and a fill reaches
-its first waiter in at most 6.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - every load gets exactly one response
+     - yes
+     - yes
+   * - a response carries its own line's data, none older than an invalidate
+       accepted before its load
+     - yes
+     - yes, at one fill a cycle
+   * - a line is in at most one way
+     - yes
+     - yes
+   * - no two entries hold one line or one way
+     - yes
+     - yes
+   * - a way is locked exactly while an entry holds it
+     - yes
+     - yes
+   * - no data, waiter or tag macro takes two accesses in a cycle
+     - no macros
+     - yes
+   * - an unlocked valid sector holds the line in its tag
+     - 
+     - yes
+   * - nothing deadlocks
+     - yes
+     - yes
+   * - a drained response never waits 16 cycles for a D slot
+     - 
+     - yes
+   * - a hit takes at most 7 cycles port to port
+     - 
+     - at one fill in four
+   * - a fill reaches its first waiter in at most 6 cycles
+     - 
+     - at one fill in four
 
 Five rule checks hold in the design and fail at the first cycle at which one
 of rules a to d is missing: a pending tag write carries the current tag of
-every other way, F1 holds the current masks of its entry, a request in C
+every other live way, F1 holds the current fields of its entry, a request in C
 matches only entries of its line, it sees every entry of its line, and the
 sector state held for C is the live state.
+
+Freshness is watched only in the runs at one fill a cycle. At that rate L2 may
+deliver a fill at any edge, so every fill schedule of one in four cycles is
+also explored there, and only the latency counters differ. The run at one fill
+in four checks the latency bounds and every other property without the watch.
 
 Decisions the RTL must follow
 -----------------------------
@@ -160,9 +244,15 @@ RTL must follow them.
    sectors arrive with the payload.
 #. The drain engine serves the first waiter of any complete entry before later
    waiters of older entries, and reads a waiter only after its write.
+#. A first waiter reaches its deadline when its counter reaches 4 at the edge
+   at which it would be issued, so that it takes D at fill plus 5. It then
+   takes the D slot and stalls Q, T and C for one cycle, but only if C holds a
+   hit or late hit. Otherwise it takes the free slot without a stall. A replay
+   still goes first.
+#. Hits and late hits point the LRU bit away from the way that they read.
 #. A waiter slot is taken outside the bank that the drain reads at the next
-   edge. If every free slot is in that bank, the load retries as if the store
-   were full.
+   edge, from bank 0 first. If every free slot is in the drain's bank, the
+   load retries as if the store were full.
 #. A withheld cycle is either free (for a first waiter, a starving drain or a
    tag write at completion) or for a retry. A free cycle is never used by a
    retry, free cycles go first, and a withhold asked for while the skid
@@ -180,81 +270,96 @@ RTL must follow them.
 Results
 -------
 
-.. list-table:: Runs (4 threads)
+The runs below used 4 threads. Every run of the design explored its whole
+state space from reset. Times are wall-clock times on a shared machine and
+vary with its load.
+
+.. list-table:: Runs
    :header-rows: 1
-   :widths: 16 30 8 14 8 24
+   :widths: 16 30 14 14 8 18
 
    * - Run
      - Settings
-     - Bound
      - States
+     - Rules fired
      - Time
      - Result
    * - messages
      - as written
-     - none
      - 1,561,816
-     - 57 s
+     - 8,794,593
+     - 51 s
      - no error
+   * - without_resident
+     - messages, no allocation on the resident way
+     - 4,819
+     - 12,842
+     - 0 s
+     - line in two ways
    * - sustained
-     - one fill in four, latency checks
-     - 8
-     - 8,351,804
-     - 172 s
+     - one fill in four, latency checks, no watch
+     - 996,527
+     - 2,782,651
+     - 27 s
      - no error
    * - saturated
-     - one fill a cycle
-     - 7
-     - SATURATED_STATES
-     - SATURATED_TIME
-     - SATURATED_RESULT
+     - one fill a cycle, watch on both invalidate kinds
+     - 4,992,626
+     - 17,209,571
+     - 171 s
+     - no error
    * - streaming
-     - five loads, full-line loads only, no invalidates
-     - none
-     - 38,906
+     - five loads, full-line loads only, no invalidates, latency checks
+     - 19,825
+     - 50,331
      - 1 s
-     - first waiter at fill plus 7 (CE6)
+     - no error
    * - without_a
      - rule a off
-     - 9
-     - 36,082
-     - 1 s
+     - 70
+     - 141
+     - 0 s
      - pending tag write stale (CE1)
    * - without_b
      - rule b off
-     - 9
-     - 200,544
-     - 3 s
-     - F1 masks stale (CE2)
+     - 2,407
+     - 3,847
+     - 0 s
+     - F1 fields stale (CE2)
    * - without_c
      - rule c off
-     - 9
-     - 3,075
-     - 0 s
+     - 136,235
+     - 280,319
+     - 3 s
      - match on another line (CE3)
    * - without_d
-     - rule d off, one fill a cycle, retry queue of two
-     - 9
-     - 10,274,897
-     - 194 s
+     - rule d off, one fill a cycle
+     - 565,943
+     - 1,402,272
+     - 13 s
      - held state stale (CE4)
    * - without_e
      - rule e off, streaming
-     - none
-     - 58,739
-     - 1 s
+     - 16,143
+     - 38,810
+     - 0 s
      - drained response starves (CE5)
 
-With the rule checks turned off, the runs without rules a, b and c go on to
-the end effect: a line in two ways after 8 edges (2,684,187 states, 36 s), a
-response reading a sector never filled after 9 (5,365,008 states, 91 s), and a
-response with another line's data after 5 (84,120 states, 1 s).
+The runs with a planted fault stop at the first error, so their counts cover
+only the states that the breadth-first search reached before it, and they vary
+from run to run with the order of the threads.
 
-The full pipeline model does not finish in five minutes (more than 11 million
-states with two loads), so the sustained and saturated runs are bounded. They
-cover every input sequence of the first 8 or 7 cycles from every start state.
-Longer sequences are covered only by the streaming run, which drops single-sector
-loads and invalidates to reach five loads in flight without a bound.
+With the rule checks turned off (``RULE_CHECKS`` false), the runs without
+rules a, b and c go on to an end effect. Without rule a or b an unlocked valid
+sector no longer holds its line in the tag (83,386 and 171,351 states, 2 s and
+3 s). Without rule c a response carries another line's data (1,275,511 states,
+31 s). Without rule d at one fill a cycle the search ends with no error
+(4,993,761 states, 167 s), so at this size only the rule check shows that the
+rule is missing.
+
+The streaming run is the only one with more than three loads in flight. It
+is needed for the drain wait, because with three loads an entry with waiters
+leaves too few loads for a hit every cycle.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -282,18 +387,9 @@ CE5
 CE6
   A full-line hit every cycle and two fills of a new line four cycles apart. The
   first fill waits in the buffer, the completing fill replays the read, and the
-  stall delays the withheld cycle, so the first waiter is in R at fill plus 7.
-
-Faults in the plan
-~~~~~~~~~~~~~~~~~~
-
-With all five rules the streaming run fails the fill-to-first-waiter limit
-(CE6). One withheld cycle cannot protect the first waiter when its own fill
-replays the read, because the stall moves the empty slot one edge later. The
-Tanglang-L1T specification, section Drain engine and D slots, adds a deadline
-stall in which the first waiter takes D at fill plus 5 and stalls Q, T and C.
-That rule is not in the model, so it is unchecked. With the limit relaxed to 7
-the streaming run passes (63,152 states, 2 s), so the hit bound of 7 held there.
+  stall delays the withheld cycle. Without the deadline stall the first waiter
+  is in R at fill plus 7. With it the first waiter takes D at fill plus 5 and
+  the hit in C waits one cycle, which the streaming and sustained runs confirm.
 
 The fill bypass of the plan never changes a decision in the model, because a
 fill always writes a locked way and a locked way never matches on its tag.
@@ -301,11 +397,12 @@ fill always writes a locked way and a locked way never matches on its tag.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Cycles beyond the bounds above, except in the streaming run.
-* The deadline stall of the specification.
-* Miss backpressure, the MSHR limit register, a second set and a second row half.
+* Miss backpressure and a full miss queue, because L2 accepts every miss in
+  the next cycle. The retry for a full miss queue is never reached.
+* The MSHR limit register, a second set and a second row half.
 * The nearly-full withhold of the pending tag writes, because the model's queue
   holds one write per entry and cannot overflow.
-* More than one invalidate in the front end at a time, and invalidates in the
-  streaming run.
+* More than three loads in flight, except in the streaming run, and more than
+  one invalidate in the front end at a time.
+* A choice of free waiter slot other than bank 0 first.
 * Resets, the APB side and the counters.
