@@ -1095,26 +1095,57 @@ package and bumps belongs to the chip and adds to it.
 Protocol models
 ---------------
 
-The model results are given in this section once the models have run.
+The lookup, MSHR and fill protocol is checked with two Murphi models, which
+the document Protocol models describes with their runs. Every search explores
+the whole reachable state space from reset, and each run ends within five
+minutes. The message model has one set of two ways, two lines, two MSHR
+entries, three waiters and two sectors a line, with invalidates and fills in
+any order. The pipeline model has stages Q to R, F0 to F2 and the drain, with
+the tag row of two ways, the pending tag writes, single-port data and waiter
+macros, the fill buffer and the retry queue, and only the bypasses, retries,
+replays and priorities of this document.
 
-The message model has one set of two ways, two lines, two MSHR entries, three
-waiters and two sectors a line, with invalidates and fills in any order. A
-message that a state does not expect is an error. It is meant to check that
-every load gets exactly one response with data no older than its last
-invalidate, that a line is in at most one way, that no two entries hold one
-line or one way, and that nothing deadlocks.
+Both models find that every load gets exactly one response with its own
+line's data and none older than an invalidate accepted before it, that a line
+is in at most one way, that no two entries hold one line or one way, and that
+nothing deadlocks. The pipeline model also finds that no macro takes two
+accesses in a cycle, that a drained response never waits 16 cycles for a D
+slot, and, at one fill in four cycles, that a hit takes at most 7 cycles and
+a fill reaches its first waiter in at most 6. Freshness is checked at one fill
+a cycle, which includes every schedule of one fill in four.
 
-The pipeline model has stages Q to R, F0 to F2 and the drain, with every table
-(tag rows of two ways, single-port waiter and data macros, the fill buffer, the
-retry queue, the pending tag writes) and only the bypasses, retries, replays
-and priorities of this document. It is meant to check the same properties,
-that no macro takes two accesses in a cycle, both latency bounds and the
-drain wait at one fill in four cycles, and everything else at one fill a
-cycle. The five cases below are its first targets, each with a directed bench
-case:
+The models found the following, and the rules of this document include each
+fix:
 
-* a tag write that meets a new pending write to the same row;
-* a fill in F1 when an invalidate or an earlier fill of its entry updates it;
-* a merge into an entry allocated at the T edge for another line;
-* a stall while the allocation bypass is in use;
-* a stream of hits while a drain list has several waiters.
+* A tag write performed at the edge at which C copies its held row into a new
+  pending write restores the old tag of the other way, unless the write also
+  updates the held row (section Tag writes).
+* F1 must register the entry's fields from their next state, or a merge or an
+  earlier fill at the F1 edge is lost and the entry completes early (section
+  Fill path).
+* An entry allocated at a T edge can still hold its previous line, so the
+  match vector is qualified by the valid flag before that edge (section
+  Bypasses).
+* During a stall the allocation bypass and the state held for C must follow
+  every fill, free and lock update (section Bypasses). Without this the held
+  state differs from the live state, although at the model's size no response
+  goes wrong.
+* A drained response other than a first waiter can starve behind a hit every
+  cycle, which the wait counter prevents (section Drain engine and D slots).
+* When the completing fill replays the read, one withheld cycle reaches D one
+  edge late, and the first waiter would answer at fill plus 7. The deadline
+  stall closes this case.
+
+The models also fix points on which the plan is silent. A deadline stall is
+taken only when C holds a hit or late hit, and otherwise the first waiter
+takes the free slot. The victim is the first empty unlocked way, or else the
+pseudo-LRU way. Hits and late hits point the LRU bit away from their way. A
+free waiter slot is taken from bank 0 first, outside the bank that the drain
+reads. The fill bypass never changes a decision, because a fill writes a
+locked way and a locked way never matches on its tag.
+
+The models leave out miss backpressure, the MSHR limit register, a second set
+or row half, the nearly-full tag-write withhold, more than three loads in
+flight (five in one streaming run), more than one invalidate in the front end,
+resets and the APB side. The stall cases of the testbench use the MSHR limit
+register and miss backpressure instead.
