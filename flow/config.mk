@@ -25,8 +25,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan: die and core, derived in the floorplan run record
-export DIE_AREA  = 0 0 355.320 199.260
-export CORE_AREA = 2.16 2.16 353.160 197.100
+export DIE_AREA  = 0 0 352.188 197.640
+export CORE_AREA = 2.16 2.16 350.028 195.480
 export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -39,19 +39,6 @@ export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 export IO_PLACER_V          = M5 M7
 export IO_PLACER_H          = M4 M6
 export PLACE_PINS_ARGS      = -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
-
-# Routing layers: signals on M2 to M7, M8 and M9 for power
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
-
-# Placement
-export PLACE_DENSITY          = 0.70
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(flow_dir)/scan_place.tcl
-export PRE_RESIZE_TCL         = $(flow_dir)/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL  = $(flow_dir)/place_repair.tcl
 
 # Routing layers: signals on M2 to M7, M8 and M9 for power
 export MIN_ROUTING_LAYER     = M2
@@ -79,5 +66,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(flow_dir)/global_route.tcl
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -verbose
 export POST_FINAL_REPORT_TCL  = $(flow_dir)/final_report.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(flow_dir)/route_check.tcl

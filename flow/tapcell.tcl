@@ -18,12 +18,26 @@ set data_boxes [lsort -integer -index 0 $data_boxes]
 set row_y0 [lindex $data_boxes 0 1]
 set row_y1 [lindex $data_boxes 0 3]
 set channels 0
+set mouth [expr {round(3.0 * $dbu)}]
 for {set i 0} {$i < [llength $data_boxes] - 1} {incr i} {
   set gap_x0 [lindex $data_boxes $i 2]
   set gap_x1 [lindex $data_boxes [expr {$i + 1}] 0]
   if {$gap_x1 > $gap_x0} {
     odb::dbBlockage_create $block $gap_x0 $row_y0 $gap_x1 $row_y1
     incr channels
+  }
+}
+
+# Keep the global placement out of the north mouth of each channel
+# The read data of both halves leaves the channel at its north end, and cells packed above it left
+# a global-route overflow at the corner of the macro. The blockage is soft because the taps of the
+# north strip rows fall inside it.
+for {set i 0} {$i < [llength $data_boxes] - 1} {incr i 2} {
+  set gap_x0 [lindex $data_boxes $i 2]
+  set gap_x1 [lindex $data_boxes [expr {$i + 1}] 0]
+  if {$gap_x1 > $gap_x0} {
+    set mouth_blockage [odb::dbBlockage_create $block $gap_x0 $row_y1 $gap_x1 [expr {$row_y1 + $mouth}]]
+    $mouth_blockage setSoft
   }
 }
 

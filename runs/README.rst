@@ -26,6 +26,15 @@ K    f9d6752  92    placed  -31.4     -9,156       -0.7       326       not run 
 L    e7b4a23  92    placed  +31.0     0            0.0        not run   not run  14,557      ``place_final.rst``
 M    e7b4a23  92    placed  +28.2     0            -5.6       317       not run  14,497      ``place_final.rst``
 N    b7a6fa2  92    placed  +28.7     0            +0.1       1,175     not run  15,054      ``place_final.rst``
+O    b7a6fa2  92    placed  +25.1     0            +0.4       not run   not run  15,069      ``route_first.rst``
+Q    012ed1f  82    routed  -11.2     -11.2        +7.0       23        0        14,826      ``route_first.rst``
+R    012ed1f  82    grt     +13.4     0            +5.1       37        not run  not read    ``route_first.rst`` (failed)
+S    012ed1f  82    grt     -96.1     -1,757.5     +5.2       2         not run  not read    ``route_first.rst`` (failed)
+T    012ed1f  82    grt     +27.9     0            +5.6       2         not run  not read    ``route_first.rst`` (failed)
+U    012ed1f  82    grt     not read  not read     not read   1         not run  not read    ``route_first.rst`` (failed)
+V    012ed1f  82    grt     +20.0     0            +6.8       1         not run  not read    ``route_first.rst`` (failed)
+W    012ed1f  82    grt     0.0       0            -25.2      3         not run  not read    ``route_first.rst`` (failed)
+X    012ed1f  82    eco     +14.4     0            +7.0       2         0        15,144      ``route_first.rst``
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 
 Run N is the current placed database (``build/flow/results/asap7/tanglang_l1t/base/3_place.odb``
