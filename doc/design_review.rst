@@ -230,7 +230,7 @@ marked planned. Bench runs are named by their ``+test`` value.
        this way, and the specification and the ``miss_ready`` row of the
        interface now state it.
      - assertion that the retry queue never overflows, in every bench run;
-       bench case planned
+       ``stalls``, full retry queue beside hits
    * - 25
      - serious
      - Victim misses arrive at every edge. The third pending tag write appears
@@ -244,7 +244,7 @@ marked planned. Bench runs are named by their ``+test`` value.
        rule and the derivation. No retry condition is added, since no input
        could reach it.
      - assertion that the tag-write queue never overflows, in every bench
-       run; bench case planned
+       run; ``directed``, victim misses at every edge
    * - 26
      - serious
      - A drained response misses 8 slots, and its one withheld cycle makes a D
@@ -256,7 +256,8 @@ marked planned. Bench runs are named by their ``+test`` value.
        to D. The block withholds again whenever none is on its way, a stall
        keeps the slot empty in Q, F1 never counts it, and it never shares a
        withheld cycle with a first waiter.
-     - bench case planned
+     - ``stalls``, starved drained response under hits, withheld cycles
+       counted
    * - 27
      - serious
      - A fill for free entry 5 arrives at edge 0. C allocates entry 5 for line
@@ -267,7 +268,8 @@ marked planned. Bench runs are named by their ``+test`` value.
        only a sector requested before the F1 edge and not found among the
        unsent misses of the miss queue or the miss sent at the fill's own
        edge. The interface defines a bad fill by the misses sent.
-     - bench case planned
+     - ``directed``, fills before the load, while the miss is held, at the
+       sending edge and for a merged sector
    * - 28
      - serious
      - A duplicate fill of a complete entry is in F2 when a load of its line
@@ -277,7 +279,7 @@ marked planned. Bench runs are named by their ``+test`` value.
      - Only a fill that F2 accepts makes a load retry, and such a load is
        eligible at the next edge. The specification gives the clearing event
        of every retry cause in a table.
-     - bench case planned
+     - ``directed``, duplicate fill beside hits
    * - 29
      - serious
      - A drained response in waiter bank 1 is displaced by the buffered fill
@@ -287,8 +289,8 @@ marked planned. Bench runs are named by their ``+test`` value.
        the data read goes, so a replayed response reads it once, and C
        excludes its bank until then. Replay and deadline edges are stalls, at
        which C queues no waiter write. The specification now says so.
-     - wrapper assertion of one access a cycle, in every bench run; bench
-       case planned
+     - wrapper assertion of one access a cycle, in every bench run;
+       ``directed``, replay beside merges
    * - 30
      - serious
      - ``rst_n`` falls between edges. ``req_ready`` keeps its value until the
@@ -298,7 +300,8 @@ marked planned. Bench runs are named by their ``+test`` value.
      - The four flops take an asynchronous clear from their reset
        synchronizer. The interface states that they fall with the reset pin,
        within one core period in silicon.
-     - bench case planned
+     - every run judges the reset outputs from the first edge after the pin
+       falls; ``reset_apb``, APB reset over reads
    * - 31
      - minor
      - With a 50 um checkerboard of bumps, each corner of the 356 x 198 um
