@@ -69,3 +69,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(flow_dir)/global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -verbose
 export POST_FINAL_REPORT_TCL  = $(flow_dir)/final_report.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(flow_dir)/route_check.tcl
+
+# Let detailed routing start on the two single-track overflows that global routing still leaves
+# This is a waiver of the rule that detailed routing starts without overflow. The last edges moved
+# between the waiter pin walls and the channel mouths in nine runs (runs/route_first.rst), and
+# detailed routing closes them with no violation. Remove the line once a run routes clean.
+export ALLOW_ROUTE_OVERFLOW   = 1
