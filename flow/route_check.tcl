@@ -30,6 +30,6 @@ if {$overflow > 0} {
 # Stop the flow when overflow is left
 # The router accepts a route whose overfull gcell edges still have free tracks, but detailed
 # routing is started only from a route without overflow.
-if {$overflow > 0 && ![info exists ::env(ALLOW_ROUTE_OVERFLOW)]} {
+if {$overflow > 0 && !([info exists ::env(ALLOW_ROUTE_OVERFLOW)] && $::env(ALLOW_ROUTE_OVERFLOW))} {
   utl::error FLW 990 "Global routing left $overflow overflowing gcell edges."
 }
