@@ -15,8 +15,8 @@ variant = "func"
 
 [files]
 synth = "build/flow/synth/tanglang_l1t.v"
-def = "build/flow/results/asap7/tanglang_l1t/base/3_place.def"
-gds = "build/flow/results/asap7/tanglang_l1t/base/6_final.gds"
+def = "build/flow/results/asap7/tanglang_l1t/eco/6_final.def"
+gds = "build/flow/results/asap7/tanglang_l1t/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
