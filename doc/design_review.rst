@@ -12,8 +12,12 @@ them either. Their fixes are now in the RTL and the specification. For rows 24,
 25 and 29 the RTL already behaved as the fix asks, and only the specification
 changed.
 
-No model, bench run or sign-off run named below has passed yet, so each is
-marked planned. Bench runs are named by their ``+test`` value.
+Every bench run and model run named below passes. A bench run is named by
+its ``+test`` value, with the case task that works the row in parentheses
+where the run holds many cases. A model entry names the property, rule or
+planted-fault run of Protocol models (sections Rules checked in the model,
+Properties and Results) that covers the row. Sign-off runs that have no
+record yet are marked planned.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -33,23 +37,27 @@ marked planned. Bench runs are named by their ``+test`` value.
      - T captures those bits from their next state and C qualifies the match
        vector by each entry's current flags. A load that cannot proceed
        retries through T.
-     - pipeline model (planned); ``directed`` (planned)
+     - pipeline model, no two entries hold one way, freshness after an
+       invalidate and progress; ``directed`` (``case_same_set_misses``,
+       ``case_invalidate_then_load``); ``stalls`` (``stall_locked_set``)
    * - 2
      - serious
      - A sector miss on a resident line took a pseudo-LRU victim, so the line
        sat in two ways and a two-way match encoded to a third way.
      - Allocate on the resident way, keep its valid sectors and request only
        the missing ones.
-     - message model, one way a line (planned); ``directed``, sector 0 then
-       sectors 0 and 1 of one line (planned)
+     - message model, one way a line, and its run ``without_resident``;
+       ``directed`` (``case_resident_sector_miss``, sector 0 then sectors 0
+       and 1 of one line)
    * - 3
      - serious
      - Two allocations in ways 0 and 1 of one set each wrote the other way's
        old tag back, because a tag row holds two ways and has no write mask.
      - Every write carries the whole row and updates the row copy of every
        other pending write.
-     - pipeline model (planned); ``directed``, ways 0 and 1 then both evicted
-       lines (planned)
+     - pipeline model, a pending tag write carries the current tag of every
+       other live way; ``directed`` (``case_tag_row_pairs``, every pair of
+       ways of one set, then both evicted lines)
    * - 4
      - serious
      - Tag writes had no cycles in the throughput budget. One-sector misses to
@@ -58,8 +66,7 @@ marked planned. Bench runs are named by their ``+test`` value.
      - Tag writes use cycles with no lookup, made by holding ``req_ready`` low
        when needed. The sustained workload uses full-line loads and the 0.75
        cap is stated.
-     - ``workload``, ``sustained_rpc`` (planned); ``narrow`` reports its rate
-       (planned)
+     - ``workload``, ``sustained_rpc``; ``narrow`` reports ``narrow_rpc``
    * - 5
      - serious
      - A single line buffer served every completion. A second completion during
@@ -67,16 +74,16 @@ marked planned. Bench runs are named by their ``+test`` value.
        that it read.
      - No line buffer. Each drained response reads the entry's locked way
        through D, and F1 registers the entry's fields.
-     - ``directed``, back-to-back fills of two entries with merged lists
-       (planned)
+     - ``directed`` (``case_back_to_back_fills``, two entries with merged
+       lists completing in consecutive cycles)
    * - 6
      - serious
      - The first waiter needed a free response slot, and making one delayed
        hits already accepted.
      - On completion ``req_ready`` is held low one cycle unless a free D slot
        reaches D by fill plus 5.
-     - pipeline model latency properties (planned); ``workload``,
-       ``fill_latency_max`` and ``hit_latency_max`` (planned)
+     - pipeline model latency properties at one fill in four; ``workload``,
+       bounds on ``fill_latency_max`` and ``hit_latency_max``
    * - 7
      - serious
      - A miss's waiter write and a drain's waiter read could meet on one
@@ -84,8 +91,9 @@ marked planned. Bench runs are named by their ``+test`` value.
      - One access per macro a cycle. The slot chosen in C avoids the bank that
        the drain reads, and a waiter is read no earlier than the cycle after
        its write.
-     - pipeline model (planned); wrapper assertion of one access a cycle
-       (planned)
+     - pipeline model, one access a macro a cycle; assertion ``one_access``
+       beside every waiter and data macro wrapper, in every bench run;
+       ``directed`` (``case_waiter_macro_sharing``)
    * - 8
      - serious
      - A merge that added a sector met the entry's completing fill. The entry
@@ -93,22 +101,25 @@ marked planned. Bench runs are named by their ``+test`` value.
        reused id.
      - Masks are updated together, a load whose entry is in F2 retries, and an
        invalidate beats a fill of its line in one cycle.
-     - pipeline model (planned); ``directed`` (planned)
+     - pipeline model, one response a load with its own line's data;
+       ``directed`` (``case_merge_meets_fill``, a merge swept across the
+       completing fill, and ``case_fill_before_invalidate``)
    * - 9
      - serious
      - A way stayed locked only until its tag was written, so a pending entry's
        way could be taken as a victim.
      - The way is locked from allocation until the entry frees.
-     - message model, one way an entry (planned)
+     - message model, one way an entry, and a way locked exactly while an
+       entry holds it
    * - 10
      - serious
      - A stall in C held every accepted hit behind it, for up to an L2 round
        trip behind a dropped entry or a full MSHR at 48 entries.
      - Six-entry retry queue, re-entry in withheld cycles, and response order
        across requests declared free.
-     - ``stalls`` at MSHR limit 48 with a 512-cycle L2, ``hit_latency_max``
-       (planned); ``directed``, invalidate a pending line, load it, then hits
-       (planned)
+     - ``stalls`` (``stall_mshr_limit_48``, MSHR limit 48 with a 512-cycle
+       L2, every hit within its bound, ``limit48_hit_latency_max``);
+       ``directed`` (``case_dropped_entry_then_hits``)
    * - 11
      - serious
      - Four fills of one line in consecutive cycles replayed a hit four times
@@ -116,43 +127,50 @@ marked planned. Bench runs are named by their ``+test`` value.
        serve a full-line read and a sector write in one cycle.
      - One-entry fill buffer with forwarding. The bounds hold at one fill in
        four cycles, and the maxima at one fill a cycle are reported.
-     - pipeline model at one fill in four (planned); ``random`` at one fill a
-       cycle reports the maxima (planned)
+     - pipeline model latency properties at one fill in four; ``random`` at
+       one fill a cycle reports ``random_hit_latency_max`` and
+       ``random_fill_latency_max``
    * - 12
      - serious
      - Hit latency left out the wait in a two-entry skid buffer and came to 8
        cycles.
      - One-entry skid register with ``req_ready`` low while it is full, at
        most one skid cycle and one replay, 6 cycles.
-     - pipeline model (planned); ``workload`` (planned)
+     - pipeline model hit latency bound at one fill in four; ``workload``,
+       every hit within its bound
    * - 13
      - serious
      - The IR limit was applied at the sustained workload's power, about two
        thirds of the heaviest func load.
      - A power window with a hit offered and a fill arriving every cycle, held
        to 2.4%.
-     - sign-off power and IR on that window, ``ir_drop_pct`` at most 2.4 in
-       both modes (planned)
+     - ``workload`` marks the window and fails if it lacks fills; sign-off
+       power and IR on that window, ``ir_drop_pct`` at most 2.4 in both
+       modes (planned)
    * - 14
      - minor
      - F1's MSHR read into the data macro address (about 980 ps at RVT) and
        C's decision (about 860 ps) exceed the period.
      - F1 registers the fields before the write. C is restructured and closed
        with LVT where needed, judged at placement.
-     - placed timing at SS (planned)
+     - placed timing at SS, met in runs L to N of Runs, on the 92-entry
+       RTL; sign-off timing of the frozen RTL (planned)
    * - 15
      - minor
      - Output budgets looked unmeetable with 380 ps of insertion.
      - None needed. Budgets count from the mean clock arrival at the port
        registers, so insertion cancels, and those registers are held within
        about 40 ps of the mean.
-     - sign-off timing, ``sdc`` and ``clocks`` checks (planned)
+     - sign-off timing and ``clocks`` check (planned); the ``sdc`` check
+       passed in the early sign-off run, which judges no clock latency
+       (Early sign-off on the placed design)
    * - 16
      - minor
      - The platform's 256x128 model ORs each write into the old word, so a
        simulation returns the victim's bytes after every replacement.
      - The project's macro model replaces the word, as the macro does.
-     - bench data check on line replacement in ``random`` (planned)
+     - bench data check of every response against its own line, in
+       ``random`` with crowded sets that evict
    * - 17
      - serious
      - Ways 0 and 1 share a row {P, R}. Miss A takes way 0 with its tag write
@@ -161,8 +179,9 @@ marked planned. Bench runs are named by their ``+test`` value.
        {P, B}, putting P back over A's data.
      - Every tag write also updates the row held for the request in C, during
        stalls too, before that row is copied into a new pending write.
-     - pipeline model (planned); ``directed``, A and B as above, then load A
-       (planned)
+     - pipeline model, rule a and its run ``without_a``; ``directed``
+       (``case_tag_write_beside_victim``, A and B as above, then load A, and
+       the gap sweep of ``case_same_set_misses``)
    * - 18
      - serious
      - F1 registered an entry's fields before an invalidate set its dropped
@@ -171,16 +190,18 @@ marked planned. Bench runs are named by their ``+test`` value.
        first one's received bit in the same way.
      - F1 registers the fields from their next state, as T does, and F2 also
        uses the live dropped flag.
-     - pipeline model (planned); ``directed``, invalidate one cycle after a
-       fill, and a repeated fill (planned)
+     - pipeline model, rule b and its run ``without_b``; ``directed``
+       (``case_fill_before_invalidate``, an invalidate swept from 6 cycles
+       before to 4 after the last of four consecutive fills of one entry)
    * - 19
      - serious
      - T compared the old line field of a free entry, so a load merged into an
        entry just allocated for another line.
      - T qualifies each comparison by the entry's valid flag before the edge,
        so a new entry matches only through the allocation bypass.
-     - pipeline model (planned); ``directed``, miss to line X right after an
-       entry that held X is reused (planned)
+     - pipeline model, rule c and its run ``without_c``; ``directed``
+       (``case_reused_entry``, a load of line X right behind the allocation
+       that reuses X's entry, and ``case_stale_line_field``)
    * - 20
      - serious
      - A one-cycle stall made the second of two back-to-back misses decide a
@@ -189,8 +210,9 @@ marked planned. Bench runs are named by their ``+test`` value.
      - The allocation bypass holds the entry allocated since the load's match
        vector was registered until C advances, and every fill, free and lock
        update during a stall is applied to the state held for C.
-     - pipeline model (planned); ``directed``, two misses to one line with a
-       replay between them (planned)
+     - pipeline model, rule d and its run ``without_d``; ``directed``
+       (``case_merge_across_replay``, two misses to one line swept across a
+       replay stall, and ``case_fill_during_replay``)
    * - 21
      - serious
      - A steady stream of hits took every D slot, so every waiter after the
@@ -198,8 +220,10 @@ marked planned. Bench runs are named by their ``+test`` value.
      - When the next drained response has missed 8 D slots, ``req_ready`` is
        held low one cycle to make one. A drained response then waits at most
        16 cycles.
-     - pipeline model (planned); ``stalls``, hits every cycle behind a long
-       waiter list (planned)
+     - pipeline model, rule e and its run ``without_e``; ``stalls``
+       (``case_drain_under_hits`` and ``case_starved_drain``, hits every
+       cycle behind a long waiter list, gap between drained responses
+       bounded)
    * - 22
      - serious
      - A completing fill that met a full fill buffer caused a replay, which
@@ -208,8 +232,8 @@ marked planned. Bench runs are named by their ``+test`` value.
      - At fill plus 5 the first waiter takes D and Q, T and C stall one cycle.
        Its read forwards the buffered fill, so the buffer is empty afterwards
        and the next fill cannot repeat this.
-     - pipeline model fill latency at one fill in four (planned); ``directed``
-       (planned)
+     - pipeline model fill latency bound at one fill in four; ``directed``
+       (``case_completing_fill_replay``)
    * - 23
      - serious
      - A victim way keeps its old tag until the new one is written, and tags
@@ -217,7 +241,12 @@ marked planned. Bench runs are named by their ``+test`` value.
        ways happened to hold after reset, matched a way that it does not own.
      - A way matches only when it is unlocked and holds a valid sector. Locked
        ways are reached through the MSHR entry.
-     - message model (planned); ``reset_core`` then loads (planned)
+     - pipeline model, in which tags start undefined, a victim's tag is
+       undefined while its write is pending, and any read of an undefined
+       tag is an error (the message model writes the tag at allocation, so
+       it leaves this case out); ``reset_core``, every resident line misses
+       after a core reset; ``directed`` (``case_tag_write_beside_victim``,
+       the evicted line loaded while the victim's tag write is pending)
    * - 24
      - serious
      - Four of six retry entries are used and the miss queue is full. With
