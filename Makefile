@@ -65,3 +65,15 @@ signoff: flow-clean
 	$(MAKE) signoff-shift
 	$(MAKE) scan-checks
 	$(MAKE) views
+
+# Draw the final layout for the README
+ROUTED_PNG ?= $(CURDIR)/doc/images/tanglang_l1t_routed.png
+ROUTED_DEF ?= $(FLOW_WORK)/results/asap7/tanglang_l1t/eco/6_final.def
+.PHONY: picture-routed
+picture-routed:
+	@mkdir -p $(FLOW_WORK)/reports
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_HIDE='Nets/Signal' PICTURE_PNG=$(FLOW_WORK)/reports/tanglang_l1t_routed_full.png \
+	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	convert $(FLOW_WORK)/reports/tanglang_l1t_routed_full.png -resize 1200x -colors 32 -strip $(ROUTED_PNG)
+	@ls -l $(ROUTED_PNG)

@@ -11,8 +11,13 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x256} {
 read_def $::env(PICTURE_DEF)
 
 # Hide the supply nets and the cell pins, so that the floorplan and the placement stay readable
+# A routed layout also hides its signal wires (PICTURE_HIDE), which would cover every cell.
 set options {}
-foreach control {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names} {
+set hidden {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  lappend hidden {*}$::env(PICTURE_HIDE)
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 save_image -width 2400 {*}$options $::env(PICTURE_PNG)
