@@ -74,7 +74,7 @@ $(EQUIV_DIR)/layout/in/ref.v: $(RTL_FILES) $(SYNTH_PARAMETER_FILE)
 equiv_prove = cd $(1) && rm -f job.yaml eqcheck.out eqcheck.log report.json result.txt && \
 	EQUIV_TOP=$(EQUIV_TOP) EQUIV_LIBERTY="$(EQUIV_LIBERTY)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
 	EQUIV_CONSTANTS="$(2)" EQUIV_HINTS=$(EQUIV_STAGES_DIR)/stages EQUIV_THREADS=$(EQUIV_THREADS) \
-	EQUIV_WALL=$(EQUIV_WALL) tclsh $(CURDIR)/tools/equiv_job.tcl job.yaml && \
+	EQUIV_WALL=$(EQUIV_WALL) EQUIV_GOLDEN=$(3) EQUIV_SETTLE=$(4) tclsh $(CURDIR)/tools/equiv_job.tcl job.yaml && \
 	echo "equiv: proving $(notdir $(1)) netlist, $(EQUIV_THREADS) threads, $(EQUIV_WALL) s at most" && \
 	start=$$(date +%s); \
 	$(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
@@ -88,29 +88,43 @@ equiv-synth: $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_STAGES_NETLIST)
 
 # Write the netlist of the last layout database
 # A layout built from an older synthesis netlist cannot match the RTL, so that is reported at once.
-# The writer also makes a copy with every clock sink back on the RTL's group gate.
-EQUIV_LAYOUT_DB = $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
-EQUIV_CLOCK_DIR = $(EQUIV_DIR)/layout_rtl_clocks
+# The writer also makes two copies with clock sinks back on the RTL's group gates, the macros alone
+# and then every sink.
+EQUIV_LAYOUT_DB  = $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
+EQUIV_CLOCK_DIR  = $(EQUIV_DIR)/layout_rtl_clocks
+EQUIV_MACRO_DIR  = $(EQUIV_DIR)/layout_macro_clocks
+EQUIV_SETTLE_TICKS = 2
 
 equiv-layout: $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_STAGES_NETLIST)
 	@[ -n "$(EQUIV_STAGE)" ] || { echo "equiv: no layout database in $(FLOW_RESULTS)"; exit 1; }
 	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_NETLIST) || { \
 	  echo "equiv: $(EQUIV_LAYOUT_DB) was built from another synthesis netlist than $(FLOW_NETLIST)"; exit 1; }
 	@echo "equiv: layout netlist from $(EQUIV_LAYOUT_DB)"
-	@mkdir -p $(EQUIV_CLOCK_DIR)/in
+	@mkdir -p $(EQUIV_CLOCK_DIR)/in $(EQUIV_MACRO_DIR)/in
 	@EQUIV_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb EQUIV_CLOCK_MAP=$(EQUIV_CLOCK_DIR)/clock_map.txt \
 	$(PNR_EXE) -threads $(EQUIV_THREADS) -no_init -exit $(CURDIR)/tools/equiv_clock_map.tcl \
 	  > $(EQUIV_CLOCK_DIR)/clock_map.log 2>&1 || { tail -20 $(EQUIV_CLOCK_DIR)/clock_map.log; exit 1; }
 	@EQUIV_DB=$(EQUIV_LAYOUT_DB) EQUIV_NETLIST=$(EQUIV_DIR)/layout/in/$(EQUIV_TOP).v \
 	EQUIV_NETLIST_COPY=$(EQUIV_DIR)/layout/in/net.v EQUIV_REMOVED_PORT=$(EQUIV_SCAN_OUTPUT) \
 	EQUIV_CLOCK_MAP=$(EQUIV_CLOCK_DIR)/clock_map.txt EQUIV_RTL_CLOCKS_COPY=$(EQUIV_CLOCK_DIR)/in/net.v \
+	EQUIV_MACRO_CLOCKS_COPY=$(EQUIV_MACRO_DIR)/in/net.v \
 	$(PNR_EXE) -threads $(EQUIV_THREADS) -no_init -exit $(CURDIR)/tools/equiv_netlist.tcl \
 	  > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/layout/netlist.log; exit 1; }
 	@grep '^Equivalence' $(EQUIV_DIR)/layout/netlist.log
-	@( $(call equiv_prove,$(EQUIV_DIR)/layout,scan_en=0) ) || { \
-	  echo "equiv: FAIL on the layout netlist; proving the copy with the RTL's clock grouping to locate the cause"; \
-	  cp $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_DIR)/layout/in/ref.v.boxes $(EQUIV_CLOCK_DIR)/in/; \
-	  ( $(call equiv_prove,$(EQUIV_CLOCK_DIR),scan_en=0) ) && \
-	    echo "equiv: the copy passes, so what stays open are the clock pins that the layout moved" || \
-	    echo "equiv: the copy fails as well, so more than the clock grouping is open"; \
+	@( $(call equiv_prove,$(EQUIV_DIR)/layout,scan_en=0) ) || { $(MAKE) --no-print-directory equiv-locate; exit 1; }
+
+# Locate what stays open in a failed layout proof
+# The copy with every sink on its RTL gate is proved against the RTL. The copy with the macros alone
+# put back is then proved against it with the gates settled, which covers every moved flop. What is
+# left are the macro clock pins.
+.PHONY: equiv-locate
+equiv-locate:
+	@echo "equiv: FAIL on the layout netlist; proving copies with the RTL's clock grouping to locate the cause"
+	@cp $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_DIR)/layout/in/ref.v.boxes $(EQUIV_CLOCK_DIR)/in/
+	@( $(call equiv_prove,$(EQUIV_CLOCK_DIR),scan_en=0) ) || { \
+	  echo "equiv: the copy with every sink on its RTL gate fails as well, so more than the clock grouping is open"; \
 	  exit 1; }
+	@cp $(EQUIV_CLOCK_DIR)/in/net.v $(EQUIV_MACRO_DIR)/in/gold.v
+	@( $(call equiv_prove,$(EQUIV_MACRO_DIR),scan_en=0,in/gold.v,$(EQUIV_SETTLE_TICKS)) ) && \
+	  echo "equiv: every moved flop is proved, so what stays open are the macro clock pins that the layout moved" || \
+	  echo "equiv: the moved flops are not proved either, so every clock pin that the layout moved stays open"

@@ -33,11 +33,12 @@ foreach bterm [$block getBTerms] {
 puts "Equivalence netlist: $removed scan output bits taken off the copy"
 write_verilog -remove_cells $physical_cells $::env(EQUIV_NETLIST_COPY)
 
-# Write a copy with every clock sink on the group gate that the RTL gives it
-# With scan_en held at 0 every group gate is open, so this copy differs from the layout's netlist only
-# in clock pins. Its proof tells whether anything but the regrouping stays open.
-if {[info exists ::env(EQUIV_CLOCK_MAP)] && $::env(EQUIV_CLOCK_MAP) ne ""} {
-  set in [open $::env(EQUIV_CLOCK_MAP)]
+# Write copies with clock sinks put back on the group gate that the RTL gives them
+# With scan_en held at 0 every group gate is open, so these copies differ from the layout's netlist
+# only in clock pins. The first puts back the macros alone, the second every sink. Their proofs tell
+# which of the moved pins stay open.
+proc restore_clocks {block map_path macros} {
+  set in [open $map_path]
   set moved 0
   set missing 0
   while {[gets $in line] >= 0} {
@@ -46,6 +47,9 @@ if {[info exists ::env(EQUIV_CLOCK_MAP)] && $::env(EQUIV_CLOCK_MAP) ne ""} {
     set gate [$block findInst $gate_name]
     if {$inst eq "NULL" || $gate eq "NULL"} {
       incr missing
+      continue
+    }
+    if {$macros && [[$inst getMaster] getType] ne "BLOCK"} {
       continue
     }
     set iterm [$inst findITerm $pin]
@@ -57,7 +61,14 @@ if {[info exists ::env(EQUIV_CLOCK_MAP)] && $::env(EQUIV_CLOCK_MAP) ne ""} {
     }
   }
   close $in
-  puts "Equivalence netlist: $moved clock sinks put back on the RTL's group gates, $missing not found"
-  write_verilog -remove_cells $physical_cells $::env(EQUIV_RTL_CLOCKS_COPY)
+  return [list $moved $missing]
 }
 
+if {[info exists ::env(EQUIV_CLOCK_MAP)] && $::env(EQUIV_CLOCK_MAP) ne ""} {
+  lassign [restore_clocks $block $::env(EQUIV_CLOCK_MAP) 1] moved missing
+  puts "Equivalence netlist: $moved macro clock pins put back on the RTL's group gates, $missing sinks not found"
+  write_verilog -remove_cells $physical_cells $::env(EQUIV_MACRO_CLOCKS_COPY)
+  lassign [restore_clocks $block $::env(EQUIV_CLOCK_MAP) 0] moved missing
+  puts "Equivalence netlist: $moved further clock sinks put back, $missing not found"
+  write_verilog -remove_cells $physical_cells $::env(EQUIV_RTL_CLOCKS_COPY)
+}
