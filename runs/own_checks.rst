@@ -105,40 +105,57 @@ a copy of the netlist. With ``scan_en`` at 0 every group gate is open through it
 moving a clock sink from one group gate to another changes nothing in functional mode. The budget
 is 240 s for each proof.
 
-On run Q the results were:
+The exit codes and times were as follows (commit ``3bfc5b3`` for the last step):
 
-==========================================================  ====  ======
-Netlist                                                     Exit  Time
-==========================================================  ====  ======
-Synthesis netlist                                           0     50 s
-``6_final``, as routed                                      2     240 s
-``6_final`` with every clock sink on its RTL group gate     0     58 s
-The same copy with one ``AND2x2`` turned into ``OR2x2``     1     182 s
-==========================================================  ====  ======
+========================================  ==============  ==============  ===============
+Netlist                                   Against         Run Q, routed   Placed database
+========================================  ==============  ==============  ===============
+Synthesis netlist                         RTL             0 in 50 s       0 in 50 s
+Layout netlist                            RTL             2, 240 s spent  2, 240 s spent
+Copy with every clock sink on its RTL     RTL             0 in 69 s       0 in 60 s
+group gate
+Copy with only the macros on their RTL    the copy above  0 in 39 s       0 in 39 s
+group gates, gates settled
+The first copy with one ``AND2x2``        RTL             1 in 182 s      not run
+turned into ``OR2x2``
+========================================  ==============  ==============  ===============
 
-The routed netlist is therefore not proved, and ``make equiv`` fails on it. The copy differs from
-the routed netlist only in the clock pins of the sinks that the layout moves to their strip's gate,
-and it passes, so nothing else stays open. The target runs that copy by itself whenever the
-layout proof fails, and says which of the two cases it found.
+Run O's placed database, the first with regrouped clocks, gave the same picture earlier with a
+budget of 480 s (exit 2 after 477 s, and 0 in 66 s for the copy with every sink put back). Neither
+layout netlist is proved, and ``make equiv`` fails on both. The copies differ from the
+layout netlist only in clock pins, and they pass, so what stays open are the clock pins of the
+macros that the layout moves to their strip's gate.
 
-The cause was narrowed down on run O's placed database (15,126 sinks moved) with scratch
-netlists:
+Cause
+~~~~~
 
-- The same netlist with a single sink moved (``u_data_array.buffer_data_q[0]``, from group gate 1 to
-  group gate 2) is undecided as well. The checker reports that clock pin as different and then
-  fails its own certificate step with ``no difference in this frame``, so the claim of a difference
-  is not upheld either.
-- The result is the same against the RTL and against the copy with the RTL's grouping, with the
-  clock gates taken as cells or as enables, with ``settle_ticks: 2``, in modes ``replace``,
-  ``settled`` and ``reset`` (both resets held 8 cycles), and with or without the synthesis hints.
-  With registers paired by name the checker stops in 13 s, because it takes the group enable
-  registers of the test clock unit as constants on the reference side and finds no partner for the
-  same registers of the netlist.
-- Synthetic designs of 4,100 flops on four such gates, with word registers split across gates, with
-  scan flops and with a moved third of the flops, prove in 4 to 14 s. What in the real design keeps
-  the checker from the same proof was not found.
+The cause was narrowed down with scratch netlists of run O's placed database (15,126 sinks moved)
+and of the later placed database:
 
-Unit-by-unit proofs were not tried, because one moved flop already fails and the netlist is flat.
-Two changes in the design would avoid the question: the RTL could feed each unit from the group
-clock that the layout gives it, or the layout could keep the RTL's group clocks and let the chains
-follow them.
+- Moving a single flop between two gates is enough. From gate 0 to gate 3, or from gate 3 to gate 0,
+  the proof passes in 10 to 12 s. Moves from gate 0 to gate 1 or 2, from 1 to 0 and from 1 to 2
+  stay undecided. The checker
+  reports the clock pin of the moved flop as different and then fails its own certificate step with
+  ``no difference in this frame``.
+- Gates 1 and 2 are the ones that clock macros. A synthetic design of 4,100 flops on four such
+  gates, with a third of its flops moved, proves in 4 s, and becomes undecided in the same way once
+  a single ``fakeram7_128x64`` is clocked by gate 1. With registers paired, the checker then gives
+  its witness, which is the power-up state of the gates' latches (``u_g0:q`` 1, ``u_g1:q`` 0). A
+  macro on a gate thus makes the checker keep the gate's latch as state, and a sink on another gate
+  sees a different first edge.
+- ``settle_ticks: 2`` with ``settle_on: each_clock`` lets one round of ``clk`` and ``pclk`` and one
+  ``clk`` tick pass uncompared, which opens every gate. With it the synthetic design passes, and so
+  does the copy with only the macros put back on their RTL gates, proved against the copy with
+  every sink put back (exit 0 in 39 s on the later placed database). Every moved flop is therefore
+  proved.
+- A moved macro stays undecided under every setting tried, in the synthetic design as in the real
+  one: clock gates as cells or as enables, the macro clock pins named as box controls, 2 or 4
+  settling ticks, cloned gates allowed, registers paired, and modes ``replace``, ``settled`` and
+  ``reset``. Settling against the RTL reference itself does not finish in 240 s, even for the copy
+  that passes without it in 60 s, so the settled step is made between two netlists.
+
+When the layout proof fails, ``make equiv`` runs the two copies (target ``equiv-locate``) and says
+how far they get. In the later placed database the layout moves 14 of the 22 macros to another
+gate, and those clock pins are what remains unproved. Two changes in the design would avoid them: the RTL could feed each unit from the
+group clock that the layout gives it, or the layout could keep every macro on the group gate of the
+RTL and move only flops, which the checker can prove.
