@@ -295,11 +295,11 @@ foreach inst [$block getInsts] {
     set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
     set driver [net_driver $net]
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net NULL
       break
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]
