@@ -38,9 +38,13 @@ early: place
 floorplan-check: place
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def --config flow/config.mk --allow-unstitched
 
-# Slack that the flow reports after placement, against the pending list
+# Setup slack that the flow reports after placement, against the pending list
+# Hold is not gated here: before the clock tree the clocks are ideal and no hold repair has run, and
+# the placed figure has moved between -3.9 and +0.1 ps over the recorded runs. Hold is judged on the routed
+# layout by sign-off.
 flow-slack: place
-	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place
+	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place \
+	  --kinds setup
 
 # Detailed routing at full size, for continuous integration
 route-check: route

@@ -33,11 +33,19 @@ def main():
     parser.add_argument("log", help="log of the flow's last stage")
     parser.add_argument("--stage", required=True, help="stage name used in the pending key")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--kinds", default="setup,hold",
+                        help="comma-separated slack kinds to gate: setup, hold or both")
     arguments = parser.parse_args()
+    kinds = set(arguments.kinds.split(","))
+    if not kinds or not kinds <= {"setup", "hold"}:
+        parser.error(f"--kinds takes setup, hold or both, not {arguments.kinds}")
 
     keys = pending_keys(arguments.pending)
     failed = False
     for label, kind in (("worst slack max", "setup"), ("worst slack min", "hold")):
+        if kind not in kinds:
+            print(f"note: {kind} slack of stage {arguments.stage} is not gated here")
+            continue
         value = last_figure(arguments.log, label)
         key = f"flow_{arguments.stage}_{kind}_slack"
         if value is None:
