@@ -35,25 +35,38 @@ printed beside it.
 Results
 -------
 
-The checks were run at commit ``53b3c15`` on copies of two databases of the frozen RTL
-(``012ed1f``, 82 MSHR entries), so that later flow runs could not change them underneath. The
-placed database is the one that the flow wrote at 21:03 UTC, after run Q. Both
-runs used the chain file that the stitching of the same run wrote, because the committed
-``flow/scan_chains.txt`` is still the one of the first full-size placement (19,545 flops).
+The checks were run on copies of three databases of the frozen RTL (``012ed1f``, 82 MSHR
+entries), so that later flow runs could not change them underneath: run X after its ECO, which is
+the flow's final database, run Q as routed, and the placed database that the flow wrote at
+21:03 UTC. Run X was checked at commit ``1ae6c3e``, the other two at ``53b3c15``. Each run used the
+chain file that the stitching of the same run wrote, because the committed ``flow/scan_chains.txt``
+is still the one of the first full-size placement (19,545 flops).
 
-=====================  ===============================  ===============================
-Check                  Run Q, routed (``6_final``)      Placed database (``3_place``)
-=====================  ===============================  ===============================
-Chains                 FAIL (order, see below)          PASS, 767 to 768 flops, 0.13%
-Flops per shift edge   25.00% on each edge              25.00% on each edge
-SLVT share             12.1%                            9.3%
-Hold buffers           0.77% (1,771 cells, 114.3 um2)   none yet
-Utilization            65.9%                            65.3%
-Insertion, func        347.7 ps (365.1 ps derated)      FAIL, no clock tree
-Insertion, shift       347.7 ps (``clk_g2``)            FAIL, no clock tree
-Scan shift             PASS, 24 chains, 0 errors        PASS, 24 chains, 0 errors
-Reset X check          PASS on RTL and ``6_final.v``    PASS on RTL and the written netlist
-=====================  ===============================  ===============================
+====================  ============================  ===========================  ============================
+Check                 Run X, final after ECO        Run Q, routed                Placed database
+====================  ============================  ===========================  ============================
+Chains                PASS, 767 to 768 flops,       FAIL (order, see below)      PASS, 767 to 768 flops,
+                      0.13%                                                      0.13%
+Flops per shift edge  25.00% on each edge           25.00% on each edge          25.00% on each edge
+SLVT share            15.3%                         12.1%                        9.3%
+Hold buffers          1.09% (2,600 cells)           0.77% (1,771 cells)          none yet
+Utilization           FAIL, 66.4%                   65.9%                        65.3%
+Insertion, func       372.4 ps (391.0 ps derated)   347.7 ps (365.1 ps derated)  FAIL, no clock tree
+Insertion, shift      372.4 ps (clk_g2)             347.7 ps (clk_g2)            FAIL, no clock tree
+Scan shift            PASS, 24 chains, 0 errors     PASS, 24 chains, 0 errors    PASS, 24 chains, 0 errors
+Reset X check         PASS on RTL and 6_final.v     PASS on RTL and 6_final.v    PASS on RTL and the written
+                                                                                 netlist
+====================  ============================  ===========================  ============================
+
+On run X the utilization of 66.4% (15,248.5 um2 of cells and 29,418.4 um2 of macros in a core of
+67,249.8 um2) is outside the check's window of 63% within 3 points, because the clock tree, hold
+repair and the ECO add cells to the 65.3% of the placement. The window is the check's own reading of
+the specification's 63%, and it is not widened here. It is a miss on the final database.
+
+On run X the chain check first failed on 64 scan flops whose ``SE`` is driven through a
+``CKINVDCx20`` that repair had put into the ``scan_en`` tree. The check followed only ``BUF``,
+``HB`` and ``INV`` cells, so it now follows clock inverters as well (commit ``1ae6c3e``), and the
+chains then pass.
 
 Insertion cannot be measured before the tree is built, so the check fails on a placed database by
 design. Run Q's clock tree database (``4_cts``) gives 360.6 ps in both modes on placement
