@@ -297,6 +297,31 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts [format "Clock tree: pclk registers at %.1f ps after %d rounds" [mean_arrival $pclk_pins pclk] $round]
 
+# Pad the ungated pclk registers to the registers behind the pclk gate
+# In shift the mode's pclk clocks only these registers, so the port budgets against pclk count from
+# their arrival and would otherwise reach the pclk_g3 and clk_g3 registers early.
+set pclk_ungated {}
+foreach pin [register_clock_pins [$block findNet pclk]] {
+  if {![string match ICG* [[[$block findInst [string range $pin 0 end-4]] getMaster] getName]]} {
+    lappend pclk_ungated $pin
+  }
+}
+if {[llength $pclk_ungated] == 0} {
+  utl::error FLW 981 "No register on the ungated pclk."
+}
+set pclk_gated_mean [mean_arrival $pclk_pins pclk]
+for {set round 0} {$round < 40} {incr round} {
+  if {$pclk_gated_mean - [mean_arrival $pclk_ungated pclk] <= $tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $pad_master -load_pins $pclk_ungated -load_pins_on_diff_nets \
+    -location [list $pclk_x $pclk_y] -buffer_name clk_pad_pclk_ungated -net_name clk_pad_pclk_ungated
+  incr pads
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: ungated pclk registers at %.1f ps, gated ones at %.1f ps" \
+  [mean_arrival $pclk_ungated pclk] $pclk_gated_mean]
+
 # Pad each macro's own leaf buffer up to the mean of its group
 set macro_pads 0
 set index 0
