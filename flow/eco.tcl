@@ -36,12 +36,70 @@ foreach inst [$block getInsts] {
 # Repair the limits, then setup and hold, on the extracted wires
 remove_fillers
 global_route -start_incremental
+
+# Give every signal port a buffer of its own
+# Stitching joins the last flop of a chain to its scan_out port, and repair can take a port's buffer
+# away, so an input whose loads are not all buffers, inverters or hold buffers, or an output not
+# driven by one, gets a buffer beside the port. The clock inputs are left to the tree.
+proc is_buffer {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+}
+proc buffer_unbuffered_ports {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set buffered 1
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        if {![is_buffer $iterm]} {
+          set buffered 0
+        }
+      }
+    } else {
+      set buffered 0
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal] && [is_buffer $iterm]} {
+          set buffered 1
+        }
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+    set pattern [string map {[ \\[ ] \\]} [$net getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $pattern] -location [list $x $y] \
+      -buffer_name eco_port_buf -net_name eco_port_net
+    puts "ECO: port [$bterm getName] gets a buffer"
+    incr port_buffers
+  }
+  puts "ECO: $port_buffers ports buffered"
+}
+buffer_unbuffered_ports $block
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Mend the slew and load limits that the new hold cells may break
 repair_design
+
+# Buffer again any port whose buffer repair took away
+buffer_unbuffered_ports $block
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the placer runs, so that the routed wires around it stay valid.
