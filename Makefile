@@ -67,7 +67,7 @@ signoff: flow-clean
 	$(MAKE) eco
 	$(MAKE) signoff-func
 	$(MAKE) signoff-shift
-	$(MAKE) scan-checks
+	$(MAKE) scan-checks SCAN_RESULTS=$(ECO_RESULTS)
 	$(MAKE) views
 
 # Draw the final layout for the README

@@ -100,6 +100,74 @@ repair_design
 
 # Buffer again any port whose buffer repair took away
 buffer_unbuffered_ports $block
+report_state "after repair, layout constraints"
+
+# Keep the layout constraints for the final report, before the shift mode replaces them
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Repair hold in the shift mode
+# The layout constraints leave scan_en free, but they time the scan ports against the func mode's
+# mean pclk arrival, and the APB-to-core crossings without hold. In shift the port budgets count
+# from the ungated pclk registers, and pclk_g3 and clk_g3 shift in phase, so a few scan and
+# crossing ends miss hold there alone. Each gets a hold buffer at its own pin, or, at a macro, at
+# the pin of the cell that drives the macro on that path, which leaves the functional paths into
+# the macro as they are.
+set_mode shift
+source [file join [file dirname $::env(LAYOUT_SDC)] shift.sdc]
+set_propagated_clock [all_clocks]
+# Sign-off's delays on these short paths came out up to 6 ps under the flow's, and up to 15 ps at
+# the macros, whose clock runs longest, so the first round aims past that. Later rounds only mend
+# what the first left under zero, so that no pin gets more delay than its miss asks for.
+proc shift_hold_threshold {round macro} {
+  if {$macro} {
+    return [expr {$round == 0 ? 20.0 : 10.0}]
+  }
+  return [expr {$round == 0 ? 8.0 : 0.0}]
+}
+# The cell follows the miss, so that the functional paths through the same pin lose as little setup
+# as can be: a hold cell of two stages for a miss over 12 ps, one of one stage below that, and a
+# small buffer for what a round leaves.
+proc shift_hold_cell {round miss} {
+  if {$round > 0} {
+    return BUFx2_ASAP7_75t_R
+  } elseif {-$miss > 12.0} {
+    return HB2xp67_ASAP7_75t_R
+  }
+  return HB1xp67_ASAP7_75t_R
+}
+report_state "shift mode before its hold repair"
+set shift_hold_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  set targets {}
+  foreach end [find_timing_paths -path_delay min -slack_max [shift_hold_threshold $round 1] \
+                 -group_path_count 500 -endpoint_path_count 1] {
+    set pins [[$end path] pins]
+    set endpoint [lindex $pins 0]
+    set macro [string match fakeram* [[[$endpoint instance] cell] name]]
+    set target [expr {$macro ? [lindex $pins 2] : $endpoint}]
+    set threshold [shift_hold_threshold $round $macro]
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack >= $threshold} {
+      continue
+    }
+    if {![dict exists $targets $target] || $slack - $threshold < [lindex [dict get $targets $target] 1]} {
+      dict set targets $target [list [get_full_name $target] [expr {$slack - $threshold}]]
+    }
+  }
+  if {[dict size $targets] == 0} {
+    break
+  }
+  dict for {pin entry} $targets {
+    lassign $entry name miss
+    set cell [shift_hold_cell $round $miss]
+    puts [format "ECO: %s before %s, %.1f ps under the aim" $cell $name [expr {-$miss}]]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold \
+      -net_name shift_hold_net
+    incr shift_hold_cells
+  }
+  puts "ECO: shift hold round $round, [dict size $targets] pins under the aim"
+}
+puts "ECO: $shift_hold_cells shift hold cells"
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the placer runs, so that the routed wires around it stay valid.
@@ -154,6 +222,5 @@ check_placement -verbose
 
 # Save the patched layout as the filled stage of the ECO variant
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 estimate_parasitics -global_routing
-report_state "after, by global route estimates"
+report_state "after, shift mode, by global route estimates"
