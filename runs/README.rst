@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each run below went from synthesis, or from the stage that changed, through detailed placement,
-with the flow in ``flow/`` at the slow (SS) and fast (FF) corners. Slacks are the func mode's at
-SS on placement parasitics, with the constraints' 25 ps setup uncertainty and 5% derate, and ideal
-clocks. Hold is the worst of both corners before any clock tree or hold repair. Overflow is the
-global router's, from ``flow/congestion.tcl`` on the placed design. No run has been routed, so no
-DRC count exists yet. Area is the standard-cell area of the placed design, without taps and end caps.
+Each run below went from synthesis, or from the stage that changed, through detailed placement or
+further, with the flow in ``flow/`` at the slow (SS) and fast (FF) corners. Slacks are the flow's
+own, with the layout constraints (func, with scan_en free), the 25 ps setup uncertainty and the 5%
+derate: at SS for setup and the worst of both corners for hold. Placed runs have ideal clocks and
+no hold repair; routed runs (routed, eco) are read from the final report on the extracted wires,
+and grt runs were stopped after global routing. Overflow is the global router's, in gcell edges
+for runs Q to Y and in tracks before. DRC is the detailed router's violation count. Area is the
+standard-cell area without taps and end caps.
 
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 Run  RTL      MSHR  Stage   WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Area (um2)  Record
@@ -35,8 +37,10 @@ U    012ed1f  82    grt     not read  not read     not read   1         not run 
 V    012ed1f  82    grt     +20.0     0            +6.8       1         not run  not read    ``route_first.rst`` (failed)
 W    012ed1f  82    grt     0.0       0            -25.2      3         not run  not read    ``route_first.rst`` (failed)
 X    012ed1f  82    eco     +14.4     0            +7.0       2         0        15,144      ``route_first.rst``
+Y    012ed1f  82    eco     +19.2     0            +7.8       1         0        15,234      ``route_first.rst``
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 
-Run N is the current placed database (``build/flow/results/asap7/tanglang_l1t/base/3_place.odb``
-and ``3_place.def``), built from the RTL's own 92 entries. ``floorplan_check.rst`` records the
-floorplan rules check, including the deliberate failure on a turned macro.
+Run Y is the final database (``build/flow/results/asap7/tanglang_l1t/eco/6_final.*``), built from
+the frozen RTL with its 82 MSHR entries. ``floorplan_check.rst`` records the floorplan rules check,
+including the deliberate failure on a turned macro, and ``own_checks.rst`` the own checks on the
+final layout.

@@ -35,6 +35,32 @@ printed beside it.
 Results
 -------
 
+Run Y
+~~~~~
+
+``make scan-checks SCAN_RESULTS=build/flow/results/asap7/tanglang_l1t/eco`` was run at commit
+``a90aae9`` on run Y's final database after its ECO, with the committed ``flow/scan_chains.txt``,
+which is byte for byte the file that run Y's stitching wrote. The target ends with
+``scan checks: FAIL on 6_final: check-cells``, on the utilization alone:
+
+====================  ==========================================================
+Check                 Run Y, final after ECO
+====================  ==========================================================
+Chains                PASS, 24 chains, 18,417 scan flops, 767 to 768 flops, 0.13%
+Flops per shift edge  25.00% on each edge (limit 30%)
+SLVT share            14.8% of 109,748 cells (limit 35%)
+Hold buffers          1.10% of cell area (2,607 cells, 166.8 um2)
+Utilization           MISS, 66.4% (cells 15,234.2 um2, macros 29,418.4 um2, core
+                      67,249.8 um2), against 63% within 3 points
+Insertion, func       375.4 ps on clk (394.2 ps with derates), 342.7 ps on pclk
+Insertion, shift      375.4 ps on clk_g1, 374.1 ps on clk_g2 (limit 380 ps)
+Scan shift            PASS, 24 chains, 1,544 shifts a chain, 0 errors
+Reset X check         PASS on the RTL and ``6_final.v``
+====================  ==========================================================
+
+Earlier runs
+~~~~~~~~~~~~
+
 The checks were run on copies of three databases of the frozen RTL (``012ed1f``, 82 MSHR
 entries), so that later flow runs could not change them underneath: run X after its ECO, which is
 the flow's final database, run Q as routed, and the placed database that the flow wrote at
@@ -82,9 +108,9 @@ the traced flops are listed in another chain, for example::
 Lengths, groups and inversions still agree, which is why the shift simulation passes, because its
 bench takes those from the file and counts clock edges at the listed flops only. Run Q's clock tree
 database shows the same difference. The placed databases of run O and of the later run match their
-files exactly, and the cause for run Q was not found. It is left to the flow to settle. The hand-off chain file must come from the same run as the final database,
-and ``flow/scan_chains.txt`` must be refreshed from it (``make scan-chains``). Until then
-``make scan-checks`` fails on ``check-chains`` and ``scan-shift`` with the committed file.
+files exactly, and the cause for run Q was not found. The hand-off chain file must come from the
+same run as the final database, and ``flow/scan_chains.txt`` is refreshed from it
+(``make scan-chains``); the committed file is run Y's, and the chain check passes on run Y.
 
 Failures on bad inputs
 ----------------------

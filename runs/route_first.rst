@@ -141,3 +141,66 @@ the north mouths of the data channels, and no setting removed the last one, so r
 the overflow check with ``ALLOW_ROUTE_OVERFLOW`` and the specification's rule of a route without
 overflow is not met. Detailed routing closed with no violation. The insertion delay of run X is
 about 372 ps without derates, close to the 380 ps limit.
+
+Run Y
+-----
+
+Run Y rebuilt the frozen netlist from synthesis in an empty build folder at commit ``a90aae9``,
+with three changes to the flow after run X, each found by sign-off on run X:
+
+* The clock tree step pads the registers on the ungated pclk (the APB reset synchronizer and the
+  test clock's pclk enable) to the arrival of the registers behind the pclk gate. In shift the
+  mode's pclk reaches only those registers, so the port budgets against pclk counted from a
+  register about 200 ps early, and shift hold read -186 ps on run X.
+* The ECO puts a buffer beside every port that has none: ``req_line[2]``, which fed a gate beside
+  its buffer, and ``scan_out[18]`` to ``[20]``, which a chain's last flop drove while also feeding
+  logic.
+* The ECO repairs hold in the shift mode as well, with a hold cell at each end under its aim (8 ps,
+  20 ps at the macros) or, at a macro, at the input of the cell that drives it on that path.
+
+::
+
+  cells 85421
+  worst slack max 31.9                          (placement, ideal clocks)
+  worst slack min -2.9
+  Clock tree: ungated pclk registers at 336.5 ps, gated ones at 337.9 ps
+  Global route: 1 overflowing gcell edges after a full route
+  [INFO DRT-0199]   Number of violations = 0.
+  Final slow: setup 30.5 ps, hold 16.6 ps
+  Final fast: setup 171.9 ps, hold 3.0 ps
+  ECO: 4 ports buffered
+  ECO: 100 shift hold cells
+  ECO: 386 cells new, resized or moved, 749 nets to route again
+  Final slow: setup 19.2 ps, hold 18.7 ps
+  Final fast: setup 156.1 ps, hold 7.8 ps
+
+The whole flow from synthesis to the ECO's GDS took about six minutes at eight threads.
+
+=====================================  ==========================================
+Figure                                 Run Y after ECO
+=====================================  ==========================================
+Setup WNS, SS (flow)                   +19.2 ps
+Hold, FF (flow)                        +7.8 ps
+Sign-off slack, both modes, 3 corners  setup +9.9 ps, hold +0.05 ps (pass)
+Sign-off electrical                    13 of 13 pass
+Router violations                      0
+Global-route overflow                  1 edge of one track
+Cells (without taps and fill)          109,748
+Cell area                              15,234 um2
+Hold cells                             2,607, 1.10% of cell area
+SLVT share                             14.8%
+Utilization                            66.4%
+Insertion, SS                          375.4 ps nominal, 394.2 ps with derates
+=====================================  ==========================================
+
+The sign-off figures come from ``signoff run --only slack,electrical`` on the ECO's database. Its
+shift hold margin is 0.05 ps, at the group 1 data macros' ``ce_in`` from ``scan_en``, so any change
+to the layout needs the check again. The cell, utilization and insertion figures are the own
+checks' (``make scan-checks``).
+
+Before the shift-mode repair was given its present aims, three tries were read at sign-off or in the
+flow: an aim of 15 ps gave 1,322 hold cells and broke func setup (-29.8 ps), and one of 4 ps put a
+second cell on ``scan_in[22]`` and broke func setup on the same path (-5.1 ps), since that path is
+timed in func as a crossing into an APB register; an aim of 2 ps left 9 ends under zero at
+sign-off, down to -7.5 ps at a data macro's ``ce_in``, where sign-off's clock reached the macro
+15 ps later than the flow's.
