@@ -1,0 +1,30 @@
+name,figure,value
+tanglang_l1t-func,bench_fill_latency_max,6
+tanglang_l1t-func,bench_hit_latency_max,6
+tanglang_l1t-func,bench_limit48_hit_latency_max,4
+tanglang_l1t-func,bench_narrow_fill_latency_max,6
+tanglang_l1t-func,bench_narrow_hit_latency_max,4
+tanglang_l1t-func,bench_narrow_rpc,0.492
+tanglang_l1t-func,bench_power_from_ns,7111
+tanglang_l1t-func,bench_power_to_ns,7353
+tanglang_l1t-func,bench_random_fill_latency_max,31
+tanglang_l1t-func,bench_random_hit_latency_max,6
+tanglang_l1t-func,bench_random_latency_max,715
+tanglang_l1t-func,bench_saturated_hit_latency_max,7
+tanglang_l1t-func,bench_shift_power_from_ns,383
+tanglang_l1t-func,bench_shift_power_to_ns,1383
+tanglang_l1t-func,bench_stalls_hit_latency_max,6
+tanglang_l1t-func,bench_sustained_rpc,0.936
+tanglang_l1t-func,cell_area_um2,15129.4
+tanglang_l1t-func,core_area_um2,67249.8
+tanglang_l1t-func,die_area_um2,69606.4
+tanglang_l1t-func,excepted_endpoints,380
+tanglang_l1t-func,exceptions,9
+tanglang_l1t-func,hold_slack_ns,4.9e-05
+tanglang_l1t-func,max_delays_ns,0.8333
+tanglang_l1t-func,period_ns,0.8333
+tanglang_l1t-func,power_mw,185.678
+tanglang_l1t-func,setup_slack_ns,0.009947
+tanglang_l1t-func,synth_cells,85399
+tanglang_l1t-func,timed_endpoints,101259
+tanglang_l1t-func,wire_length_um,1.32307e+06

@@ -6,81 +6,110 @@ a waiter store of 256 merged requests, an APB3 register block and eight event co
 hardened level, `tanglang_l1t`, in ASAP7 at 1.2 GHz (833 ps at SS, 0.63 V, 100 C), with 22 SRAM macros
 (2 tag, 16 data, 4 waiter) and 24 scan chains that shift in four staggered groups.
 
-![Placed layout](doc/images/tanglang_l1t_placed.png)
+![Routed layout of run Y](doc/images/tanglang_l1t_routed.png)
 
-The picture shows the placement of the layout run recorded in `runs/` (data row of sixteen macros in
-mirrored column pairs along the north edge, tag and waiter macros in the middle band, logic below).
+The picture is the final layout of run Y after its ECO (`make picture-routed`, signal wires hidden):
+the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
+macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**The design is not signed off.** The RTL passes its testbench and coverage, and the layout is placed
-on the designed floorplan with func setup met at SS, but mutants, hold, the clock trees, routing and
-every layout-level sign-off check are still open (see the table and `signoff/pending`). Figures come
-from the commits and runs named in the table; the newest commit of the repository was not run as a
-whole.
+**Status: the func variant is signed off; the shift variant's whole run is open.** The whole
+sign-off run of the func variant on run Y's final layout ends in SIGNOFF PASS (`runs/signoff_final.rst`).
+The shift variant's whole run, which differs from the func run in its power and IR workload, had not
+ended when this commit was made.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
+Figures are from run Y, the build of the frozen RTL (commit 012ed1f, 82 MSHR entries) from synthesis
+to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` holds the records.
+
+| Target | Limit | Measured | Run and record |
 |---|---|---|---|
-| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | sign-off bench check, commit 6b05666 |
+| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | whole func sign-off run, bench check |
 | Hit latency, port to port (`hit_latency_max`) | at most 7 cycles | 6 | same |
 | Fill to first waiter (`fill_latency_max`) | at most 6 cycles | 6 | same |
-| One-sector misses to new lines (`narrow_rpc`) | cap 0.75 (stated) | 0.735 | same |
-| Testbench, ten runs on the RTL | all pass | 10 of 10 pass, 26 s | same |
-| Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage check, commit 6b05666 |
-| Mutants caught, all modules | at least 85% of 30 | 20 to 21 of 30, open | sign-off mutants check, commits 6b05666, b7a6fa2 and 2ed2718 (`runs/mutants.rst`) |
+| Testbench runs on the RTL | all pass | 10 of 10 runs pass (BENCH PASS), 14 of 14 items | same |
+| Line and branch coverage | at least 90% | 99.75% of lines (798 of 800), 99.75% of branches (406 of 407) | same |
+| Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | same; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
-| Cells, synthesis | nearest 85,000 | 91,646 at 128 entries (first synthesis); 85,682 at 92 after restructuring | `runs/synthesis_size.rst` |
-| Utilization, cells and macros over the core | 63% | 63.0% at the floorplan, 64.3% placed | run M, RTL e7b4a23 (`runs/place_final.rst`) |
-| Func setup slack at SS after placement | at least -42 ps | +28.2 ps (run M); +28.7 ps in a fresh clone at 08149c0 | `runs/place_final.rst`; CI trial of `make ci` |
-| SLVT share of cells | at most 35% | 10.6% (run M), 7.6% (b7a6fa2) | same |
-| Hold at FF after placement, ideal clocks | no violation | -5.6 ps (run M), +0.1 ps in a fresh clone at 08149c0, before any hold repair | same; CI trial |
-| Global-route overflow after placement | 0 before detailed routing | 317 tracks (run M), 1,175 (run N, most in the MSHR band), open | `runs/README.rst` |
-| Insertion delay, both modes | at most 380 ps | no flow-built clock tree yet; 333 ps on a scratch tree (not a result) | |
-| Hold, IR drop, DRC, LVS, both modes | signed off | not run yet | |
+| Protocol models | no error, every planted fault caught | both models complete their whole state space with no error (messages 1,561,816 states, saturated pipeline 4,992,626); each of the six runs with a planted fault stops on its error | `make model`; the protocol models document, Results |
+| Cells, synthesis | nearest 85,000 | 85,421 at 82 entries (91,646 at 128 in the first synthesis) | `runs/synthesis_size.rst` |
+| Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
+| Setup and hold, both modes, SS/TT/FF | no violation | setup +9.9 ps, hold +0.05 ps | sign-off slack check on run Y; `runs/route_first.rst` |
+| Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.91%, VSS 2.34% | sign-off ir check, func run |
+| Power, func workload at TT | reported | 185.7 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check, func run |
+| Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) | own insertion check; `runs/own_checks.rst` |
+| Hold buffers | under 7% of cell area | 1.10% (2,607 cells) | own cell check |
+| SLVT share of cells | at most 35% | 14.8% | own cell check |
+| Utilization, cells and macros over the core | 63% | 63.0% at the floorplan, 66.4% routed (own check window 63 +- 3: miss) | own cell check |
+| Global-route overflow before detailed routing | none | 1 gcell edge of one track (miss) | run Y global route |
+| Detailed-route violations | none | 0 | run Y |
+| Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks |
+| Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
+| Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
+| Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | not ended at this commit | `runs/signoff_final.rst` |
 
-`signoff/pending` lists every open item with its figure. The protocol models, the specification and
-the review table are in `model/` and `doc/`.
+`signoff/pending` lists every open item of the sign-off command with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 012ed1f with `MSHR_ENTRIES` = 82; after freeze it changes only for a reason
+that a report, a review or a failing test gives. Synthesis of that commit measured 85,421 cells and
+12,110.9 um2 of standard cells, and the 22 macros take 29,418.4 um2 by their LEF outlines (28,772.7 um2
+by their Liberty areas). With about 1,343 um2 for the scan swap and 110 um2 of taps, the core needs
+42,982 / 0.63 = 68,226 um2, which at 1.8 to 1 gives the core of 350.46 x 194.67 um (63.0%). The
+specification's RTL freeze section gives the derivation.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, integration notes and design review table (`doc/`).
-- Full-size RTL with the testbench passing all ten runs, coverage above 90%, and the workload targets
-  met.
-- Constraints for both modes, passing sign-off's early checks (lock, sdc, constrained, exceptions, taps)
-  on the synthesized netlist and on the placed design.
-- Synthesis counted and `MSHR_ENTRIES` set to 92.
-- Floorplan, macro and pin placement, power grid, bumps and scan-flop swap, placed at full size.
-- Own check scripts for scan shift, chains, reset X, insertion delay and cell mix, each seen to fail
-  on a bad input.
+- Specification, interface, integration notes, protocol models document and design review table
+  (`doc/`). RTL freeze is declared in the specification at commit 012ed1f with the measured areas.
+- Full-size RTL with the testbench passing, coverage above 90%, mutants above both bars and the
+  workload targets met; both Murphi models pass (`make model`, outside CI).
+- Constraints for both modes; synthesis counted and `MSHR_ENTRIES` set to 82.
+- Floorplan, macros, pins, power grid and bumps, scan swap, regrouping and stitching, the clock trees of
+  both modes from the project's own trunk, routing on M1 to M7, GDS, and a scripted ECO stage that
+  repairs func and shift timing and buffers the ports.
+- Sign-off timing: slack passes in both modes at all three corners, and the electrical check passes.
+- Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 
 Open:
-- Mutants (20 to 21 of 30 against 26); the answered and the unreachable survivors are in
-  `runs/mutants.rst`.
-- Hold before repair (up to -5.6 ps at FF into waiter bank 0 in run M, +0.1 ps at 08149c0) and 1,175 tracks of global-route
-  overflow after placement (run N), most of it in the MSHR band. The outline must be derived again at RTL freeze.
-- The Murphi message and pipeline models are committed and run by `make model` (outside CI); the
-  pipeline model is checked to a bound of 7 to 9 cycles (see the protocol models document). Their results were not gathered into this
-  README, so the models are not counted as passed here.
-- Review findings 24 to 31 of `doc/design_review.rst` (a reading of the specification) have no fix or
-  test yet.
-- Moving clock sinks to their strip's group gate (`flow/scan_groups.tcl`) leaves the equivalence proof
-  undecided, so the flow does not run it yet.
-- Scan stitching inside the flow, clock trees, routing, GDS and the whole sign-off run in both modes.
+- Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
+  catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
+- The rtl check proves 18,429 of 18,432 next states; the top bit of three tag-array pending registers
+  rests on 64 random runs of 20,000 cycles without a difference.
+- The sign-off DRC deck ran on 144 of the die's 720 windows, as the command draws them.
+- The locked limits give 170,000 planned cells, twice the specification's 85,000 (`signoff/pending`,
+  row `planned_cells`); the size is held to the specification's figure in `runs/` instead.
+- Global routing leaves one overflowing gcell edge of one track, so detailed routing is let past the
+  overflow stop; the specification's rule of a route without overflow is not met. Detailed routing
+  ends with no violation.
+- Utilization is 66.4% on the final layout, against 63% within 3 points in the own cell check: the
+  clock tree, hold repair and the ECO add about three points to the 63% of the floorplan.
+- Insertion delay is 375.4 ps against the 380 ps limit, with 4.6 ps in hand; with the 5% derate it is
+  394.2 ps.
+- The shift mode's hold margin is 0.05 ps, so any change to the layout needs the slack check again.
+- The equivalence of the routed netlist holds after one round of both clocks and one clk tick, not from
+  power-up: the checker keeps a group gate's latch as state where a macro hangs on it.
 - There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Building and testing
 
-The project needs the `signoff` command (the sign-off tool of this machine) and the team's synthesis,
-layout, simulation and equivalence tools; `tools/README.rst` names them, their versions and which
-tool runs each step. The layout flow is OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform.
+The project needs the `signoff` command (the sign-off tool of this machine, which judges every check
+above that names it) and the team's synthesis, layout, simulation and equivalence tools; `tools/README.rst`
+names them, their versions and which tool runs each step. The layout flow is OpenROAD-flow-scripts in
+`$FLOW_HOME` with the ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis and placement at full size, the placed-slack gate against `signoff/pending`, sign-off's early checks in both modes on the placed design, and the floorplan and scan rules check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; synthesis and placement at full size with the placed setup gate against `signoff/pending`; sign-off's early checks in both modes on the placed design; the floorplan and scan rules check; clock trees and detailed routing at full size; and the equivalence proofs of the synthesis and the routed netlists |
 | `make bench` | the testbench on the RTL through sign-off's bench check |
-| `make place` | synthesis, floorplan and placement |
-| `make signoff` | the level from a clean build, sign-off in both modes, and the own scan checks |
+| `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
+| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off run in both modes, the own checks and the hand-off views |
+| `make scan-checks` | the own checks on the last layout stage |
+| `make views` | the hand-off views: GDS, abstract, Liberty for each corner, netlist, SPEF and both modes' SDC |
 | `make model` | the protocol models (outside CI) |
 
-`build/` holds every output and is never committed. Run records are in `runs/`.
+`build/` holds every output and is never committed. CI took about 36 minutes up to the placed gate in
+its last recorded run, and now also routes and proves the routed netlist, over the aim of 30 minutes.
