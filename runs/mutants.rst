@@ -2,8 +2,9 @@ Mutant runs
 ===========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and needs
-26 and 14 of them caught. The last run passes both bars with the testbench of 16201c0 and the frozen
-RTL at 82 MSHR entries.
+26 and 14 of them caught. The last runs pass both bars with the testbench of 16201c0 and the frozen
+RTL at 82 MSHR entries; the whole func sign-off run on run Y left the same six survivors
+(``runs/signoff_final.rst``).
 
 =====================  ==========  ====  ==============  ===============  ========
 Run                    Bench       MSHR  All modules     Control logic    Verdict
@@ -14,6 +15,7 @@ mutant-check           2ed2718+    92    21 of 30        17 of 20         OPEN
 mutants-v              d9c02df     92    24 of 30        17 of 20         OPEN
 mutants-v2             bab2ed6     82    25 of 30        17 of 20         OPEN
 mutants-v3             16201c0     82    27 of 30        17 of 20         pass
+func sign-off, run Y   ab56e3b     82    27 of 30        17 of 20         pass
 =====================  ==========  ====  ==============  ===============  ========
 
 The check's own run of mutants-v3 ends in FAIL only because the pending row for mutants no longer
