@@ -37,10 +37,10 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Setup and hold, both modes, SS/TT/FF | no violation | setup +9.9 ps, hold +0.05 ps | sign-off slack check on run Y; `runs/route_first.rst` |
 | Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.91%, VSS 2.34% | sign-off ir check, func run |
 | Power, func workload at TT | reported | 185.7 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check, func run |
-| Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) | own insertion check; `runs/own_checks.rst` |
+| Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) by the own check; 355.9 ps largest mean arrival (clk_g1, shift, SS) in sign-off's clocks check, which passes | own insertion check, `runs/own_checks.rst`; sign-off clocks check |
 | Hold buffers | under 7% of cell area | 1.10% (2,607 cells) | own cell check |
 | SLVT share of cells | at most 35% | 14.8% | own cell check |
-| Utilization, cells and macros over the core | 63% | 63.0% at the floorplan, 66.4% routed (own check window 63 +- 3: miss) | own cell check |
+| Utilization, cells and macros over the core | 63% | 63.0% by the specification's derivation, 63.9% placed, 66.4% routed (own check window 63 +- 3: miss) | own cell check |
 | Global-route overflow before detailed routing | none | 1 gcell edge of one track (miss) | run Y global route |
 | Detailed-route violations | none | 0 | run Y |
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks |
@@ -86,7 +86,7 @@ Open:
   overflow stop; the specification's rule of a route without overflow is not met. Detailed routing
   ends with no violation.
 - Utilization is 66.4% on the final layout, against 63% within 3 points in the own cell check: the
-  clock tree, hold repair and the ECO add about three points to the 63% of the floorplan.
+  clock tree, hold repair and the ECO add two and a half points to the 63.9% of the placement.
 - Insertion delay is 375.4 ps against the 380 ps limit, with 4.6 ps in hand; with the 5% derate it is
   394.2 ps.
 - The shift mode's hold margin is 0.05 ps, so any change to the layout needs the slack check again.
