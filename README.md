@@ -12,10 +12,12 @@ The picture is the final layout of run Y after its ECO (`make picture-routed`, s
 the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
 macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**Status: the func variant is signed off; the shift variant's whole run is open.** The whole
+**Status: the func variant is signed off; the shift variant is not (power and IR open).** The whole
 sign-off run of the func variant on run Y's final layout ends in SIGNOFF PASS (`runs/signoff_final.rst`).
-The shift variant's whole run, which differs from the func run in its power and IR workload, had not
-ended when this commit was made.
+The shift variant's whole run, which differs from the func run only in its power workload, ends in
+SIGNOFF FAIL: its 26 other checks pass, but its power check fails because the shift workload is
+simulated at the core period instead of the 2.5 ns shift period, and its IR check cannot run without
+that power. Both are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | not ended at this commit | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; power fails (workload at 0.84 ns, mode at 2.5 ns) and ir cannot run (miss) | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -75,6 +77,8 @@ Closed:
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 
 Open:
+- Shift-mode power and IR drop: the shift variant's power section must pass the bench the 2.5 ns
+  shift period (`+period_ns=2.5`), and the power and IR checks must be run again.
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
   catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
 - The rtl check proves 18,429 of 18,432 next states; the top bit of three tag-array pending registers
