@@ -159,6 +159,11 @@ The first copy with one ``AND2x2``        RTL             1 in 182 s      not ru
 turned into ``OR2x2``
 ========================================  ==============  ==============  ===============
 
+The settled step was then seen to fail on a bad input as well, on run Y's routed netlist. Its
+folder (``build/equiv/layout_settled``, job file and both netlists, exit 0 in 24 s) was copied, and
+in the copy's layout netlist the cell ``_087700_`` was changed from ``AND2x2`` to ``OR2x2``; the same
+job on the copy ended ``NOT-EQUIVALENT`` with exit 1, on the output ``miss_sectors[0]``.
+
 Run O's placed database, the first with regrouped clocks, gave the same picture earlier with a
 budget of 480 s (exit 2 after 477 s, and 0 in 66 s for the copy with every sink put back). Neither
 layout netlist is proved, and ``make equiv`` fails on both. The copies differ from the
