@@ -12,12 +12,13 @@ The picture is the final layout of run Y after its ECO (`make picture-routed`, s
 the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
 macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**Status: the func variant is signed off; the shift variant is not (power and IR open).** The whole
-sign-off run of the func variant on run Y's final layout ends in SIGNOFF PASS (`runs/signoff_final.rst`).
-The shift variant's whole run, which differs from the func run only in its power workload, ends in
-SIGNOFF FAIL: its 26 other checks pass, but its power check fails because the shift workload is
-simulated at the core period instead of the 2.5 ns shift period, and its IR check cannot run without
-that power. Both are listed in `signoff/pending`.
+**Status: the func variant is signed off; the shift variant's second whole run is in progress.** The
+whole sign-off run of the func variant on run Y's final layout ends in SIGNOFF PASS
+(`runs/signoff_final.rst`). The shift variant's first whole run failed only on power and IR drop,
+because its workload ran at the core period; with the workload at the 2.5 ns shift period (commit
+33313c7) both checks pass, and the second whole shift run had passed 21 checks and failed none when
+this was written, with the clock, constraint and exception checks, routing and IR drop still to
+come. One open item stays in `signoff/pending` (`planned_cells`, the locked cell count).
 
 ## Targets and results
 
@@ -38,7 +39,9 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
 | Setup and hold, both modes, SS/TT/FF | no violation | setup +9.9 ps, hold +0.05 ps | sign-off slack check on run Y; `runs/route_first.rst` |
 | Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.91%, VSS 2.34% | sign-off ir check, func run |
+| Static IR drop, shift workload | at most 2.4% (locked limit) | 0.43% (3.0 mV) | sign-off ir check, shift variant (`--only power,ir` run at commit 33313c7) |
 | Power, func workload at TT | reported | 185.7 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check, func run |
+| Power, shift workload at TT | reported | 22.2 mW over 400 shift cycles at 2.5 ns (8.8 mW of it macros) | sign-off power check, shift variant (same run) |
 | Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) by the own check; 355.9 ps largest mean arrival (clk_g1, shift, SS) in sign-off's clocks check, which passes | own insertion check, `runs/own_checks.rst`; sign-off clocks check |
 | Hold buffers | under 7% of cell area | 1.10% (2,607 cells) | own cell check |
 | SLVT share of cells | at most 35% | 14.8% | own cell check |
@@ -49,7 +52,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; power fails (workload at 0.84 ns, mode at 2.5 ns) and ir cannot run (miss) | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | first run SIGNOFF FAIL (power at the core period, IR not run); second run in progress, 21 checks passed and none failed | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -74,15 +77,17 @@ Closed:
   both modes from the project's own trunk, routing on M1 to M7, GDS, and a scripted ECO stage that
   repairs func and shift timing and buffers the ports.
 - Sign-off timing: slack passes in both modes at all three corners, and the electrical check passes.
+- Power and static IR drop of both modes' workloads, each at its mode's period.
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 
 Open:
-- Shift-mode power and IR drop: the shift variant's power section must pass the bench the 2.5 ns
-  shift period (`+period_ns=2.5`), and the power and IR checks must be run again.
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
   catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
-- The rtl check proves 18,429 of 18,432 next states; the top bit of three tag-array pending registers
-  rests on 64 random runs of 20,000 cycles without a difference.
+- The rtl check proves all but three of its compare points; the top bit of three tag-array pending
+  registers rests on random runs without a difference.
+- In both whole runs the mutant check could not try its six survivors for equivalence or for
+  differences that no output uses: its proofs did not end within their time-outs on this machine
+  (`runs/signoff_final.rst` says how the machine's memory was shared among them).
 - The sign-off DRC deck ran on 144 of the die's 720 windows, as the command draws them.
 - The locked limits give 170,000 planned cells, twice the specification's 85,000 (`signoff/pending`,
   row `planned_cells`); the size is held to the specification's figure in `runs/` instead.
