@@ -12,13 +12,15 @@ The picture is the final layout of run Y after its ECO (`make picture-routed`, s
 the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
 macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**Status: the func variant is signed off; the shift variant's second whole run is in progress.** The
-whole sign-off run of the func variant on run Y's final layout ends in SIGNOFF PASS
-(`runs/signoff_final.rst`). The shift variant's first whole run failed only on power and IR drop,
-because its workload ran at the core period; with the workload at the 2.5 ns shift period (commit
-33313c7) both checks pass, and the second whole shift run had passed 21 checks and failed none when
-this was written, with the clock, constraint and exception checks, routing and IR drop still to
-come. One open item stays in `signoff/pending` (`planned_cells`, the locked cell count).
+**Status: the func variant is signed off; the shift variant has passed every check, but not yet in
+one whole run.** The whole sign-off run of the func variant on run Y's final layout ends in SIGNOFF
+PASS (`runs/signoff_final.rst`). The shift variant's first whole run failed only on power and IR
+drop, because its workload ran at the core period; with the workload at the 2.5 ns shift period
+(commit 33313c7) both checks pass. The second whole shift run had passed 21 checks, hold in both
+modes among them, and failed none, and was still in the shift mode's constraint audit when this was
+written; the checks still to report (clocks, constraints, exceptions, sdc, routing, IR drop) had all
+passed on the same layout in the first shift run or in the power and IR run. One open item stays in
+`signoff/pending` (`planned_cells`, the locked cell count).
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | first run SIGNOFF FAIL (power at the core period, IR not run); second run in progress, 21 checks passed and none failed | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | first run SIGNOFF FAIL (power at the core period, IR not run); second run not ended when written: 21 checks passed and none failed | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -81,6 +83,8 @@ Closed:
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 
 Open:
+- The shift variant has no whole sign-off run that ends in SIGNOFF PASS: `make signoff-shift` must be
+  run again to completion on this commit.
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
   catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
 - The rtl check proves all but three of its compare points; the top bit of three tag-array pending
