@@ -52,6 +52,7 @@ tanglang_l1t-shift,exceptions,9
 tanglang_l1t-shift,hold_slack_ns,4.9e-05
 tanglang_l1t-shift,max_delays_ns,0.8333
 tanglang_l1t-shift,period_ns,0.8333
+tanglang_l1t-shift,power_mw,22.249
 tanglang_l1t-shift,setup_slack_ns,0.009947
 tanglang_l1t-shift,synth_cells,85399
 tanglang_l1t-shift,timed_endpoints,101259

@@ -12,15 +12,12 @@ The picture is the final layout of run Y after its ECO (`make picture-routed`, s
 the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
 macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**Status: the func variant is signed off; the shift variant has passed every check, but not yet in
-one whole run.** The whole sign-off run of the func variant on run Y's final layout ends in SIGNOFF
-PASS (`runs/signoff_final.rst`). The shift variant's first whole run failed only on power and IR
-drop, because its workload ran at the core period; with the workload at the 2.5 ns shift period
-(commit 33313c7) both checks pass. The second whole shift run had passed 21 checks, hold in both
-modes among them, and failed none, and was still in the shift mode's constraint audit when this was
-written; the checks still to report (clocks, constraints, exceptions, sdc, routing, IR drop) had all
-passed on the same layout in the first shift run or in the power and IR run. One open item stays in
-`signoff/pending` (`planned_cells`, the locked cell count).
+**Status: both variants are signed off.** The whole sign-off runs of the func and the shift
+variants on run Y's final layout each end in SIGNOFF PASS (`runs/signoff_final.rst`). The func run
+read the configuration of commit ab56e3b, the shift run that of commit 33313c7, which runs the shift
+power workload at the 2.5 ns shift period; layout, RTL, bench and constraints are the same in both.
+One open item stays in `signoff/pending` (`planned_cells`, the locked cell count), under which no
+check of either run fails.
 
 ## Targets and results
 
@@ -41,7 +38,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
 | Setup and hold, both modes, SS/TT/FF | no violation | setup +9.9 ps, hold +0.05 ps | sign-off slack check on run Y; `runs/route_first.rst` |
 | Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.91%, VSS 2.34% | sign-off ir check, func run |
-| Static IR drop, shift workload | at most 2.4% (locked limit) | 0.43% (3.0 mV) | sign-off ir check, shift variant (`--only power,ir` run at commit 33313c7) |
+| Static IR drop, shift workload | at most 2.4% (locked limit) | 0.43% (3.0 mV) | sign-off ir check, shift variant (whole shift run, commit 33313c7) |
 | Power, func workload at TT | reported | 185.7 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check, func run |
 | Power, shift workload at TT | reported | 22.2 mW over 400 shift cycles at 2.5 ns (8.8 mW of it macros) | sign-off power check, shift variant (same run) |
 | Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) by the own check; 355.9 ps largest mean arrival (clk_g1, shift, SS) in sign-off's clocks check, which passes | own insertion check, `runs/own_checks.rst`; sign-off clocks check |
@@ -54,7 +51,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | first run SIGNOFF FAIL (power at the core period, IR not run); second run not ended when written: 21 checks passed and none failed | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS (28 passed; the same six not applicable), second whole run; the first failed only on power at the core period | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -83,8 +80,6 @@ Closed:
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 
 Open:
-- The shift variant has no whole sign-off run that ends in SIGNOFF PASS: `make signoff-shift` must be
-  run again to completion on this commit.
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
   catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
 - The rtl check proves all but three of its compare points; the top bit of three tag-array pending
