@@ -741,7 +741,7 @@ units.
 
 ``l1t_test_clock`` holds a two-bit phase counter on the ungated ``clk``. It
 counts while ``scan_en`` is high and is cleared while it is low, with no reset.
-The four group gates ``u_group_gate[g]`` on ``clk`` and ``u_pclk_gate`` on
+The four group gates ``g_group[g].u_gate`` on ``clk`` and ``u_pclk_gate`` on
 ``pclk`` (group 3) are open on every edge while ``scan_en`` is low, and in
 shift only in their own phase. In the RTL the top feeds each unit from one
 group clock, and the layout then moves every sink to the gate of its strip.
