@@ -49,7 +49,16 @@ flow-slack: place
 # Detailed routing at full size, for continuous integration
 route-check: route
 
-ci: function flow-slack early floorplan-check .WAIT route-check .WAIT equiv
+# The function checks, the flow and the synthesis netlist's proof go side by side, at most four
+# recipes at a time: the function checks take eight jobs and the flow eight threads, and the early
+# checks, the rules check and the proof only a few. The routed netlist's proof comes last.
+CI_PARALLEL ?= 4
+.PHONY: ci-parallel
+ci:
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target ci-parallel
+	$(MAKE) --no-print-directory equiv-layout
+
+ci-parallel: function flow-slack early floorplan-check route-check equiv-synth
 
 # Whole sign-off of both modes
 # A whole run holds about 36 GB at its peak, so each goes at four jobs, and --record keeps the run's
