@@ -24,7 +24,9 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SYNTH_MACROS   = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
 
 # Keep the flow from rebuilding the netlist that synthesis wrote
-FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The stock flow's stages must run one after another, so its make runs serially even where this one
+# runs several targets side by side.
+FLOW_MAKE = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(FLOW_SDC) \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) $(PNR_MAKE_ARGS) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
