@@ -26,4 +26,31 @@ right. A stale row is now reported as a note.
 The mutant step takes about 18 minutes and the early checks about 11 minutes for each mode, so a
 whole CI run takes about 45 minutes, over the aim of 30.
 
-Not checked: the trial was not repeated as one run on the last commit.
+The trial above was not repeated as one run; the runs below were.
+
+Fresh clone on a new machine
+----------------------------
+
+``.ci/run`` was run twice in a fresh clone with an empty home folder and an empty build folder, on a
+machine that had no build of the project, each time as the whole test command from package
+install to the last proof, with the wall time taken from the start and end of the script.
+
+================  ===========================================  ==========  ======
+Commit            How ``make ci`` runs its steps               Wall time   Result
+================  ===========================================  ==========  ======
+``bf0c5cd``       one after another                            42 min      pass
+``77cd14f``       function checks, flow and synthesis proof    --          fail
+                  side by side (at most four recipes)
+``21d53d2``       the same, with the stock flow's make serial  37 min      pass
+================  ===========================================  ==========  ======
+
+In both passing runs every step passed: design, bench, coverage and mutants (27 of 30 and 17 of
+20; the check's proofs of the survivors were ended with exit -9, so all six count), the
+placed setup gate (+31.9 ps), the early checks of both modes, the floorplan and scan rules, detailed
+routing, the proof of the synthesis netlist and the two-step proof of the routed netlist.
+
+The run at ``77cd14f`` failed at once in the floorplan: the stock flow's make inherited the
+parallel job slots and started a floorplan step before the one whose file it needs. Its make now
+runs with one job. In the passing parallel run the function checks took 31.5 min against 19.5 min
+alone, and the func early checks 17.4 min against 6.0, since the three share the machine's 15 cores
+with the flow, so the whole run stays 7 minutes over the aim of 30.

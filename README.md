@@ -100,6 +100,7 @@ Open:
 - The shift mode's hold margin is 0.05 ps, so any change to the layout needs the slack check again.
 - The equivalence of the routed netlist holds after one round of both clocks and one clk tick, not from
   power-up: the checker keeps a group gate's latch as state where a macro hangs on it.
+- The test command takes 37 minutes in a fresh clone, against the aim of 30.
 - There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Building and testing
@@ -119,5 +120,6 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 | `make views` | the hand-off views: GDS, abstract, Liberty for each corner, netlist, SPEF and both modes' SDC |
 | `make model` | the protocol models (outside CI) |
 
-`build/` holds every output and is never committed. CI took about 36 minutes up to the placed gate in
-its last recorded run, and now also routes and proves the routed netlist, over the aim of 30 minutes.
+`build/` holds every output and is never committed. The test command runs its function checks, the flow
+and the synthesis proof side by side; run whole in a fresh clone on commit 21d53d2 it passed in 37 minutes,
+over the aim of 30 (`runs/ci_trial.rst`).
