@@ -71,13 +71,15 @@ signoff-func:
 signoff-shift:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-shift
 
-# The level from a clean build to the ECO's GDS, both modes' sign-off, the own checks and the views
+# The level from a clean build to the ECO's GDS, both modes' sign-off, the views and the own checks
+# The own checks come last, so that their utilization miss (66.4% against 63 +- 3) still leaves the
+# views built, and fails the target.
 signoff: flow-clean
 	$(MAKE) eco
 	$(MAKE) signoff-func
 	$(MAKE) signoff-shift
-	$(MAKE) scan-checks SCAN_RESULTS=$(ECO_RESULTS)
 	$(MAKE) views
+	$(MAKE) scan-checks SCAN_RESULTS=$(ECO_RESULTS)
 
 # Draw the final layout for the README
 ROUTED_PNG ?= $(CURDIR)/doc/images/tanglang_l1t_routed.png

@@ -62,7 +62,8 @@ Survivors that change nothing the specification fixes at the ports, so no rule c
   events, far beyond any run.
 * ``u_test_clock.phase_q[1]`` and ``u_test_clock.pclk_enable_q`` stuck at 0. They only choose which
   flops advance during shift, and the RTL ties ``scan_out`` low, so only the stitched netlist's shift
-  simulation can see them.
+  simulation can see them. The sign-off command's bench rules bar a bench from reaching inside the design, so
+  no bench run can watch the group clocks either.
 * Waiter bank 0 enabled in every cycle. The extra reads are never used, because a payload is taken
   only at the edge after its own read.
 * ``u_cdc.config_seen_q`` inverted. The core takes a new CONTROL or MSHR_LIMIT value about two cycles

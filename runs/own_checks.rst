@@ -58,6 +58,10 @@ Scan shift            PASS, 24 chains, 1,544 shifts a chain, 0 errors
 Reset X check         PASS on the RTL and ``6_final.v``
 ====================  ==========================================================
 
+The same target was run again at commit ``b56b8e4`` on the rebuild of run Y on a new machine (the
+sign-off record's section on that rebuild), with the same results in every row above and the same
+ending, ``scan checks: FAIL on 6_final: check-cells``, on the utilization alone.
+
 Earlier runs
 ~~~~~~~~~~~~
 
