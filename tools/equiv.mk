@@ -33,7 +33,9 @@ EQUIV_REF = $(SYNTH_EXE) ref --top $(EQUIV_TOP) $(if $(MSHR_ENTRIES),-G MSHR_ENT
             $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib))
 
 EQUIV_SCAN_OUTPUT = scan_out
-EQUIV_STAGE      ?= $(call last_stage,$(FLOW_RESULTS))
+# The layout proof reads the newest stage of the flow's results, or of EQUIV_RESULTS, such as the ECO's
+EQUIV_RESULTS    ?= $(FLOW_RESULTS)
+EQUIV_STAGE      ?= $(call last_stage,$(EQUIV_RESULTS))
 
 .PHONY: equiv equiv-synth equiv-layout
 
@@ -90,13 +92,13 @@ equiv-synth: $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_STAGES_NETLIST)
 # A layout built from an older synthesis netlist cannot match the RTL, so that is reported at once.
 # The writer also makes two copies with clock sinks back on the RTL's group gates, the macros alone
 # and then every sink.
-EQUIV_LAYOUT_DB  = $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
+EQUIV_LAYOUT_DB  = $(EQUIV_RESULTS)/$(EQUIV_STAGE).odb
 EQUIV_CLOCK_DIR  = $(EQUIV_DIR)/layout_rtl_clocks
 EQUIV_MACRO_DIR  = $(EQUIV_DIR)/layout_macro_clocks
 EQUIV_SETTLE_TICKS = 2
 
 equiv-layout: $(EQUIV_DIR)/layout/in/ref.v $(EQUIV_STAGES_NETLIST)
-	@[ -n "$(EQUIV_STAGE)" ] || { echo "equiv: no layout database in $(FLOW_RESULTS)"; exit 1; }
+	@[ -n "$(EQUIV_STAGE)" ] || { echo "equiv: no layout database in $(EQUIV_RESULTS)"; exit 1; }
 	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_NETLIST) || { \
 	  echo "equiv: $(EQUIV_LAYOUT_DB) was built from another synthesis netlist than $(FLOW_NETLIST)"; exit 1; }
 	@echo "equiv: layout netlist from $(EQUIV_LAYOUT_DB)"
