@@ -168,6 +168,13 @@ folder (``build/equiv/layout_settled``, job file and both netlists, exit 0 in 24
 in the copy's layout netlist the cell ``_087700_`` was changed from ``AND2x2`` to ``OR2x2``; the same
 job on the copy ended ``NOT-EQUIVALENT`` with exit 1, on the output ``miss_sectors[0]``.
 
+The ECO's final netlist of run Y (``build/flow/results/asap7/tanglang_l1t/eco/6_final.odb``) was proved
+the same way at commit ``48ada63`` plus the results-folder setting, on the rebuild of run Y, with
+``make equiv EQUIV_RESULTS=build/flow/results/asap7/tanglang_l1t/eco`` (six minutes in all): the
+synthesis netlist exit 0 in 34 s; the copy with every one of its 22 macro clock pins and 18,421
+further clock sinks put back on the RTL's group gates exit 0 in 51 s against the RTL; and the ECO's
+netlist against that copy, settled, exit 0 in 23 s (``equiv: PASS in two steps``).
+
 Run O's placed database, the first with regrouped clocks, gave the same picture earlier with a
 budget of 480 s (exit 2 after 477 s, and 0 in 66 s for the copy with every sink put back). Neither
 layout netlist is proved, and ``make equiv`` fails on both. The copies differ from the

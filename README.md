@@ -49,7 +49,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Detailed-route violations | none | 0 | run Y |
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks |
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
-| Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv`; `runs/own_checks.rst` |
+| Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist and the ECO's final netlist each equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` (with `EQUIV_RESULTS` for the ECO's); `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
 | Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS (28 passed; the same six not applicable), second whole run; the first failed only on power at the core period | `runs/signoff_final.rst` |
 
