@@ -169,7 +169,7 @@ in the copy's layout netlist the cell ``_087700_`` was changed from ``AND2x2`` t
 job on the copy ended ``NOT-EQUIVALENT`` with exit 1, on the output ``miss_sectors[0]``.
 
 The ECO's final netlist of run Y (``build/flow/results/asap7/tanglang_l1t/eco/6_final.odb``) was proved
-the same way at commit ``48ada63`` plus the results-folder setting, on the rebuild of run Y, with
+the same way with the tools of commit ``10b311f``, on the rebuild of run Y, with
 ``make equiv EQUIV_RESULTS=build/flow/results/asap7/tanglang_l1t/eco`` (six minutes in all): the
 synthesis netlist exit 0 in 34 s; the copy with every one of its 22 macro clock pins and 18,421
 further clock sinks put back on the RTL's group gates exit 0 in 51 s against the RTL; and the ECO's
