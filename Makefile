@@ -49,16 +49,21 @@ flow-slack: place
 # Detailed routing at full size, for continuous integration
 route-check: route
 
-# The function checks, the flow and the synthesis netlist's proof go side by side, at most four
-# recipes at a time: the function checks take eight jobs and the flow eight threads, and the early
-# checks, the rules check and the proof only a few. The routed netlist's proof comes last.
-CI_PARALLEL ?= 4
-.PHONY: ci-parallel
+# The function checks go side by side with the flow, its checks and the synthesis netlist's proof.
+# The function checks are the longest step, so the rest runs at a lower CPU priority (nice 10), which
+# changes no result, with at most three of its recipes at a time. The routed netlist's proof comes
+# last.
+CI_NICE ?= 10
+.PHONY: ci-parallel ci-flow
 ci:
-	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target ci-parallel
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-parallel
 	$(MAKE) --no-print-directory equiv-layout
 
-ci-parallel: function flow-slack early floorplan-check route-check equiv-synth
+ci-parallel: function ci-flow
+
+ci-flow:
+	nice -n $(CI_NICE) $(MAKE) --no-print-directory -j 3 --output-sync=target flow-slack early floorplan-check \
+	  route-check equiv-synth
 
 # Whole sign-off of both modes
 # A whole run holds about 36 GB at its peak, so each goes at four jobs, and --record keeps the run's
