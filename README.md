@@ -18,6 +18,8 @@ read the configuration of commit ab56e3b, the shift run that of commit 33313c7, 
 power workload at the 2.5 ns shift period; layout, RTL, bench and constraints are the same in both.
 One open item stays in `signoff/pending` (`planned_cells`, the locked cell count), under which no
 check of either run fails.
+Rebuilt from a clean checkout (commit bf0c5cd) on another machine, the layout gives the same sign-off
+slack and electrical results in both variants (`runs/signoff_final.rst`, Rebuild on a new machine).
 
 ## Targets and results
 
