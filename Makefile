@@ -10,6 +10,8 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG  = signoff/tanglang_l1t.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT     = build/signoff
+# Time-outs of the sign-off configuration: whole, or ci for the test command (signoff/pace_*.toml)
+SIGNOFF_PACE   ?= whole
 
 .DEFAULT_GOAL := help
 .PHONY: help ci bench function flow-slack early floorplan-check route-check signoff signoff-func signoff-shift
@@ -27,12 +29,12 @@ bench:
 
 # Bench, mutants and coverage
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D pace=$(SIGNOFF_PACE) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-func
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-shift
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D pace=$(SIGNOFF_PACE) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-func
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -D pace=$(SIGNOFF_PACE) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-shift
 
 # Floorplan and scan rules on the placed design
 floorplan-check: place
@@ -56,7 +58,7 @@ route-check: route
 CI_NICE ?= 10
 .PHONY: ci-parallel ci-flow
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-parallel
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-parallel SIGNOFF_PACE=ci
 	$(MAKE) --no-print-directory equiv-layout
 
 ci-parallel: function ci-flow

@@ -3,15 +3,15 @@ include = [
   "signoff/constraints.toml",
   "signoff/power_$variant.toml",
   "flow/bumps.toml",
+  "signoff/pace_$pace.toml",
 ]
 name = "tanglang_l1t-$variant"
 design = "design.json"
 
-# The routed design's constraint audit takes over an hour, so every time-out is stretched
-patience = 8
-
 [vars]
 variant = "func"
+# Time-outs: "whole" for the whole runs on the routed layout, "ci" for the test command
+pace = "whole"
 
 [files]
 synth = "build/flow/synth/tanglang_l1t.v"
