@@ -42,6 +42,10 @@ Commit            How ``make ci`` runs its steps               Wall time   Resul
 ``77cd14f``       function checks, flow and synthesis proof    --          fail
                   side by side (at most four recipes)
 ``21d53d2``       the same, with the stock flow's make serial  37 min      pass
+``167e5bf``       the flow and its checks at nice 10           stopped     --
+                                                               at 39 min
+``b1fb6c7``       the same, with the test command's own        29 min      pass
+                  sign-off time-outs (``pace = ci``)
 ================  ===========================================  ==========  ======
 
 In both passing runs every step passed: design, bench, coverage and mutants (27 of 30 and 17 of
@@ -54,3 +58,17 @@ parallel job slots and started a floorplan step before the one whose file it nee
 runs with one job. In the passing parallel run the function checks took 31.5 min against 19.5 min
 alone, and the func early checks 17.4 min against 6.0, since the three share the machine's 15 cores
 with the flow, so the whole run stays 7 minutes over the aim of 30.
+
+The run at ``167e5bf`` was stopped by hand after 39 minutes. Its flow had routed in under five
+minutes, but the mutant check's proof of the survivors (one Yosys process of 37 GB) had not been
+ended by the machine's memory this time and was still running after 38 minutes; under the whole
+runs' stretch of eight its time-out is 120 minutes, which would have made the test command take over
+two hours. The earlier passing runs were short only because the machine's memory ended that proof
+early. The func early check also took 35 minutes there, against 6 alone, with the proof beside it.
+
+The test command therefore runs its sign-off checks with ``-D pace=ci``, which reads
+``signoff/pace_ci.toml`` (time-outs one and a half times the plain ones) in place of
+``signoff/pace_whole.toml`` (eight times, for the whole runs). An unfinished proof leaves its mutant
+a survivor either way. At ``b1fb6c7`` the proof stopped at its 22.5-minute time-out, the mutant check
+passed in 1,416 s with the same six survivors (27 of 30 and 17 of 20), the early checks took 901 s
+(func) and 359 s (shift), and the whole run passed in 28.7 minutes, within the aim of 30.
