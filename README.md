@@ -97,7 +97,8 @@ Open:
   overflow stop; the specification's rule of a route without overflow is not met. Detailed routing
   ends with no violation.
 - Utilization is 66.4% on the final layout, against 63% within 3 points in the own cell check: the
-  clock tree, hold repair and the ECO add two and a half points to the 63.9% of the placement.
+  clock tree, hold repair and the ECO add two and a half points to the 63.9% of the placement. With
+  the same cell area, 63% would take a core of about 70,900 um2, 5.4% more than the 67,250 um2 of now.
 - Insertion delay is 375.4 ps against the 380 ps limit, with 4.6 ps in hand; with the 5% derate it is
   394.2 ps.
 - The shift mode's hold margin is 0.05 ps, so any change to the layout needs the slack check again.
