@@ -16,8 +16,8 @@ Every bench run and model run named below passes. A bench run is named by
 its ``+test`` value, with the case task that works the row in parentheses
 where the run holds many cases. A model entry names the property, rule or
 planted-fault run of Protocol models (sections Rules checked in the model,
-Properties and Results) that covers the row. Sign-off runs that have no
-record yet are marked planned.
+Properties and Results) that covers the row. Sign-off runs are named by the
+section of their record.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -145,8 +145,9 @@ record yet are marked planned.
      - A power window with a hit offered and a fill arriving every cycle, held
        to 2.4%.
      - ``workload`` marks the window and fails if it lacks fills; sign-off
-       power and IR on that window, ``ir_drop_pct`` at most 2.4 in both
-       modes (planned)
+       power and IR on that window and on the shift workload, 2.34% at most
+       in func and 0.43% in shift against 2.4% (Whole sign-off of the final
+       layout)
    * - 14
      - minor
      - F1's MSHR read into the data macro address (about 980 ps at RVT) and
@@ -154,16 +155,18 @@ record yet are marked planned.
      - F1 registers the fields before the write. C is restructured and closed
        with LVT where needed, judged at placement.
      - placed timing at SS, met in runs L to N of Runs, on the 92-entry
-       RTL; sign-off timing of the frozen RTL (planned)
+       RTL; sign-off slack of the frozen RTL's final layout, +9.9 ps setup
+       in func at SS (Whole sign-off of the final layout)
    * - 15
      - minor
      - Output budgets looked unmeetable with 380 ps of insertion.
      - None needed. Budgets count from the mean clock arrival at the port
        registers, so insertion cancels, and those registers are held within
        about 40 ps of the mean.
-     - sign-off timing and ``clocks`` check (planned); the ``sdc`` check
-       passed in the early sign-off run, which judges no clock latency
-       (Early sign-off on the placed design)
+     - sign-off slack and ``clocks`` checks of both whole runs, with port
+       registers at most 30.2 ps from the mean arrival against 41.7 ps
+       (Whole sign-off of the final layout); the ``sdc`` check also passed
+       in the early sign-off run (Early sign-off on the placed design)
    * - 16
      - minor
      - The platform's 256x128 model ORs each write into the old word, so a
@@ -337,4 +340,6 @@ record yet are marked planned.
        core is about 79 um from the nearest bump of one rail, not 50 um.
      - The specification gives the 79 um corner figure and asks for the IR
        map to be read at the corners.
-     - sign-off IR map at the corners (planned)
+     - sign-off IR map of the func workload read at the corners: 1.32% at
+       most within 30 um of one, against 2.34% at the peak (Whole sign-off
+       of the final layout, IR map at the corners)
