@@ -225,31 +225,46 @@
     set_mshr_limit(mshr_entries);
   endtask
 
-  // Back-to-back misses to one line with fills colliding in front of them
-  task case_merge_across_replay(line_t hot [$]);
+  // Back-to-back misses to one line, with a replay stall swept from the edge before the allocation to three
+  // edges after it. The misses leave their D slots to the drain, so a list drains in the half of a pending
+  // entry, and that entry's fills replay the drained reads while the misses are in C.
+  task case_merge_across_replay();
+    line_t drained;
     line_t pending_line;
     line_t line;
-    line_t half_hot [$];
-    longint fill_edge;
-    longint start;
+    longint base;
+    longint replays;
+    longint replays_after;
     note("directed: back-to-back misses to one line across a replay stall");
-    foreach (hot[i]) if (hot[i][0] == 1'b0) half_hot.push_back(hot[i]);
-    set_l2(80, 1);
-    for (int d = -8; d <= 4; d++) begin
+    read_counter(EVENT_REPLAY, replays);
+    set_l2(20, 1);
+    for (int d = -1; d <= 3; d++) begin
+      drained = make_line(28'h00A0 + d + 8, 88);
       pending_line = make_line(28'h00A0 + d + 8, 90);
       line = make_line(28'h00B0 + d + 8, 92);
+      l2.hold = 1'b1;
+      for (int i = 0; i < 20; i++) send_load(drained, 4'b1111, "drains in half 0");
       send_load(pending_line, 4'b1111, "fills in half 0");
+      wait_misses(drained, 1);
       wait_misses(pending_line, 1);
-      fill_edge = line_last_miss_cycle[pending_line] + 80;
-      start = fill_edge + d - 6;
-      wait_cycle(start - 1);
-      for (int i = 0; i < 6; i++) send(pool_load(half_hot, 4'b1111, "hit before"));
-      send_load(line, 4'b1111, "first miss");
-      send_load(line, 4'b1111, "second miss");
-      for (int i = 0; i < 6; i++) send(pool_load(half_hot, 4'b1111, "hit after"));
+
+      // Complete the list early, so that it drains across the misses. The first miss allocates at base + 2, the
+      // first fill of the pending entry waits behind a drained read, and the second makes that read replay at
+      // base + 2 + d.
+      base = cycle + 20;
+      release_sectors(line_last_miss_id[drained], 4'b1111, base - 16, 1);
+      release_sectors(line_last_miss_id[pending_line], 4'b0011, base + d - 1, 1);
+      send_timed(base, make_load(line, 4'b1111, "first miss"));
+      send_timed(base + 1, make_load(line, 4'b1111, "second miss"));
+      wait_sent(100);
+      cycles(24);
+      l2.hold = 1'b0;
       wait_quiet(5000, "misses across a replay");
-      expect_misses(line, 1, $sformatf("two misses to one line, fills at %0d", d));
+      expect_misses(line, 1, $sformatf("two misses to one line, stall %0d cycles from the allocation", d));
     end
+    read_counter(EVENT_REPLAY, replays_after);
+    note($sformatf("directed: %0d replays in the 5 rounds around an allocation", replays_after - replays));
+    if (replays_after - replays < 5) fail("misses across a replay: a round had no replay stall");
     set_l2(100, 4);
   endtask
 
@@ -754,7 +769,7 @@
     case_back_to_back_fills();
     case_merge_meets_fill();
     case_reused_entry();
-    case_merge_across_replay(hot);
+    case_merge_across_replay();
     case_drain_under_hits(hot);
     case_dropped_entry_then_hits(hot);
     case_fill_burst_under_hits(hot);

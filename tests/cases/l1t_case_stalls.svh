@@ -153,6 +153,75 @@
     set_l2(100, 4);
   endtask
 
+  // Two one-sector victim misses at consecutive edges leave two tag writes pending under a hit every cycle.
+  // Their fills come up to three cycles apart, in either order, and an invalidate of another line passes
+  // C near the second completion, so both first waiters can be served without a stall. Each entry must free
+  // once its fill and its load are done, while the hits go on, and a later load of another sector of either
+  // line must send its miss rather than wait for the hits to stop.
+  task stall_free_under_hits(line_t hot [$]);
+    line_t lines [2];
+    bit [31:0] status;
+    bit hits_done;
+    longint base;
+    longint later;
+    int round;
+    string where;
+    note("stalls: entries completed under hits before their tags are written");
+    set_l2(20, 1);
+    round = 0;
+    for (int order = 0; order < 2; order++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int offset = -3; offset <= 5; offset++) begin
+          for (int i = 0; i < 2; i++) lines[i] = make_line(28'h4A00 + round / 32, 32 + 2 * (round % 32) + i);
+          round++;
+          where = $sformatf("fills %0d cycles apart in order %0d, invalidate at %0d", gap, order, offset);
+          l2.hold = 1'b1;
+          hits_done = 1'b0;
+          base = cycle + 12;
+          send_timed(base, make_load(lines[0], 4'b0001, "victim under hits"));
+          send_timed(base + 1, make_load(lines[1], 4'b0001, "victim under hits"));
+          send_timed(base + 18 + offset, make_invalidate(make_line(28'h4AFF, 127)));
+          fork
+            while (!hits_done) begin
+              while (request_queue.size() < 2) send(pool_load(hot, 4'b1111, "hit beside victim misses"));
+              @(negedge pins.clk);
+            end
+            begin
+              wait_misses(lines[0], 1, 100);
+              wait_misses(lines[1], 1, 100);
+              release_sectors(line_last_miss_id[lines[order]], 4'b0001, base + 14, 1);
+              release_sectors(line_last_miss_id[lines[1 - order]], 4'b0001, base + 14 + gap, 1);
+
+              // Read the count well after both responses
+              wait_cycle(base + 60);
+              reg_read(REG_STATUS, status);
+              if (status[15:8] != 8'd0) begin
+                fail($sformatf("%s: MSHR_IN_USE reads %0d under hits after every fill and response", where,
+                               status[15:8]));
+              end
+
+              // Load the other sectors and keep the hits going
+              later = cycle + 2;
+              send_timed(later, make_load(lines[0], 4'b0010, "other sector under hits"));
+              send_timed(later + 1, make_load(lines[1], 4'b0010, "other sector under hits"));
+              wait_cycle(later + 100);
+              foreach (lines[i]) begin
+                if (misses_of(lines[i]) != 2) begin
+                  fail($sformatf("%s: line %09h has %0d misses 100 cycles after a load of another sector, expected 2",
+                                 where, lines[i], misses_of(lines[i])));
+                end
+              end
+              hits_done = 1'b1;
+            end
+          join
+          l2.hold = 1'b0;
+          wait_quiet(2000, "entries freed under hits");
+        end
+      end
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_stalls();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -170,6 +239,7 @@
     case_drain_under_hits(hot);
     case_starved_drain(hot);
     stall_drain_withheld(hot);
+    stall_free_under_hits(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
   endtask
