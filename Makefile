@@ -14,11 +14,12 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_PACE   ?= whole
 
 .DEFAULT_GOAL := help
-.PHONY: help ci bench function flow-slack early floorplan-check route-check signoff signoff-func signoff-shift
+.PHONY: help ci bench function faults flow-slack early floorplan-check route-check signoff signoff-func signoff-shift
 
 help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make bench       the testbench on the RTL, through sign-off's bench check"
+	@echo "make faults      the planted faults of the design review, each caught by the bench"
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make signoff     the whole level from a clean build, both modes, and the own checks"
 	@echo "make model       the protocol models (not part of CI)"
@@ -30,6 +31,10 @@ bench:
 # Bench, mutants and coverage
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D pace=$(SIGNOFF_PACE) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# Planted faults of the design review findings, each of which a named bench run must catch
+faults:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only faults -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/faults
 
 # Constraints and taps on the placed design
 early: place

@@ -66,7 +66,9 @@ section of their record.
      - Tag writes use cycles with no lookup, made by holding ``req_ready`` low
        when needed. The sustained workload uses full-line loads and the 0.75
        cap is stated.
-     - ``workload``, ``sustained_rpc``; ``narrow`` reports ``narrow_rpc``
+     - ``workload``, ``sustained_rpc``; ``narrow`` reports ``narrow_rpc``;
+       ``stalls`` (``stall_free_under_hits``, entries completed under hits
+       before their tags are written)
    * - 5
      - serious
      - A single line buffer served every completion. A second completion during
@@ -214,8 +216,9 @@ section of their record.
        vector was registered until C advances, and every fill, free and lock
        update during a stall is applied to the state held for C.
      - pipeline model, rule d and its run ``without_d``; ``directed``
-       (``case_merge_across_replay``, two misses to one line swept across a
-       replay stall, and ``case_fill_during_replay``)
+       (``case_merge_across_replay``, two misses to one line with a drained
+       read's replay stall swept from one edge before to three after the
+       allocation, and ``case_fill_during_replay``)
    * - 21
      - serious
      - A steady stream of hits took every D slot, so every waiter after the
@@ -343,3 +346,181 @@ section of their record.
      - sign-off IR map of the func workload read at the corners: 1.32% at
        most within 30 um of one, against 2.34% at the peak (Whole sign-off
        of the final layout, IR map at the corners)
+
+Planted faults
+--------------
+
+Each finding that the RTL or the macro model fixes has a planted fault in
+``tests/faults``: a patch that brings the failing case back by undoing or
+breaking the fix, and nothing else. The ``faults`` check of the sign-off
+command applies each patch to a copy of the project and requires the named
+bench run to fail, so the table shows that the covering tests catch the
+finding and do not merely pass on the fixed RTL. Run it with ``make faults``.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 4 30 12 54
+
+   * - #
+     - Fault
+     - Failing run
+     - First error reported
+   * - 1
+     - ``set_state_captured_before_update``
+     - ``directed``
+     - a miss requests a sector that only certain hits want
+   * - 1
+     - ``match_keeps_freed_entry``
+     - ``directed``
+     - ``case_fill_before_invalidate`` does not finish in 5,000 cycles
+   * - 2
+     - ``resident_miss_takes_victim``
+     - ``directed``
+     - a resident line misses with sectors 0001 and 0011
+   * - 3
+     - ``pending_row_copy_not_updated``
+     - ``directed``
+     - a miss requests a sector that only certain hits want
+   * - 4
+     - ``tag_write_never_withheld``
+     - ``workload``
+     - assertion ``pending_overflow``
+   * - 4
+     - ``tag_unwritten_entry_never_withheld``
+     - ``stalls``
+     - MSHR_IN_USE reads 1 under hits after every fill and response
+   * - 6
+     - ``first_waiter_never_withheld``
+     - ``stalls``
+     - a starved drained response comes 18 cycles after the one before,
+       bound 17
+   * - 7
+     - ``waiter_slot_in_drain_bank``
+     - ``directed``
+     - assertion ``one_access`` of waiter bank 0
+   * - 8
+     - ``merge_ignores_fill_in_f2``
+     - ``directed``
+     - an entry requests a sector again that it still waits for
+   * - 9
+     - ``way_unlocked_at_tag_write``
+     - ``directed``
+     - a miss requests a sector that only certain hits want
+   * - 10
+     - ``retry_holds_c``
+     - ``stalls``
+     - a hit at MSHR limit 48 takes 295 cycles, bound 7
+   * - 11
+     - ``buffered_fill_not_forwarded``
+     - ``random``
+     - a response's data matches no fill of its line
+   * - 12
+     - ``skid_full_still_ready``
+     - ``workload``
+     - a response comes with no load in flight
+   * - 16
+     - ``data_macro_write_ors_old_word``
+     - ``random``
+     - a response's data matches no fill of its line
+   * - 17
+     - ``held_tag_row_misses_write``
+     - ``directed``
+     - a miss requests a sector that only certain hits want
+   * - 18
+     - ``stale_f1_dropped_and_received``
+     - ``directed``
+     - no response for 30,000 cycles with 32 loads in flight
+   * - 19
+     - ``new_entry_matches_old_line``
+     - ``directed``
+     - assertion ``one_entry_per_line``
+   * - 20
+     - ``allocation_bypass_lost_in_stall``
+     - ``directed``
+     - assertion ``one_entry_per_line`` in ``case_merge_across_replay``
+   * - 21
+     - ``starved_drain_never_withheld``
+     - ``stalls``
+     - a drained response comes 397 cycles after the one before, bound 17
+   * - 22
+     - ``first_waiter_deadline_ignored``
+     - ``directed``
+     - a first waiter comes 7 cycles after its completing fill, bound 6
+   * - 23
+     - ``tag_match_ignores_lock_and_valid``
+     - ``directed``
+     - a response's data matches no fill of its line
+   * - 24
+     - ``retry_room_one_too_many``
+     - ``stalls``
+     - assertion ``retry_overflow``
+   * - 25
+     - ``tag_withhold_misses_new_write``
+     - ``directed``
+     - assertion ``pending_overflow``
+   * - 26
+     - ``starved_drain_withheld_once``
+     - ``stalls``
+     - a starved drained response comes 138 cycles after the one before,
+       bound 17
+   * - 27
+     - ``fill_accepted_before_miss_sent``
+     - ``directed``
+     - a response's data matches no fill of its line
+   * - 28
+     - ``dropped_fill_retries_load``
+     - ``directed``
+     - a certain hit beside a duplicate fill takes 23 cycles, bound 7
+   * - 29
+     - ``replayed_waiter_read_early``
+     - ``random``
+     - a response's data matches no fill of its line
+   * - 30
+     - ``output_valids_reset_synchronously``
+     - ``reset_core``
+     - ``req_ready`` is high while the core is in reset
+
+Some faults are caught elsewhere than the covering test named in the review
+table, and two rows hold a part of their fix that no run sees alone:
+
+* Row 4 has two faults. The first takes out every withheld cycle for tag
+  writes, and the tag-write queue overflows. The second takes out only the
+  withheld cycle for an entry whose tag is unwritten and which has no waiter
+  left to drain. It first passed every run, because no run completed an entry
+  before its tag write under a stream of hits. ``stall_free_under_hits`` in
+  ``stalls`` now does so. Two one-sector misses at consecutive edges leave two
+  tag writes pending, their fills come one to three cycles apart in either
+  order, and an invalidate passes C near the second completion, so neither
+  first waiter needs a stall. Without that withheld cycle the second entry
+  never frees while the hits go on, so MSHR_IN_USE reads 1 and a load of
+  another sector of its line sends no miss.
+* Row 6 passes ``workload``, whose hit latency maximum falls from 6 to 5 while
+  the fill latency maximum stays at 6, because the deadline of row 22 then gives
+  the first waiter its D slot. ``stalls`` catches it through the bound on
+  starved drained responses.
+* Row 9 is covered by the message model alone in the review table; the
+  directed run and an assertion ``lock_and_free`` of ``random`` catch it too.
+* Row 1, the match half, and row 18 stop the directed run by a hang before
+  their own cases run. A scratch run with only the dropped-flag half of row 18
+  broken failed in ``case_fill_before_invalidate`` and in ``random``.
+* Row 20 was first caught only by the random traffic of ``reset_both``.
+  ``case_merge_across_replay`` then made its stalls from hit reads, which
+  cannot replay while the first miss is in D, so C never stalled at the edge
+  at which the second miss first decides, and its sweep skipped the two edges
+  after the allocation. The case now makes the stall from a drained response's
+  read that a fill displaces, at every edge from one before to three after the
+  allocation, and checks through the replay counter that the stalls happen.
+* Row 23 is caught by ``directed``. ``reset_core`` passes with it, since a stale
+  tag that matches after a core reset holds no valid sector and the load still
+  misses.
+* Row 25 fails its assertion during the warm-up of every run, before the case
+  of victim misses at every edge is reached.
+* Row 26 with only the counter let past 8 is not caught, and the longest gap
+  between drained responses stays at 15 cycles as in the fixed RTL. While the
+  slot made for a starved response is still followed to D, a first waiter that
+  takes it makes its own withheld cycle. The planted fault breaks both parts.
+* Row 29 with only the bank exclusion at the replay edge removed passes every
+  run, because a replay edge is always a stall edge at which C queues no waiter
+  write. The planted fault also reads and frees the waiter at the displaced
+  read, and ``random`` catches the stale payload that follows, not the
+  ``one_access`` assertion.

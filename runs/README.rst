@@ -44,3 +44,6 @@ Run Y is the final database (``build/flow/results/asap7/tanglang_l1t/eco/6_final
 the frozen RTL with its 82 MSHR entries. ``floorplan_check.rst`` records the floorplan rules check,
 including the deliberate failure on a turned macro, and ``own_checks.rst`` the own checks on the
 final layout.
+
+``signoff_final.rst`` records the whole sign-off runs of run Y in both modes, ``mutants.rst`` the
+mutant runs and ``faults.rst`` the planted faults of the design review findings.

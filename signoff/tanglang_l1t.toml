@@ -4,6 +4,7 @@ include = [
   "signoff/power_$variant.toml",
   "flow/bumps.toml",
   "signoff/pace_$pace.toml",
+  "signoff/faults.toml",
 ]
 name = "tanglang_l1t-$variant"
 design = "design.json"

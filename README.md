@@ -17,7 +17,9 @@ variants on run Y's final layout each end in SIGNOFF PASS (`runs/signoff_final.r
 read the configuration of commit ab56e3b, the shift run that of commit 33313c7, which runs the shift
 power workload at the 2.5 ns shift period; layout, RTL, bench and constraints are the same in both.
 One open item stays in `signoff/pending` (`planned_cells`, the locked cell count), under which no
-check of either run fails.
+check of either run fails. The planted faults of the design review were listed after those runs, which
+therefore report the faults check as not applicable; it passes on its own (`runs/faults.rst`), and the
+bench cases added for it pass the bench, coverage and mutant checks with the whole runs' figures.
 Rebuilt from a clean checkout (commit bf0c5cd) on another machine, the layout gives the same sign-off
 slack and electrical results in both variants (`runs/signoff_final.rst`, Rebuild on a new machine).
 
@@ -28,13 +30,14 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 
 | Target | Limit | Measured | Run and record |
 |---|---|---|---|
-| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | whole func sign-off run, bench check |
+| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | whole func sign-off run, bench check; equal on the bench of b911a8d (`runs/faults.rst`) |
 | Hit latency, port to port (`hit_latency_max`) | at most 7 cycles | 6 | same |
 | Fill to first waiter (`fill_latency_max`) | at most 6 cycles | 6 | same |
 | Testbench runs on the RTL | all pass | 10 of 10 runs pass (BENCH PASS), 14 of 14 items | same |
 | Line and branch coverage | at least 90% | 99.75% of lines (798 of 800), 99.75% of branches (406 of 407) | same |
 | Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | same; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
+| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | sign-off faults check at commit b911a8d (`make faults`); `runs/faults.rst` |
 | Protocol models | no error, every planted fault caught | both models complete their whole state space with no error (messages 1,561,816 states, saturated pipeline 4,992,626); each of the six runs with a planted fault stops on its error | `make model`; the protocol models document, Results |
 | Cells, synthesis | nearest 85,000 | 85,421 at 82 entries (91,646 at 128 in the first synthesis) | `runs/synthesis_size.rst` |
 | Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
@@ -73,6 +76,9 @@ Closed:
   (`doc/`). RTL freeze is declared in the specification at commit 012ed1f with the measured areas.
 - Full-size RTL with the testbench passing, coverage above 90%, mutants above both bars and the
   workload targets met; both Murphi models pass (`make model`, outside CI).
+- Every design review finding that the RTL or the macro model fixes has a planted fault, and the bench
+  catches all 28 in the run that covers the finding (`runs/faults.rst`). Two of them first passed every
+  run, and two cases were added to the bench for them.
 - Constraints for both modes; synthesis counted and `MSHR_ENTRIES` set to 82.
 - Floorplan, macros, pins, power grid and bumps, scan swap, regrouping and stitching, the clock trees of
   both modes from the project's own trunk, routing on M1 to M7, GDS, and a scripted ECO stage that
@@ -117,6 +123,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; synthesis and placement at full size with the placed setup gate against `signoff/pending`; sign-off's early checks in both modes on the placed design; the floorplan and scan rules check; clock trees and detailed routing at full size; and the equivalence proofs of the synthesis and the routed netlists |
 | `make bench` | the testbench on the RTL through sign-off's bench check |
+| `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, and its bench run must fail |
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
 | `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off run in both modes, the hand-off views and the own checks; it ends in failure while the own cell check misses utilization |
 | `make scan-checks` | the own checks on the last layout stage |
