@@ -62,7 +62,7 @@ Second run
 ----------
 
 With five more faults for rows 4, 6, 9, 11 and 12 and the fault above, 28 in all, at the bench of
-``b911a8d`` (``--only faults -j 5``, beside the function checks)::
+``b911a8d`` and the fault list of ``f4f885b`` (``--only faults -j 5``, beside the function checks)::
 
   PASS  faults       28 of 28 items passed, 802 s
 

@@ -37,7 +37,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Line and branch coverage | at least 90% | 99.75% of lines (798 of 800), 99.75% of branches (406 of 407) | same |
 | Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | same; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
-| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | sign-off faults check at commit b911a8d (`make faults`); `runs/faults.rst` |
+| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | sign-off faults check at commit f4f885b (`make faults`); `runs/faults.rst` |
 | Protocol models | no error, every planted fault caught | both models complete their whole state space with no error (messages 1,561,816 states, saturated pipeline 4,992,626); each of the six runs with a planted fault stops on its error | `make model`; the protocol models document, Results |
 | Cells, synthesis | nearest 85,000 | 85,421 at 82 entries (91,646 at 128 in the first synthesis) | `runs/synthesis_size.rst` |
 | Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
