@@ -123,7 +123,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; synthesis and placement at full size with the placed setup gate against `signoff/pending`; sign-off's early checks in both modes on the placed design; the floorplan and scan rules check; clock trees and detailed routing at full size; and the equivalence proofs of the synthesis and the routed netlists |
 | `make bench` | the testbench on the RTL through sign-off's bench check |
-| `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, and its bench run must fail |
+| `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, where its bench run must fail (outside CI, about 15 minutes) |
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
 | `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off run in both modes, the hand-off views and the own checks; it ends in failure while the own cell check misses utilization |
 | `make scan-checks` | the own checks on the last layout stage |
