@@ -68,7 +68,8 @@ With five more faults for rows 4, 6, 9, 11 and 12 and the fault above, 28 in all
 
 The function checks on the same bench (``--only lock,design,bench,coverage,mutants -D pace=ci``)
 gave the figures of the whole runs: 14 of 14 bench items, 99.75% of lines and of branches, and the
-same six mutant survivors (27 of 30 and 17 of 20 caught). The whole sign-off runs of the final
+same six mutant survivors (27 of 30 and 17 of 20 caught). The gate-level check on the synthesis
+and the final netlists (``--only gatesim -j 8``) passed 20 of 20 items with the new bench in 417 s. The whole sign-off runs of the final
 layout were made before the faults were listed, so they report the faults check as not applicable.
 
 Not covered
