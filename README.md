@@ -84,13 +84,17 @@ Closed:
   both modes from the project's own trunk, routing on M1 to M7, GDS, and a scripted ECO stage that
   repairs func and shift timing and buffers the ports.
 - Sign-off timing: slack passes in both modes at all three corners, and the electrical check passes.
-- Power and static IR drop of both modes' workloads, each at its mode's period.
+- Power and static IR drop of both modes' workloads, each at its mode's period, and the func IR map
+  read at the core's corners (1.32% at most, against 2.34% at the peak).
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 - The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commit b1fb6c7).
 
 Open:
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
   catches these six, and `runs/mutants.rst` says why no port rule of the specification sees them.
+- Parts of two review fixes are seen by no run alone (the starvation counter of row 26 and the bank
+  exclusion at a replay edge of row 29): taken out alone, they change nothing at the ports, since another
+  part of the same fix covers the case. Their planted faults break the whole fix (`runs/faults.rst`).
 - The rtl check proves all but three of its compare points; the top bit of three tag-array pending
   registers rests on random runs without a difference.
 - In both whole runs the mutant check could not try its six survivors for equivalence or for
