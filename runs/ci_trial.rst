@@ -46,6 +46,8 @@ Commit            How ``make ci`` runs its steps               Wall time   Resul
                                                                at 39 min
 ``b1fb6c7``       the same, with the test command's own        29 min      pass
                   sign-off time-outs (``pace = ci``)
+``08631b1``       the same, with the two new bench cases       29 min      pass
+                  and the fault list in the configuration
 ================  ===========================================  ==========  ======
 
 In both passing runs every step passed: design, bench, coverage and mutants (27 of 30 and 17 of
@@ -72,3 +74,9 @@ The test command therefore runs its sign-off checks with ``-D pace=ci``, which r
 a survivor either way. At ``b1fb6c7`` the proof stopped at its 22.5-minute time-out, the mutant check
 passed in 1,416 s with the same six survivors (27 of 30 and 17 of 20), the early checks took 901 s
 (func) and 359 s (shift), and the whole run passed in 28.7 minutes, within the aim of 30.
+
+At ``08631b1`` the bench carries the two cases added for the planted faults and the configuration
+includes the fault list, which the test command does not run. The run passed in 29.3 minutes on the
+same machine, in a fresh clone with an empty home folder: the mutant check took 1,433 s with the same
+six survivors, the early checks 465 s (func) and 643 s (shift), and the routed netlist was again
+proved in two steps after the direct proof ran out of its 240 s.

@@ -87,7 +87,8 @@ Closed:
 - Power and static IR drop of both modes' workloads, each at its mode's period, and the func IR map
   read at the core's corners (1.32% at most, against 2.34% at the peak).
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
-- The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commit b1fb6c7).
+- The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commits b1fb6c7
+  and 08631b1).
 
 Open:
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
