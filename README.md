@@ -17,9 +17,11 @@ variants on run Y's final layout each end in SIGNOFF PASS (`runs/signoff_final.r
 read the configuration of commit ab56e3b, the shift run that of commit 33313c7, which runs the shift
 power workload at the 2.5 ns shift period; layout, RTL, bench and constraints are the same in both.
 One open item stays in `signoff/pending` (`planned_cells`, the locked cell count), under which no
-check of either run fails. The planted faults of the design review were listed after those runs, which
-therefore report the faults check as not applicable; it passes on its own (`runs/faults.rst`), and the
-bench cases added for it pass the bench, coverage and mutant checks with the whole runs' figures.
+check of either run fails. A second whole func run at commit 8c91321, with the planted faults of the
+design review and the bench cases added for them, also ends in SIGNOFF PASS with the same figures and
+the faults check passing 28 of 28 (`runs/signoff_final.rst`, Whole func run with the planted faults).
+The shift variant's whole run predates the fault list and was not repeated; its layout, RTL and
+constraints are the same, and the new bench cases pass the bench, gate-level, coverage and mutant checks.
 Rebuilt from a clean checkout (commit bf0c5cd) on another machine, the layout gives the same sign-off
 slack and electrical results in both variants (`runs/signoff_final.rst`, Rebuild on a new machine).
 
@@ -55,7 +57,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks |
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist and the ECO's final netlist each equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` (with `EQUIV_RESULTS` for the ECO's); `runs/own_checks.rst` |
-| Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) | `runs/signoff_final.rst` |
+| Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (29 passed with the faults check at commit 8c91321; frozen, antenna, rebuilt, levels and record not applicable) | `runs/signoff_final.rst` |
 | Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS (28 passed; the same six not applicable), second whole run; the first failed only on power at the core period | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
