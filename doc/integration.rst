@@ -170,7 +170,11 @@ they agree with one another.
        bumps, and obstructions on M1 to M7 and over the macros
    * - Liberty
      - one timing model for each corner (SS, TT, FF) and each mode (func,
-       shift)
+       shift), ``tanglang_l1t_MODE_CORNER.lib`` with the corners named slow,
+       typ and fast; each is written with only its corner's libraries
+       loaded, from its mode's constraints without the port driving cell, so
+       the level above adds its own driver. The models leave out path
+       exceptions given with ``-through`` or ``-to``.
    * - Netlist
      - the final routed netlist with scan stitched, in Verilog
    * - SPEF

@@ -8,7 +8,8 @@ export DESIGN_NICKNAME = tanglang_l1t
 export PLATFORM        = asap7
 export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
 
-# Libraries: three thresholds, slow and fast corners, the macros' typical view in both
+# Libraries: three thresholds; slow and fast corners for the flow, and typical for the views; the
+# macros' typical view in each
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
@@ -17,6 +18,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells the layout may not use
 # The platform sets this list plainly, so it is overridden here. DFFHQx4 has no scan twin, and the

@@ -135,29 +135,38 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views of the ECO's layout: GDS, abstract, a timing model for each corner, netlist, SPEF and
-# both modes' SDC
-# Each timing model is written in a session of its own, from the functional constraints without
-# set_driving_cell.
-VIEWS_DIR   ?= $(FLOW_WORK)/views
-VIEWS_SDC    = $(VIEWS_DIR)/func_views.sdc
-VIEW_FILES   = $(addprefix $(VIEWS_DIR)/,tanglang_l1t.gds tanglang_l1t.lef tanglang_l1t_slow.lib \
-               tanglang_l1t_fast.lib tanglang_l1t.v tanglang_l1t.spef func.sdc shift.sdc)
+# Hand-off views of the ECO's layout: GDS, abstract, a timing model for each mode and corner, netlist,
+# SPEF and both modes' SDC
+# Each timing model is written in a session of its own, with one corner's libraries loaded, from its
+# mode's constraints without set_driving_cell. The corners slow, typ and fast are the sign-off's SS,
+# TT and FF.
+VIEWS_DIR     ?= $(FLOW_WORK)/views
+VIEW_MODES     = func shift
+VIEW_CORNERS   = slow typ fast
+VIEW_LIBS      = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/tanglang_l1t_$(m)_$(c).lib))
+VIEW_FILES     = $(addprefix $(VIEWS_DIR)/,tanglang_l1t.gds tanglang_l1t.lef tanglang_l1t.v tanglang_l1t.spef \
+                 func.sdc shift.sdc) $(VIEW_LIBS)
 .PHONY: views
 views: $(VIEW_FILES)
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
 
-$(VIEWS_SDC): constraints/func.sdc
+$(VIEWS_DIR)/%_views.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
-	sed -e '/^set_driving_cell/d' constraints/func.sdc > $@
+	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/tanglang_l1t_%.lib: $(ECO_RESULTS)/6_final.gds $(VIEWS_SDC) flow/views.tcl
-	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$* VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_SDC=$(VIEWS_SDC) RUN_LOG_NAME_STEM=views_$*
+# The stem is MODE_CORNER
+view_mode   = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+.SECONDEXPANSION:
+$(VIEWS_DIR)/tanglang_l1t_%.lib: $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/$$(word 1,$$(subst _, ,$$*))_views.sdc \
+                                 flow/views.tcl
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$(view_corner) \
+	  VIEW_MODE=$(view_mode) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/$(view_mode)_views.sdc \
+	  RUN_LOG_NAME_STEM=views_$*
 
-$(VIEWS_DIR)/tanglang_l1t.lef: $(VIEWS_DIR)/tanglang_l1t_slow.lib
+$(VIEWS_DIR)/tanglang_l1t.lef: $(VIEWS_DIR)/tanglang_l1t_func_slow.lib
 
 $(VIEWS_DIR)/tanglang_l1t.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)

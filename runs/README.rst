@@ -46,4 +46,5 @@ including the deliberate failure on a turned macro, and ``own_checks.rst`` the o
 final layout.
 
 ``signoff_final.rst`` records the whole sign-off runs of run Y in both modes, ``mutants.rst`` the
-mutant runs and ``faults.rst`` the planted faults of the design review findings.
+mutant runs, ``faults.rst`` the planted faults of the design review findings and ``views.rst`` the
+hand-off views of run Y.

@@ -134,7 +134,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
 | `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off run in both modes, the hand-off views and the own checks; it ends in failure while the own cell check misses utilization |
 | `make scan-checks` | the own checks on the last layout stage |
-| `make views` | the hand-off views: GDS, abstract, Liberty for each corner, netlist, SPEF and both modes' SDC |
+| `make views` | the hand-off views: GDS, abstract, Liberty for each mode and corner (six, each written in a session of its own), netlist, SPEF and both modes' SDC (`runs/views.rst`) |
 | `make model` | the protocol models (outside CI) |
 
 `build/` holds every output and is never committed. The test command runs its function checks beside the
