@@ -2,9 +2,9 @@ Hand-off views
 ==============
 
 ``make views``, with the views targets of the commit that adds this record, wrote the hand-off views
-of run Y's final layout (``build/flow/views/``) in 44 s: the GDS, the abstract LEF, the routed netlist, its SPEF, both
-modes' SDC, and six timing models, one for each mode (func, shift) and corner (slow, typ and fast,
-the sign-off's SS, TT and FF).
+of run Y's final layout (``build/flow/views/``) in 44 s: the GDS, the abstract LEF, the routed
+netlist, its SPEF, both modes' SDC, and six timing models, one for each mode (func, shift) and
+corner (slow, typ and fast, the sign-off's SS, TT and FF).
 
 Each timing model is written in a session of its own with only its corner's libraries loaded, since
 a session with several corners gives the fast model the slow clock-to-output delays and so hides hold
