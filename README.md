@@ -12,16 +12,14 @@ The picture is the final layout of run Y after its ECO (`make picture-routed`, s
 the data row of sixteen macros in mirrored column pairs along the north edge, the tag and waiter
 macros in the middle band, logic around them, and the clock and reset pins on the east edge.
 
-**Status: both variants are signed off.** The whole sign-off runs of the func and the shift
-variants on run Y's final layout each end in SIGNOFF PASS (`runs/signoff_final.rst`). The func run
-read the configuration of commit ab56e3b, the shift run that of commit 33313c7, which runs the shift
-power workload at the 2.5 ns shift period; layout, RTL, bench and constraints are the same in both.
-One open item stays in `signoff/pending` (`planned_cells`, the locked cell count), under which no
-check of either run fails. A second whole func run at commit 8c91321, with the planted faults of the
-design review and the bench cases added for them, also ends in SIGNOFF PASS with the same figures and
-the faults check passing 28 of 28 (`runs/signoff_final.rst`, Whole func run with the planted faults).
-The shift variant's whole run predates the fault list and was not repeated; its layout, RTL and
-constraints are the same, and the new bench cases pass the bench, gate-level, coverage and mutant checks.
+**Status: both variants are signed off.** The latest whole sign-off runs of the func and the shift
+variants on run Y's final layout each end in SIGNOFF PASS with 29 checks passed, the planted faults
+of the design review included (`runs/signoff_final.rst`, Whole func run with the planted faults, and
+Whole shift run with the planted faults). The func run read the configuration of commit 8c91321 and
+the shift run that of commit 3b79e24; layout, RTL, bench, constraints and fault list are the same in
+both, and the shift variant runs its power workload at the 2.5 ns shift period. Their figures equal
+those of the first whole runs (commits ab56e3b and 33313c7). One open item stays in
+`signoff/pending` (`planned_cells`, the locked cell count), under which no check of either run fails.
 Rebuilt from a clean checkout (commit bf0c5cd) on another machine, the layout gives the same sign-off
 slack and electrical results in both variants (`runs/signoff_final.rst`, Rebuild on a new machine).
 
@@ -39,13 +37,13 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Line and branch coverage | at least 90% | 99.75% of lines (798 of 800), 99.75% of branches (406 of 407) | same |
 | Mutants caught, all modules | at least 85% of 30 | 90% (27 of 30) | same; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 85% (17 of 20) | same |
-| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | sign-off faults check at commit f4f885b (`make faults`); `runs/faults.rst` |
+| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | sign-off faults check at commit f4f885b (`make faults`) and in both latest whole runs; `runs/faults.rst` |
 | Protocol models | no error, every planted fault caught | both models complete their whole state space with no error (messages 1,561,816 states, saturated pipeline 4,992,626); each of the six runs with a planted fault stops on its error | `make model`; the protocol models document, Results |
 | Cells, synthesis | nearest 85,000 | 85,421 at 82 entries (91,646 at 128 in the first synthesis) | `runs/synthesis_size.rst` |
 | Func setup at SS after placement | at least -42 ps | +31.9 ps (flow, ideal clocks) | run Y placement |
 | Setup and hold, both modes, SS/TT/FF | no violation | setup +9.9 ps, hold +0.05 ps | sign-off slack check on run Y; `runs/route_first.rst` |
 | Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.91%, VSS 2.34% | sign-off ir check, func run |
-| Static IR drop, shift workload | at most 2.4% (locked limit) | 0.43% (3.0 mV) | sign-off ir check, shift variant (whole shift run, commit 33313c7) |
+| Static IR drop, shift workload | at most 2.4% (locked limit) | 0.43% (3.0 mV) | sign-off ir check, shift variant (whole shift runs, commits 33313c7 and 3b79e24) |
 | Power, func workload at TT | reported | 185.7 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check, func run |
 | Power, shift workload at TT | reported | 22.2 mW over 400 shift cycles at 2.5 ns (8.8 mW of it macros) | sign-off power check, shift variant (same run) |
 | Insertion delay, both modes | at most 380 ps | 375.4 ps nominal at SS (394.2 ps with the 5% derate) by the own check; 355.9 ps largest mean arrival (clk_g1, shift, SS) in sign-off's clocks check, which passes | own insertion check, `runs/own_checks.rst`; sign-off clocks check |
@@ -58,7 +56,7 @@ to the ECO's GDS at commit a90aae9, unless the row names another run. `runs/` ho
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; routed netlist and the ECO's final netlist each equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` (with `EQUIV_RESULTS` for the ECO's); `runs/own_checks.rst` |
 | Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS (29 passed with the faults check at commit 8c91321; frozen, antenna, rebuilt, levels and record not applicable) | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS (28 passed; the same six not applicable), second whole run; the first failed only on power at the core period | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS (29 passed with the faults check at commit 3b79e24; frozen, antenna, rebuilt, levels and record not applicable); the first of three whole runs failed only on power at the core period | `runs/signoff_final.rst` |
 
 `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -89,6 +87,8 @@ Closed:
 - Power and static IR drop of both modes' workloads, each at its mode's period, and the func IR map
   read at the core's corners (1.32% at most, against 2.34% at the peak).
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
+- Hand-off views of the final layout, with a timing model for each mode and corner, each written with
+  only its corner's libraries loaded (`runs/views.rst`).
 - The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commits b1fb6c7
   and 08631b1).
 
@@ -117,6 +117,8 @@ Open:
 - The shift mode's hold margin is 0.05 ps, so any change to the layout needs the slack check again.
 - The equivalence of the routed netlist holds after one round of both clocks and one clk tick, not from
   power-up: the checker keeps a group gate's latch as state where a macro hangs on it.
+- No level above reads the hand-off timing models here, and the layout tool's models leave out path
+  exceptions given with `-through` or `-to`, so a model may be tighter than the block.
 - There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Building and testing
