@@ -18,7 +18,7 @@ of the design review included (`runs/signoff_final.rst`, Whole func run with the
 Whole shift run with the planted faults). The func run read the configuration of commit 8c91321 and
 the shift run that of commit 3b79e24; layout, RTL, bench, constraints and fault list are the same in
 both, and the shift variant runs its power workload at the 2.5 ns shift period. Their figures equal
-those of the first whole runs (commits ab56e3b and 33313c7). One open item stays in
+those of the earlier passing whole runs (commits ab56e3b and 33313c7). One open item stays in
 `signoff/pending` (`planned_cells`, the locked cell count), under which no check of either run fails.
 Rebuilt from a clean checkout (commit bf0c5cd) on another machine, the layout gives the same sign-off
 slack and electrical results in both variants (`runs/signoff_final.rst`, Rebuild on a new machine).
