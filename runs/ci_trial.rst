@@ -48,6 +48,8 @@ Commit            How ``make ci`` runs its steps               Wall time   Resul
                   sign-off time-outs (``pace = ci``)
 ``08631b1``       the same, with the two new bench cases       29 min      pass
                   and the fault list in the configuration
+``f4b6b1e``       the same, with the views targets for each    29 min      pass
+                  mode and corner
 ================  ===========================================  ==========  ======
 
 In both passing runs every step passed: design, bench, coverage and mutants (27 of 30 and 17 of
@@ -80,3 +82,8 @@ includes the fault list, which the test command does not run. The run passed in 
 same machine, in a fresh clone with an empty home folder: the mutant check took 1,433 s with the same
 six survivors, the early checks 465 s (func) and 643 s (shift), and the routed netlist was again
 proved in two steps after the direct proof ran out of its 240 s.
+
+At ``f4b6b1e`` the flow's settings name the typical libraries for the hand-off views, which the test
+command does not build. The run passed in 29.2 minutes (12:38 to 13:08 UTC) on the same machine, in a
+fresh clone with an empty home folder: the mutant check took 1,448 s with the same six survivors, the
+early checks 855 s (func) and 294 s (shift), and the routed netlist was again proved in two steps.

@@ -89,8 +89,8 @@ Closed:
 - Own checks on the final layout: chains, scan shift, reset, insertion, SLVT share and hold buffers.
 - Hand-off views of the final layout, with a timing model for each mode and corner, each written with
   only its corner's libraries loaded (`runs/views.rst`).
-- The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commits b1fb6c7
-  and 08631b1).
+- The test command passes whole in a fresh clone with an empty home folder, in 29 minutes (commits b1fb6c7,
+  08631b1 and f4b6b1e).
 
 Open:
 - Six mutants survive (three over all modules, three in control logic); the bars pass, but no test
