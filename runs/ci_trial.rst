@@ -84,6 +84,7 @@ six survivors, the early checks 465 s (func) and 643 s (shift), and the routed n
 proved in two steps after the direct proof ran out of its 240 s.
 
 At ``f4b6b1e`` the flow's settings name the typical libraries for the hand-off views, which the test
-command does not build. The run passed in 29.2 minutes (12:38 to 13:08 UTC) on the same machine, in a
-fresh clone with an empty home folder: the mutant check took 1,448 s with the same six survivors, the
-early checks 855 s (func) and 294 s (shift), and the routed netlist was again proved in two steps.
+command does not build. The run passed in 29.2 minutes (12:38 to 13:08 UTC) on the same machine, in
+a fresh clone with an empty home folder: the mutant check took 1,448 s with the same six survivors,
+the early checks 855 s (func) and 294 s (shift), and the routed netlist was again proved in two
+steps.
