@@ -98,3 +98,11 @@ max = 7
 [[goal]]
 figure = "bench_fill_latency_max"
 max = 6
+
+# Outline at RTL freeze: 42,982 um2 of cells, scan swap, taps and macros at 63% utilization gives a
+# core of 350.46 x 194.67 um (1.8:1); with 2.16 um for the pins on each side the die is 70,598 um2.
+# The window of 1% each way leaves room for rounding to sites and rows.
+[[goal]]
+figure = "die_area_um2"
+min = 69900
+max = 71300
