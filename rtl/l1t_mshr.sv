@@ -98,7 +98,7 @@ module l1t_mshr
     logic                 tag_written;
   } entry_t;
 
-  entry_t                 entry_q [MSHR_ENTRIES];
+  entry_t [MSHR_ENTRIES-1:0] entry_q;
   logic [MSHR_ENTRIES-1:0] valid_q;
   logic [MSHR_ENTRIES-1:0] match_q;
   logic [MSHR_ENTRIES-1:0] found_vector;

@@ -40,7 +40,7 @@ module l1t_sector_state
     logic [2:0]              lru;
   } row_t;
 
-  row_t state_q [SETS];
+  row_t [SETS-1:0] state_q;
   row_t held_q;
   row_t request_row;
   row_t captured_row;
