@@ -6,13 +6,13 @@ set source_dir $::env(ECO_SOURCE)
 set reports $::env(REPORTS_DIR)
 file mkdir $::env(RESULTS_DIR) $reports
 
-# Read the final layout with the extracted wires of both corners
+# Read the final layout with the wires that sign-off's extractor gives, at both corners
 read_db $source_dir/6_final.odb
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner {slow fast} {
-  read_spef -corner $corner $source_dir/6_final.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -115,14 +115,12 @@ write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 set_mode shift
 source [file join [file dirname $::env(LAYOUT_SDC)] shift.sdc]
 set_propagated_clock [all_clocks]
-# Sign-off's delays on these short paths came out up to 6 ps under the flow's, and up to 15 ps at
-# the macros, whose clock runs longest, so the first round aims past that. Later rounds only mend
-# what the first left under zero, so that no pin gets more delay than its miss asks for.
+# The block keeps 5 ps of hold of its own, since timing at the level above reads hold inside a block
+# a few picoseconds worse than the block alone. The first round aims a little past that, and later
+# rounds mend only what the first left under the margin, so that no pin gets more delay than its
+# miss asks for.
 proc shift_hold_threshold {round macro} {
-  if {$macro} {
-    return [expr {$round == 0 ? 20.0 : 10.0}]
-  }
-  return [expr {$round == 0 ? 8.0 : 0.0}]
+  return [expr {$round == 0 ? 8.0 : 6.0}]
 }
 # The cell follows the miss, so that the functional paths through the same pin lose as little setup
 # as can be: a hold cell of two stages for a miss over 12 ps, one of one stage below that, and a
@@ -135,6 +133,22 @@ proc shift_hold_cell {round miss} {
   }
   return HB1xp67_ASAP7_75t_R
 }
+# Find the input on the path of the first cell before a macro that merges it with other paths
+# The pins run from the endpoint back, an output and an input for each cell. Buffers, inverters and
+# hold cells carry the functional paths too, so a shift hold cell goes before the merging cell only.
+proc branch_input {pins} {
+  for {set index 2} {$index < [llength $pins]} {incr index 2} {
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} [[[$pin instance] cell] name]]} {
+      return $pin
+    }
+  }
+  return [lindex $pins 2]
+}
+
 report_state "shift mode before its hold repair"
 set shift_hold_cells 0
 for {set round 0} {$round < 6} {incr round} {
@@ -144,7 +158,10 @@ for {set round 0} {$round < 6} {incr round} {
     set pins [[$end path] pins]
     set endpoint [lindex $pins 0]
     set macro [string match fakeram* [[[$endpoint instance] cell] name]]
-    set target [expr {$macro ? [lindex $pins 2] : $endpoint}]
+    set target $endpoint
+    if {$macro} {
+      set target [branch_input $pins]
+    }
     set threshold [shift_hold_threshold $round $macro]
     set slack [expr {[$end slack] * 1e12}]
     if {$slack >= $threshold} {
@@ -168,6 +185,9 @@ for {set round 0} {$round < 6} {incr round} {
   puts "ECO: shift hold round $round, [dict size $targets] pins under the aim"
 }
 puts "ECO: $shift_hold_cells shift hold cells"
+
+# Mend the slew limits that the shift hold cells may break
+repair_design
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the placer runs, so that the routed wires around it stay valid.

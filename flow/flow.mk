@@ -123,16 +123,32 @@ redo-%:
 	$(FLOW_MAKE) do-$*
 
 
+# Extract a routed layout from its DEF with the open extractor, as sign-off does
+# The layout tool's own extraction read clock and port paths up to 9 ps faster than sign-off, so the
+# ECO and the insertion check time the layout on this one.
+ASAP7_DIR     = $(FLOW_HOME)/platforms/asap7
+EXTRACT_LEFS  = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(ASAP7_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+                $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram7_64x256,$(ASAP7_DIR)/lef/$(macro).lef)
+# Keep the layouts that the pattern reaches
+.PRECIOUS: %/6_final.gds %/6_final.def %/6_final.rcx.spef
+%/6_final.rcx.spef: %/6_final.gds flow/extract.tcl flow/via_resistance.tcl
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$*/6_final.def EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	EXTRACT_SPEF=$@ openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	  > $*/6_final.rcx.log 2>&1 || (tail -20 $*/6_final.rcx.log; exit 1)
+
 # Timing ECO on the routed layout
-# The ECO reads the final layout and its SPEF, repairs what is left and saves the result as the
-# filled stage of the eco variant, whose final report and GDS the stock flow then writes.
+# The ECO reads the final layout with the parasitics of the open extractor, repairs what is left and
+# saves the result as the filled stage of the eco variant, whose final report and GDS the stock flow
+# then writes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tanglang_l1t/eco
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.rcx.spef flow/eco.tcl
 	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(FLOW_RESULTS) \
-	  RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_SPEF=$(FLOW_RESULTS)/6_final.rcx.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of the ECO's layout: GDS, abstract, a timing model for each mode and corner, netlist,
