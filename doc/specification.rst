@@ -881,8 +881,10 @@ added to the synthesized cells as the layout will place them.
 The core needs 42,982.3 / 0.63 = 68,226 um2. At 1.8 to 1 that is
 sqrt(68,226 / 1.8) = 194.7 um high and 350.4 um wide. In whole sites (0.054 um)
 and rows (0.27 um) that is 6,490 sites by 721 rows, 350.46 x 194.67 um, which
-gives 63.0% and 1.800 to 1. The eight data column pairs take 331.52 um of that
-width, which leaves about 9.5 um on each side of the data row.
+gives 63.0% and 1.800 to 1. With the pins' 2.16 um on each side the die is
+354.78 x 198.99 um, 70,598 um2. The layout gives each column's channel 9 um, so
+the eight data column pairs take 339.52 um of that width and leave about 5.5 um
+on each side of the data row, and it keeps a north strip of 16 um.
 
 .. list-table:: Floorplan bands, north to south
    :header-rows: 1
@@ -892,7 +894,7 @@ width, which leaves about 9.5 um on each side of the data row.
      - Height
      - Contents
    * - North strip
-     - about 15 um
+     - about 16 um
      - Q, skid and R registers, half multiplexers; response data pins above
        their column pair, request and metadata pins over the middle
    * - Data row

@@ -26,9 +26,9 @@ export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # platform bars against congestion, are freed for repair because the worst paths are logic deep.
 override export DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-# Floorplan: die and core, derived in the floorplan run record
-export DIE_AREA  = 0 0 352.188 197.640
-export CORE_AREA = 2.16 2.16 350.028 195.480
+# Floorplan: the outline at RTL freeze, derived in the specification
+export DIE_AREA  = 0 0 354.780 198.990
+export CORE_AREA = 2.16 2.16 352.620 196.830
 export POST_FLOORPLAN_TCL  = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -63,8 +63,9 @@ export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(flow_dir)/cts_repair.tcl
 export LAYOUT_SDC             = $(abspath $(flow_dir)/../constraints/layout.sdc)
+# Keep the block's own margins in every repair: 10 ps of setup at SS and 5 ps of hold at FF
 export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(flow_dir)/global_route.tcl

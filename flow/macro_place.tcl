@@ -62,8 +62,8 @@ proc put_macro {inst x y orientation} {
 # Data row under the north strip
 # The halves of a column face a shared channel with their pins, and the read data end of both is to
 # the north, so the west half is turned R180 and the east half is mirrored MX. Pairs abut back to back.
-set north_strip 15.0
-set channel 8.0
+set north_strip 16.0
+set channel 9.0
 set data_width [macro_width [lindex $data_macros 0 2]]
 set data_height [macro_height [lindex $data_macros 0 2]]
 set pair_width [expr {2 * $data_width + $channel}]

@@ -13,11 +13,13 @@ design = "design.json"
 variant = "func"
 # Time-outs: "whole" for the whole runs on the routed layout, "ci" for the test command
 pace = "whole"
+# Flow work folder whose final layout is judged
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/tanglang_l1t.v"
-def = "build/flow/results/asap7/tanglang_l1t/eco/6_final.def"
-gds = "build/flow/results/asap7/tanglang_l1t/eco/6_final.gds"
+synth = "$flow/synth/tanglang_l1t.v"
+def = "$flow/results/asap7/tanglang_l1t/eco/6_final.def"
+gds = "$flow/results/asap7/tanglang_l1t/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
