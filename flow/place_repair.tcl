@@ -2,8 +2,6 @@
 
 # Repair setup on placement wires, then legalize what moved
 # The barred cells are not kept in the database, so they are barred again for this step.
-# Timing-driven placement leaves the wide selects behind long chains of repair buffers, which
-# a repair on the final placement rebuilds as trees.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Let the repair spend area for time
@@ -12,6 +10,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -area_per_period 10
 
 estimate_parasitics -placement
+
+# Rebuild the buffer trees before the timing repair
+# Timing-driven placement leaves the wide selects, such as the write data select of each data column,
+# behind long chains of buffers. Started on those, the timing repair judged the clock out of reach
+# after its first steps and stopped with the select still chained (-160 to -200 ps). Trees built for
+# load and slew first let it close.
+repair_design
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
