@@ -36,8 +36,8 @@ create_generated_clock -name clk_g2 -source [get_ports clk] -master_clock clk -e
 create_generated_clock -name clk_g3 -source [get_ports clk] -master_clock clk -edges {7 8 15} \
   [group_gate_output {g_group\W+3\W+u_gate}]
 # The APB registers shift with group 3 on pclk
-# The layout adds a lockup latch where a group 3 chain passes from pclk to clk registers. It hangs on this
-# gate's output and needs no constraint of its own.
+# The layout adds a lockup latch where a group 3 chain passes from clk to pclk registers. It hangs on the
+# group 3 gate's output and needs no constraint of its own.
 create_generated_clock -name pclk_g3 -source [get_ports pclk] -master_clock pclk -edges {7 8 15} \
   [group_gate_output {u_pclk_gate}]
 

@@ -58,15 +58,15 @@ proc shift_clock {net} {
   return $clock
 }
 
-# Find the pclk group gate, which clocks the lockup latches
-set pclk_group_net NULL
+# Find the group 3 gate, which clocks the lockup latches
+set lockup_clock_net NULL
 foreach inst [$block getInsts] {
-  if {[regexp {^u_test_clock\W+u_pclk_gate\W+u_icg$} [$inst getName]]} {
-    set pclk_group_net [[$inst findITerm GCLK] getNet]
+  if {[regexp {^u_test_clock\W+g_group\W+3\W+u_gate\W+u_icg$} [$inst getName]]} {
+    set lockup_clock_net [[$inst findITerm GCLK] getNet]
   }
 }
-if {$pclk_group_net eq "NULL"} {
-  utl::error FLW 960 "The design has no pclk group gate in u_test_clock."
+if {$lockup_clock_net eq "NULL"} {
+  utl::error FLW 960 "The design has no group 3 gate in u_test_clock."
 }
 
 # Sort the scan flops by shift clock
@@ -173,8 +173,8 @@ proc loop_path {elements} {
 }
 
 # Put the pclk flops of a group into one slice
-# They move as a block to the start of the slice that their median falls in, so that a single chain
-# crosses from pclk to clk and needs a lockup latch.
+# They move as a block into the slice that their median falls in, so that a single chain crosses
+# between the two clocks and needs a lockup latch.
 proc gather_pclk {elements size slices} {
   set pclk {}
   set clk {}
@@ -208,7 +208,9 @@ proc gather_pclk {elements size slices} {
 }
 
 # Cut each group into chains of equal length
-# Chains are horizontal slices of the strip, and within a slice the pclk flops of group 3 come first.
+# Chains are horizontal slices of the strip, and within a slice the pclk flops of group 3 come last.
+# No chain then starts on pclk, whose registers would take the scan input as a crossing from clk in
+# the func mode.
 set chains {}
 foreach group {0 1 2 3} {
   set size [llength [dict get $groups $group]]
@@ -233,7 +235,7 @@ foreach group {0 1 2 3} {
       }
     }
     set order {}
-    foreach part [list $pclk_part $clk_part] {
+    foreach part [list $clk_part $pclk_part] {
       foreach element [loop_path $part] {
         foreach member [lindex $element 3] {
           lappend order $member
@@ -347,10 +349,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set position 0
   foreach flop $order {
     lassign $flop inst x y on_pclk
-    if {$previous_pclk && !$on_pclk} {
+    if {$position > 0 && !$previous_pclk && $on_pclk} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
       [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect $pclk_group_net
+      [$latch findITerm CLK] connect $lockup_clock_net
       set net [odb::dbNet_create $block scan_lockup_${chain}_q]
       [$latch findITerm Q] connect $net
       $latch setLocation [expr {$x - [[$latch getMaster] getWidth]}] [expr {$y - [[$latch getMaster] getHeight] / 2}]
@@ -500,7 +502,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts $out "flop $chain $position [plain_name $inst] $clock [expr {($position + 1) % 2}]\
       [expr {($length - 1 - $position) % 2}]"
     if {$latches && [lindex [dict get $lockups $chain] 1] == $position} {
-      puts $out "lockup $chain $position [lindex [dict get $lockups $chain] 0] pclk_g3"
+      puts $out "lockup $chain $position [lindex [dict get $lockups $chain] 0] clk_g3"
     }
     incr position
   }

@@ -3,7 +3,9 @@
 set root [file normalize [file dirname [info script]]/..]
 source $root/scripts/scan_chain_file.tcl
 
-foreach name {SCAN_DB SCAN_CHAINS} {
+# Read a layout database, or a netlist with its LEF views as the chip team reads it
+set source [expr {[info exists ::env(SCAN_NETLIST)] ? "SCAN_NETLIST" : "SCAN_DB"}]
+foreach name [list $source SCAN_CHAINS] {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "chain check: $name is not set or names no file"
     exit 1
@@ -14,9 +16,17 @@ set share_limit 30.0
 set chains_per_group 6
 set enable_fanout_limit 64
 
-read_db $::env(SCAN_DB)
+if {$source eq "SCAN_NETLIST"} {
+  foreach lef $::env(SCAN_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(SCAN_NETLIST)
+  link_design tanglang_l1t
+} else {
+  read_db $::env(SCAN_DB)
+}
 set block [ord::get_db_block]
-puts "chain check: [file tail $::env(SCAN_DB)], [llength [$block getInsts]] instances"
+puts "chain check: [file tail $::env($source)], [llength [$block getInsts]] instances"
 if {[catch {read_chain_file $::env(SCAN_CHAINS)} listed]} {
   puts "chain check: $listed"
   exit 1
@@ -191,17 +201,18 @@ for {set chain 0} {$chain < [llength $listed_chains]} {incr chain} {
   if {[llength $latches] != $boundary} {
     lappend misses "chain $chain: [llength $latches] lockup latches for $boundary clock boundaries"
   }
-  foreach flop [lrange $flops 0 [expr {$pclk_count - 1}]] {
+  set clk_count [expr {[llength $flops] - $pclk_count}]
+  foreach flop [lrange $flops $clk_count end] {
     if {[lindex $flop 1] ne "pclk_g3"} {
-      lappend misses "chain $chain: the pclk flops do not lead the chain"
+      lappend misses "chain $chain: the pclk flops do not close the chain"
       break
     }
   }
   foreach latch $latches {
     lassign $latch position clock
-    if {$position != $pclk_count || $clock ne "pclk_g3"} {
+    if {$position != $clk_count || $clock ne "clk_g3"} {
       lappend misses "chain $chain: lockup latch after position $position on $clock,\
-        expected after $pclk_count on pclk_g3"
+        expected after $clk_count on clk_g3"
     }
   }
   if {[llength $flops] > 0 && [regexp {\Wstage1_q} [lindex $flops end 0]]} {
