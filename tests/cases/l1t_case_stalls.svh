@@ -222,6 +222,65 @@
     set_l2(100, 4);
   endtask
 
+  // Whole-line misses take way 2 of sets whose ways 0 and 1 hold hot lines, and their fills arrive one a
+  // cycle under hits to the same half, so entries free while a stall holds a hit in C. That hit must still
+  // read its own way, never the way of an entry that freed meanwhile. A one-sector miss in the other half
+  // takes the lowest free entry first and frees early, so an entry freed later is not the next one written
+  // and keeps its way. One more entry is held at each step, so the frees move up through the MSHR file.
+  task stall_free_during_replay(line_t hot [$]);
+    line_t half_hot [$];
+    line_t lines [$];
+    line_t below;
+    line_t held_line;
+    longint replays;
+    longint replays_after;
+    longint deadline;
+    int earlier_hit_max;
+    int steps;
+    steps = mshr_entries - 7;
+    note($sformatf("stalls: entries free while replays hold a hit in C, %0d steps", steps));
+    read_counter(EVENT_REPLAY, replays);
+
+    // Keep this case out of the reported hit latency, since no bound holds at one fill a cycle
+    earlier_hit_max = hit_latency_max;
+    hit_latency_max = 0;
+
+    foreach (hot[i]) if (hot[i][0] == 1'b0) half_hot.push_back(hot[i]);
+    deadline = cycle + 210 * steps + 500;
+    for (int step = 0; step < steps; step++) begin
+      set_l2(60 + step % 12, 1);
+      lines.delete();
+      for (int i = 0; i < 6; i++) lines.push_back(make_line(28'h4C00 + step, 2 * ((6 * step + i) % 16)));
+      below = make_line(28'h4D00 + step, 1 + 2 * (step % 16));
+      send_load(below, 4'b0001, "entry below the new lines");
+      foreach (lines[i]) send_load(lines[i], 4'b1111, "new line in way 2");
+      wait_sent(200);
+      cycles(step % 4);
+      offer_hits(half_hot, 140, "hit beside a fill burst");
+      wait_answered(step, "entries freed during replays");
+
+      // Empty way 2 again for the next step
+      foreach (lines[i]) send_invalidate(lines[i]);
+      send_invalidate(below);
+      wait_answered(step, "way 2 emptied");
+
+      // Take one more entry until the deadline
+      set_l2(int'(deadline - cycle), 1);
+      held_line = make_line(28'h4E00 + step, 33 + 2 * (step % 47));
+      send_load(held_line, 4'b0001, "held entry");
+      wait_misses(held_line, 1, 200);
+    end
+    if (cycle > deadline) fail($sformatf("entries freed during replays: overran the held fills by %0d cycles",
+                                         cycle - deadline));
+    wait_quiet(int'(deadline - cycle) + 3000, "held entries");
+    read_counter(EVENT_REPLAY, replays_after);
+    note($sformatf("stalls: %0d replays while entries freed under hits, hits at most %0d cycles", replays_after - replays,
+                   hit_latency_max));
+    if (replays_after == replays) fail("entries freed during replays: no read replayed");
+    hit_latency_max = earlier_hit_max;
+    set_l2(100, 4);
+  endtask
+
   task run_stalls();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -240,6 +299,7 @@
     case_starved_drain(hot);
     stall_drain_withheld(hot);
     stall_free_under_hits(hot);
+    stall_free_during_replay(hot);
     $display("FIGURE stalls_hit_latency_max %0d", hit_latency_max);
     check_counters("stalls");
   endtask
