@@ -25,6 +25,7 @@ proc new_clock_net {name} {
 proc trunk_buffer {name x y input} {
   set master $::trunk_master
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set x [clear_of_macros $x $y $::macro_keepouts]
   [$inst findITerm A] connect $input
   set output [new_clock_net ${name}_net]
   [$inst findITerm Y] connect $output
@@ -77,6 +78,29 @@ foreach inst [$block getInsts] {
 }
 puts "Clock trunk: [llength $::clock_macros] macros taken off their group clocks"
 
+# Macro outlines widened by the room that their pin walls need
+# A group gate and its root buffers set at a macro's pin wall took the tracks that the macro's pins
+# need, and left a global-route overflow there.
+set pin_room [expr {round(6.0 * $dbu)}]
+set ::macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend ::macro_keepouts [list [expr {[$box xMin] - $pin_room}] [$box yMin] [expr {[$box xMax] + $pin_room}] [$box yMax]]
+  }
+}
+
+# Move a point sideways out of every widened macro outline
+proc clear_of_macros {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    }
+  }
+  return $x
+}
+
 # Move each group gate to the centre of its registers
 dict for {group gate} $gates {
   set sum_x 0
@@ -91,8 +115,8 @@ dict for {group gate} $gates {
     incr sum_y $y
     incr count
   }
-  set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
+  set x [clear_of_macros [expr {$sum_x / $count}] $y $::macro_keepouts]
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
   $gate setPlacementStatus PLACED
   dict set gate_place $group [list $x $y]
@@ -137,6 +161,16 @@ while {abs($split_y - $y) > $segment} {
 set split_net [trunk_buffer clk_trunk_split $split_x $split_y $net]
 set west_net [trunk_buffer clk_trunk_west $west_x $west_y $split_net]
 set east_net [trunk_buffer clk_trunk_east $east_x $east_y $split_net]
+
+# Route the trunk at double width and spacing
+# Its wires run up to 150 um between buffers on M4 to M7, and at the layers' own width their
+# resistance took about 20 ps of the insertion delay at SS.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[regexp {^clk_trunk_\w+_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 # Hang the gates on the trunk ends
 foreach {group net} [list 0 $west_net 1 $west_net 2 $east_net 3 $east_net] {

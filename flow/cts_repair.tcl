@@ -99,8 +99,8 @@ foreach inst [$block getInsts] {
 # each macro gets a leaf buffer of its own. Near a register leaf of its group, that buffer is fed
 # from the net above the leaf, which gives the macro about the arrival of those registers. A macro
 # that lies in another strip than its group (each keeps the gate that synthesis gave it) is fed
-# from the first buffer of its group tree instead, through a chain of trunk buffers at most
-# 100 um apart that both halves of a data column, or both banks of a waiter pair, share.
+# from a buffer beside its group gate instead, through a chain of trunk buffers at most 100 um
+# apart that both halves of a data column, or both banks of a waiter pair, share.
 set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set chain_step [expr {100 * $dbu}]
 set near_leaf [expr {40 * $dbu}]
@@ -108,18 +108,25 @@ set hung 0
 set chained 0
 set chain_ends {}
 
-# Find the first buffer of a group tree and the net that it drives
-proc root_buffer {gate} {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
-      return [$iterm getInst]
-    }
+# Start the chains of a group at a buffer of their own beside its gate
+# Fed from the first buffer of the group tree, which drives the whole upper tree, the far data
+# macros were the latest sinks of the block, 381 ps at SS. Fed from the gate's own output over the
+# first 100 um of wire, the gate slowed the whole group by 50 ps.
+set ::chain_heads {}
+proc chain_head {gate group} {
+  if {![dict exists $::chain_heads $group]} {
+    set head [odb::dbInst_create [ord::get_db_block] $::trunk_master clk_macro_head_$group]
+    set net [odb::dbNet_create [ord::get_db_block] clk_macro_head_${group}_net]
+    $net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    [$head findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$head findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $head setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    $head setPlacementStatus PLACED
+    dict set ::chain_heads $group $net
   }
-  return $gate
-}
-
-proc root_net {gate} {
-  return [output_net [root_buffer $gate]]
+  return [dict get $::chain_heads $group]
 }
 
 # Name the macros that share a chain: both halves of a data column, or a pair of waiter banks
@@ -168,9 +175,8 @@ foreach entry $::clock_macros {
   } elseif {[dict exists $chain_ends $name]} {
     set source [dict get $chain_ends $name]
   } else {
-    set source [root_net $gate]
-    set root [root_buffer $gate]
-    lassign [$root getLocation] step_x step_y
+    set source [chain_head $gate $group]
+    lassign [$gate getLocation] step_x step_y
     set length [expr {abs($buffer_x - $step_x) + abs($y - $step_y)}]
     set steps [expr {int(ceil($length / double($chain_step))) - 1}]
     for {set step 1} {$step <= $steps} {incr step} {
@@ -187,6 +193,7 @@ foreach entry $::clock_macros {
       set link [odb::dbInst_create $block $::trunk_master clk_macro_${hung}_link_$step]
       set link_net [odb::dbNet_create $block clk_macro_${hung}_link_${step}_net]
       $link_net setSigType CLOCK
+      assign_ndr -ndr clock_trunk -net [$link_net getName]
       [$link findITerm A] connect $source
       [$link findITerm Y] connect $link_net
       $link setLocation [expr {round($place_x)}] [expr {round($place_y)}]
