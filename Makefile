@@ -14,7 +14,8 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_PACE   ?= whole
 
 .DEFAULT_GOAL := help
-.PHONY: help ci bench function faults flow-slack early floorplan-check route-check signoff signoff-func signoff-shift
+.PHONY: help ci bench function faults flow-slack early floorplan-check route-check signoff signoff-func signoff-shift \
+        signoff-whole own-checks
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -73,9 +74,11 @@ ci-flow:
 	  route-check equiv-synth
 
 # Whole sign-off of both modes
-# A whole run holds about 36 GB at its peak, so each goes at four jobs, and --record keeps the run's
-# main figures in runs/signoff.csv for the record check.
+# With the MSHR file and the sector state declared as packed arrays, a whole run no longer reads
+# the RTL into 35 GB, so both variants run side by side at four jobs each. --record keeps each
+# run's main figures in runs/signoff.csv for the record check.
 SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_VARIANTS   ?= 2
 
 signoff-func:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-func
@@ -83,15 +86,24 @@ signoff-func:
 signoff-shift:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-shift
 
+signoff-whole:
+	scripts/peak_memory.sh $(SIGNOFF_OUT)/whole.usage $(MAKE) --no-print-directory -j $(SIGNOFF_VARIANTS) \
+	  --output-sync=target signoff-func signoff-shift
+
+# Own checks of the final layout
+own-checks: eco
+	$(MAKE) $(ECO_RESULTS)/6_final.rcx.spef
+	$(MAKE) floorplan-check
+	$(MAKE) scan-checks SCAN_RESULTS=$(ECO_RESULTS) SCAN_SPEF=$(ECO_RESULTS)/6_final.rcx.spef \
+	  SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+
 # The level from a clean build to the ECO's GDS, both modes' sign-off, the views and the own checks
-# The own checks come last, so that their utilization miss (66.4% against 63 +- 3) still leaves the
-# views built, and fails the target.
+# Each step is a target of its own, so that a stopped run can go on from the step that it reached.
 signoff: flow-clean
 	$(MAKE) eco
-	$(MAKE) signoff-func
-	$(MAKE) signoff-shift
+	$(MAKE) signoff-whole
+	$(MAKE) own-checks
 	$(MAKE) views
-	$(MAKE) scan-checks SCAN_RESULTS=$(ECO_RESULTS)
 
 # Draw the final layout for the README
 ROUTED_PNG ?= $(CURDIR)/doc/images/tanglang_l1t_routed.png

@@ -28,10 +28,14 @@ proc report_state {label} {
 report_state before
 
 # Note each cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
 }
+set before [cell_places $block]
 
 # Repair the limits, then setup and hold, on the extracted wires
 remove_fillers
@@ -96,7 +100,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Mend the slew and load limits that the new hold cells may break
-repair_design
+# The nets that the ECO routes again come out longer than its estimates, and on run Z10 a hold
+# cell's net then broke the slew limit by 34 ps at sign-off, so 10% of each limit is kept in hand.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Buffer again any port whose buffer repair took away
 buffer_unbuffered_ports $block
@@ -187,55 +193,102 @@ for {set round 0} {$round < 6} {incr round} {
 puts "ECO: $shift_hold_cells shift hold cells"
 
 # Mend the slew limits that the shift hold cells may break
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
-# Legalize only the new and resized cells
+# Legalize the new and resized cells, and route the nets that touch them again
 # Every other cell is locked while the placer runs, so that the routed wires around it stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net that touches a changed cell
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$master getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+proc route_changes {block before reports} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
-# Route the touched nets again and fill the rows
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  set changed 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$master getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
+route_changes $block $before $reports
+
+# Give each driver over the slew limit a stronger cell of its kind
+# A buffer put in here would lengthen the functional path that the net carries (run Z10: -90 ps on
+# the drain path when repair_design buffered a hold cell's net), so drivers are only resized.
+proc upsize_slew_drivers {} {
+  set stronger {HB1xp67 BUFx2 HB2xp67 BUFx2 HB3xp67 BUFx3 HB4xp67 BUFx3 BUFx2 BUFx3 BUFx3 BUFx4
+                BUFx4 BUFx6f INVx1 INVx2 INVx2 INVx3 INVx3 INVx4}
+  set resized 0
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  foreach inst [dict keys $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master -> kind flavor] || ![dict exists $stronger $kind]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $kind]_ASAP7_75t_$flavor]
+    puts "ECO: $master [$inst getName] becomes [dict get $stronger $kind]_ASAP7_75t_$flavor for its slew"
+    incr resized
+  }
+  puts "ECO: $resized drivers resized for slew on the routed wires"
+}
+
+# Mend on the extracted wires what the new routes break
+# The changed nets come out longer than their estimates (run Z10: a hold cell's net 34 ps over the
+# slew limit at sign-off), so the routed layout is extracted and its limits repaired once more.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_routed.spef
+}
+report_check_types -max_slew -max_capacitance -violators
+set before [cell_places $block]
+global_route -start_incremental
+upsize_slew_drivers
+route_changes $block $before $reports
+
+# Fill the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
