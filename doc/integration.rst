@@ -2,21 +2,87 @@ Tanglang-L1T integration notes
 ==============================
 
 Tanglang-L1T is delivered as one hard macro, ``tanglang_l1t``, for each of the
-chip's compute units. Its die is 360.72 x 202.50 um in ASAP7. Request and
-response pins are on the north edge, miss and fill pins on the south edge, and
-clock, reset, APB and scan pins on the east edge. Signals use M1 to M7, and M8
-and M9 carry power from bumps placed directly over the block.
+chip's compute units. Its die is 354.78 x 198.99 um in ASAP7, with the core
+2.16 um inside the die on every side. Request and response pins are on the
+north edge, miss and fill pins on the south edge, and clock, reset, APB and
+scan pins on the east edge. Signals route on M2 to M7 inside the block, the
+pins are on M4 to M7, and M8 and M9 carry the supply from bumps placed
+directly over the block.
 
 The ports, registers and their rules are given in the Tanglang-L1T interface
 document, and the design and its budgets in the Tanglang-L1T specification.
-These notes cover what the chip must provide and what it gets.
+These notes give what the chip must provide and what it gets. The final
+layout is run Z10 after its ECO (the Closure on the freeze outline record),
+and every figure below names the run that gave it. Power and IR drop are
+still those of run Y, the earlier final layout of the same RTL, until the
+release runs of run Z10's layout replace them.
+
+Pins
+----
+
+The pins were counted on run Z10's final layout by edge and layer. Every pin
+is a single shape that touches the die edge on its layer.
+
+=====  =====  =====  =====  =====  ======  ===========================================
+Edge   M4     M5     M6     M7     Total   Ports
+=====  =====  =====  =====  =====  ======  ===========================================
+North         1,024         464    1,488   ``rsp_data`` on M5, every other ``req_*``
+                                           and ``rsp_*`` port on M7
+South         174           142    316     ``miss_*``, ``fill_*``
+East   76            58            134     ``apb_*``, ``scan_*``, ``clk``, ``pclk``,
+                                           ``rst_n``, ``presetn``
+West                                0      none
+=====  =====  =====  =====  =====  ======  ===========================================
+
+The 1,938 signal pins are placed as follows on run Z10:
+
+* ``rsp_data`` column c (bits 128c to 128c+127) lies above data column pair c,
+  and the 1,024 pins span x = 7.8 to 347.0 um.
+* The request and response metadata span x = 70.4 to 284.4 um, each request
+  field beside the response field that echoes it (``req_mask`` beside
+  ``rsp_mask``, and so on).
+* Miss and fill pins span x = 112.1 to 239.2 um on the south edge.
+* On the east edge, ``clk`` (M6, y = 8.40 um), ``pclk`` (M6, y = 8.02 um),
+  ``rst_n`` and ``presetn`` (M4) sit with the APB pins between y = 4.0 and
+  8.7 um, except ``apb_pwdata``, which spreads up to y = 193.5 um.
+  ``scan_in`` is at the north-east corner (y = 193.6 to 194.9 um),
+  ``scan_out`` at the south-east corner (y = 4.0 to 5.6 um) and ``scan_en``
+  at y = 54.0 um.
+
+Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.069 um on M7,
+0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6, with at least two tracks
+between pins and none within 4 um of a die corner. The chip's router must
+reach each pin from outside the die on the pin's own layer.
+
+Routing layers and keep-outs
+----------------------------
+
+Inside the outline the block uses every layer from M1 to M9. Signals route on
+M2 to M7, M1 and M2 carry the cell rails, and the supply grid has straps on
+M5, M6 and M7 and on the two layers that the chip meets:
+
+=====  ==========  ========  ========  ==========
+Layer  Direction   Width     Pitch     Offset
+=====  ==========  ========  ========  ==========
+M8     horizontal  1.6 um    10 um     1.5 um
+M9     vertical    1.6 um    10 um     5.34 um
+=====  ==========  ========  ========  ==========
+
+The abstract obstructs the whole outline on every layer from M1 to M9 (as
+read back on run Y's abstract), so you must route nothing over the block, on
+M8 and M9 included, and place no cell inside the die. The chip connects to
+the block only at the signal pins on the die edge and at the supply bumps on
+M9. Inside the block, the macros have a 2 um halo, the 9 um channels between
+the data column pairs are blocked to cells, and the rows beside the data row
+on the west and east edges hold no cells. None of these reaches outside the
+die.
 
 Clocks
 ------
 
 .. list-table:: Clock pins
    :header-rows: 1
-   :widths: 12 18 18 52
+   :widths: 12 20 24 44
 
    * - Pin
      - func
@@ -25,59 +91,198 @@ Clocks
    * - ``clk``
      - 1.2 GHz (833.3 ps)
      - 400 MHz (2.5 ns)
-     - core clock, root of the four group gates
+     - core clock, and the root of the four scan group gates
    * - ``pclk``
      - 100 MHz (10 ns)
      - 400 MHz (2.5 ns), in phase with ``clk``
      - APB clock, asynchronous to ``clk`` in func
 
-The block's insertion delay is at most 380 ps in both modes, which matches the
-adjacent units. Port budgets count from the mean clock arrival at the port
-registers, whose clocks lie within about 40 ps of that mean, so you can time
-the block's ports against the clock at the block pin plus the insertion delay
-given in its Liberty views. The budgets that the block meets at its pins are:
+The block's insertion delay, from the clock pin to the register and macro
+clock pins, must be at most 380 ps in both modes at SS, to match the adjacent
+units. Use the mean arrivals below to balance the chip's clock to the block
+pins against the adjacent units.
+
+The arrivals were measured on run Z10's final layout with the open extractor's
+parasitics (the SPEF that is handed off), one session for each mode and
+corner with only that corner's libraries, the mode's constraints sourced as
+sign-off sources them, and propagated clocks::
+
+  CLOCK_DB=build/runZ10/results/asap7/tanglang_l1t/eco/6_final.odb \
+  CLOCK_SPEF=build/runZ10/results/asap7/tanglang_l1t/eco/6_final.rcx.spef \
+  CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_OUT=func_SS.tsv \
+  laypnr -threads 4 -exit scripts/clock_insertion_table.tcl
+
+Each entry gives the earliest, mean and latest rising arrival in ps, without
+on-chip variation. Group clock times count from the ``clk`` or ``pclk`` edge
+that the group passes. Clock gates and the tree's own cells are not counted as
+sinks.
+
+Clock arrival in func (run Z10, ps):
+
+========  =========  ======  =====================  =====================  =====================
+Clock     Sinks      Count   SS                     TT                     FF
+========  =========  ======  =====================  =====================  =====================
+``clk``   registers  18,250  331.0 / 350.6 / 378.9  264.0 / 279.8 / 307.7  227.7 / 242.2 / 270.6
+``clk``   macros     22      337.1 / 357.1 / 377.5  268.1 / 286.6 / 306.8  231.6 / 249.6 / 270.2
+``pclk``  registers  205     310.3 / 317.8 / 325.8  233.0 / 238.2 / 243.1  188.7 / 194.1 / 197.9
+========  =========  ======  =====================  =====================  =====================
+
+Clock arrival in shift (run Z10, ps):
+
+===========  =========  =====  =====================  =====================  =====================
+Clock        Sinks      Count  SS                     TT                     FF
+===========  =========  =====  =====================  =====================  =====================
+``clk``      registers  8      337.2 / 345.3 / 357.1  267.8 / 274.0 / 283.6  230.2 / 235.4 / 244.4
+``clk_g0``   registers  4,604  331.0 / 342.8 / 356.9  264.0 / 273.0 / 286.5  227.7 / 235.7 / 248.9
+``clk_g1``   registers  4,623  339.3 / 354.4 / 374.9  271.2 / 283.2 / 300.2  234.7 / 245.6 / 263.1
+``clk_g1``   macros     16     343.1 / 357.7 / 371.1  274.6 / 287.0 / 300.2  238.9 / 249.9 / 263.1
+``clk_g2``   registers  4,610  336.6 / 351.4 / 378.9  267.6 / 280.1 / 307.7  229.8 / 242.5 / 270.6
+``clk_g2``   macros     6      337.1 / 355.2 / 377.5  268.1 / 285.5 / 306.8  231.6 / 248.9 / 270.2
+``clk_g3``   registers  4,405  339.1 / 354.2 / 367.1  272.4 / 282.9 / 293.1  237.2 / 245.3 / 254.0
+``pclk``     registers  3      314.8 / 320.2 / 325.8  234.1 / 237.6 / 241.3  188.7 / 191.1 / 193.8
+``pclk_g3``  registers  202    310.3 / 317.8 / 324.8  233.0 / 238.2 / 243.1  190.1 / 194.2 / 197.9
+===========  =========  =====  =====================  =====================  =====================
+
+The largest arrival is 378.9 ps at SS, at ``u_lookup.retry_q[3][84]`` (on
+``clk`` in func and ``clk_g2`` in shift), which leaves 1.1 ps under the 380 ps
+limit. With the constraints' 5% on-chip variation the latest arrival at SS
+reads 397.9 ps. In shift the 16 data macros are on group 1, and the tag and
+waiter macros on group 2. The ``clk`` and ``pclk`` registers that stay on the
+ungated clocks in shift are the phase counter, the group enables and the reset
+synchronizers.
+
+Port budgets
+------------
+
+Each port budget is the share of the cycle that the logic outside the block
+may take. It counts from the clock arrival at a reference register, the
+register of the port's clock nearest the mean arrival over all that clock's
+registers, as the constraints' ``at_mean_arrival`` finds it. The adjacent
+units count their budgets the same way, so the insertion delay cancels. The
+block meets setup within the rest of the period less the 25 ps of setup
+uncertainty. The minimum delay outside is 0 for every port, so the block
+meets hold at its pins without any delay outside.
 
 .. list-table:: Port budgets, func
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 44 20 16
 
    * - Ports
      - Delay outside
      - Clock
-   * - ``req_*`` in, ``req_ready`` out
+   * - ``req_*`` inputs, ``req_ready``
      - 375 ps
      - ``clk``
-   * - ``rsp_*`` out
+   * - ``rsp_*``
      - 330 ps
      - ``clk``
-   * - ``miss_*`` in and out
+   * - ``miss_*`` outputs, ``miss_ready``
      - 455 ps
      - ``clk``
-   * - ``fill_*`` in
+   * - ``fill_*``
      - 420 ps
      - ``clk``
-   * - ``apb_*`` in and out
+   * - ``apb_*``
      - 4 ns
      - ``pclk``
+   * - ``scan_in``, ``scan_out``
+     - 333.3 ps
+     - ``clk``
 
-In shift mode every port, the scan ports included, has a budget of 1 ns against
-both shift clocks.
+The scan ports carry no functional data in func and keep the share of the
+cycle that the scan budget takes in shift. ``scan_en`` is held at 0 in func.
+In shift every port has a budget of 1 ns, the scan ports against both ``clk``
+and ``pclk``, the APB ports against ``pclk`` and the others against ``clk``.
+The reset pins have no budget. Their path to the synchronizers is bounded by
+one core period, as given under Resets.
+
+The constraints in ``constraints/`` find the reference register through a
+helper of the sign-off installation, which the chip team does not have. The
+hand-off SDC of each mode and corner (``func_slow.sdc`` to ``shift_fast.sdc``)
+is written by the timer from the mode's constraints on the routed layout with
+that corner's libraries alone. Every value in it is resolved, and each port
+delay names its reference register with ``-reference_pin``. Budgets,
+uncertainty, derates, driving cell (``BUFx2_ASAP7_75t_R``), loads (4 fF) and
+exceptions are those of ``constraints/``. The Hand-off views record, section
+Hand-off constraints, gives how the files are written and read back.
+
+On run Z10 the six files were written this way in sessions of their own
+(the views' constraint writer on the final layout and the hand-off SPEF),
+and the block's worst setup and hold slack in each session equal sign-off's
+at the same mode and corner. They name these reference registers. The mean
+arrival is the one that the clock tables above were measured with.
+
+.. list-table:: Reference registers, run Z10
+   :header-rows: 1
+   :widths: 8 8 42 10 22 10
+
+   * - Mode
+     - Corner
+     - ``clk`` reference
+     - Mean
+     - ``pclk`` reference
+     - Mean
+   * - func
+     - slow
+     - ``u_mshr.entry_q[4086]``
+     - 351.1 ps
+     - ``u_apb_regs.counter_high_q[1][5]``
+     - 318.1 ps
+   * - func
+     - typ
+     - ``u_mshr.entry_q[4830]``
+     - 280.1 ps
+     - ``u_apb_regs.counter_high_q[5][10]``
+     - 238.4 ps
+   * - func
+     - fast
+     - ``u_mshr.alloc_vector_q[33]``
+     - 242.5 ps
+     - ``u_apb_regs.read_data_q[14]``
+     - 194.3 ps
+   * - shift
+     - all three
+     - ``u_test_clock.group_enable_q[1]``
+     - 345.6, 274.2 and 235.6 ps
+     - ``u_apb_reset_sync.stage2_q``
+     - 320.4, 237.7 and 191.2 ps
+
+The register nearest the mean differs from corner to corner in func, which is
+why there is one file for each corner. In shift the mean of ``clk`` is taken
+over the eight registers that stay on the ungated clock, and the group
+registers that the scan ports reach have means within 10 ps of it.
 
 Resets
 ------
 
-``rst_n`` (core) and ``presetn`` (APB) are active low and asserted
-asynchronously. The block releases each through its own two-flop synchronizer,
-so you need not align the release to a clock. Hold each reset low for at least
-4 ``pclk`` periods (40 ns), with both clocks running. The interface document
-derives this length and gives what each reset does alone. In short, a core
-reset empties the cache and abandons every load and miss in flight, while an
-APB reset returns the registers to their reset values and leaves traffic
-running.
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 14 22 52
 
-The resets may be asserted in any order and together. After shift, assert
-both resets before functional traffic, because shift leaves every flop in an
-arbitrary state.
+   * - Pin
+     - Domain
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 40 ns (4 ``pclk`` periods)
+     - empties the cache and abandons every load and miss in flight
+   * - ``presetn``
+     - ``pclk``
+     - 40 ns (4 ``pclk`` periods)
+     - returns the APB registers to their reset values, traffic goes on
+
+Both resets are active low and asserted asynchronously. The block releases
+each through its own two-flop synchronizer, so you need not align the release
+to a clock. Both clocks must run while either reset is low. The interface
+document derives the length and gives what each reset does alone.
+
+The path from each reset pin to its synchronizer is bounded by one core period
+(833.3 ps). ``req_ready``, ``rsp_valid`` and ``miss_valid`` fall within that
+time after ``rst_n`` falls, so assert a reset while the neighbours are idle or
+in reset themselves. The resets may be asserted in any order and together.
+After shift, assert both resets before functional traffic, because shift leaves
+every flop in an arbitrary state.
 
 L2 contract
 -----------
@@ -94,68 +299,159 @@ The L2 interface shares the core reset. It must meet the following:
 
 The block takes every fill that arrives and cannot hold one off. A fill that
 names no pending sector is dropped and flagged in STATUS.FILL_ERROR. Up to
-``MSHR_ENTRIES`` entries (82) can have misses outstanding, with ids 0 to
-``MSHR_ENTRIES`` - 1, which covers a 328-cycle round trip at one fill a
-cycle, and the 512-cycle round trip at up to five fills in eight cycles. The latency bounds hold
-while fills come at most one in four cycles.
+``MSHR_ENTRIES`` entries (82) can have misses outstanding, with ids 0 to 81,
+which covers a 328-cycle round trip at one fill a cycle, and the 512-cycle
+round trip at up to five fills in eight cycles. The latency bounds hold while
+fills come at most one in four cycles.
 
-Test
-----
+Scan test
+---------
 
-The chip's test clock controller drives ``clk`` and ``pclk`` together at
-400 MHz during shift and raises ``scan_en`` for the whole shift. The block
-divides the shift into four groups with its own clock gates. The first ``clk``
-edge with ``scan_en`` high shifts group 0, the next one group 1, then groups 2
-and 3, and the sequence repeats, so each chain shifts at 100 MHz and no edge
-clocks more than 30% of the scan flops.
+The chip's test clock controller drives ``clk`` and ``pclk`` together, in
+phase, at 400 MHz during shift, and holds ``scan_en`` high for the whole
+shift. The block divides the shift into four groups with its own clock gates,
+so each chain shifts at 100 MHz and each edge clocks 25% of the scan flops.
 
-.. list-table:: Scan
+Number the ``clk`` rising edges of a shift from 0, at the first edge with
+``scan_en`` high. Group g shifts on edges 4k+g, through its gate on ``clk``
+(``clk_g0`` to ``clk_g3``), and the APB registers of group 3 through the gate
+on ``pclk`` (``pclk_g3``) at the same edges. The phase counter is cleared at
+every ``clk`` edge with ``scan_en`` low, so give at least one such edge before
+each shift, as functional operation does.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Port
+     - Chains
+     - Sampled or changed
+   * - ``scan_en``
+     - all
+     - timed against every ``clk`` and ``pclk`` rising edge. Raise it at
+       least 1 ns before edge 0 and keep it high until the last shift edge.
+   * - ``scan_in[0]`` to ``scan_in[5]``
+     - group 0
+     - sampled at the rising edges 4k, by ``clk_g0``
+   * - ``scan_in[6]`` to ``scan_in[11]``
+     - group 1
+     - sampled at the rising edges 4k+1, by ``clk_g1``
+   * - ``scan_in[12]`` to ``scan_in[17]``
+     - group 2
+     - sampled at the rising edges 4k+2, by ``clk_g2``
+   * - ``scan_in[18]`` to ``scan_in[23]``
+     - group 3
+     - sampled at the rising edges 4k+3, by ``clk_g3``
+   * - ``scan_out[i]``
+     - chain i
+     - changes after the rising edges of the chain's group and holds until
+       its next one, 10 ns later. ``scan_out[19]`` is driven by a ``pclk_g3``
+       register, every other one by a register of its ``clk`` group.
+
+The block times every scan port with 1 ns outside against every shift edge of
+both clocks, so a tester that drives and strobes the ports in step with the
+2.5 ns shift clock also meets the 10 ns window of each group. The block meets
+shift hold at FF with no delay outside, with 5.4 ps to spare in run Z10's
+sign-off (``scan_en`` to a scan enable pin).
+
+The chain assembly of run Z10 is as follows:
+
+.. list-table:: Chains, run Z10
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - Chains
-     - 24, ``scan_in[i]`` to ``scan_out[i]``
-   * - Group of chain i
-     - i / 6 (integer), six chains a group
-   * - Length
-     - about 770 flops, all chains within 2% of each other
+     - 24, ``scan_in[i]`` to ``scan_out[i]``, six in each group (group of
+       chain i = i / 6, rounded down)
+   * - Scan flops
+     - 18,417, 767 or 768 in each chain (0.13% apart)
+   * - Flops by clock
+     - ``clk_g0`` 4,604, ``clk_g1`` 4,605, ``clk_g2`` 4,604, ``clk_g3``
+       4,403, ``pclk_g3`` 201
+   * - Clock crossing
+     - chain 19 only. Its positions 0 to 566 are on ``clk_g3``, then the
+       lockup latch ``scan_lockup_19`` on the group 3 gate, then the 201
+       APB flops on ``pclk_g3`` at positions 567 to 767, so the chain ends on
+       the APB registers. Every chain starts on a ``clk`` register.
    * - Edges to load every chain
-     - 4 times the longest chain (about 3,100 edges, 7.7 us)
-   * - ``scan_in`` sampled, ``scan_out`` changes
-     - on the edges of the chain's group
+     - 4 x 768 = 3,072 edges, 7.68 us at 2.5 ns
+   * - Inversion
+     - every scan flop inverts. The chain file gives, for each flop, whether
+       its loaded and its unloaded bit are inverted.
    * - Macros
      - disabled while ``scan_en`` is high
    * - Capture
      - ``scan_en`` low, functional clocks, timed as func
 
-A chain whose first flops are in the APB domain crosses to ``clk`` through a
-lockup latch, so both pins must be driven in phase as stated. The chain
-definition file lists, for each chain, its ports, its group, its length and its
-flops in shift order, with the pin edge on which each flop shifts. Use it to
-build the chip's chain assembly and patterns.
+The chain definition file (``scan_chains.txt``) lists each chain with its
+ports, group, shift edges, length and lockup latches, and its flops in shift
+order with their clocks. Use it to build the chip's chain assembly and
+patterns. The lockup latch is timed only while ``clk`` and ``pclk`` arrive in
+phase, so the test clock controller must drive both pins from one source
+during shift.
 
 Supply
 ------
 
-The bumps lie on a 50 um grid over the die, starting 25 um from the south-west
-corner. A bump at column c and row r is VDD when c + r is even and VSS
-otherwise, which gives 7 x 4 = 28 bumps, 14 for each rail. They land on the
-block's M9 straps, and the block's abstract shows M9 supply pins at each bump.
-The chip's bump map must place a bump of the right rail at each of these
+The bumps lie on a 50 um grid over the die, starting 25 um from the
+south-west corner in x and y. A bump at column c and row r (from 0 at the
+south-west) is VDD when c + r is even and VSS otherwise, which gives
+7 x 4 = 28 bumps, 14 for each rail:
+
+========  =====  =====  =====  =====  =====  =====  =====
+y \\ x    25     75     125    175    225    275    325
+========  =====  =====  =====  =====  =====  =====  =====
+175 um    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+125 um    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+75 um     VSS    VDD    VSS    VDD    VSS    VDD    VSS
+25 um     VDD    VSS    VDD    VSS    VDD    VSS    VDD
+========  =====  =====  =====  =====  =====  =====  =====
+
+Each bump lands on the block's M9 straps of its rail under a 16 um pad, which
+covers two straps of its own net. The supply sources of the block's IR
+analysis are the three points on each of those straps under the pad, 84 for
+each rail (``flow/bumps.toml``, which run Z10's flow wrote again unchanged).
+The chip's bump map must place a bump of the right rail at each of these 28
 points.
 
-The block's static IR drop is at most 3% of the supply at 1.25 times its
-heaviest load in each mode, measured from its M9 bump points down to the cells.
-The drop in the package, the bumps and the chip's own grid above M9 is outside
-that budget and adds to it.
+The block's own share of the static IR drop is at most 3% of the supply at
+1.25 times its heaviest load in each mode, from its M9 bump points down to the
+cells, which is 2.4% at the heaviest load itself. The drop in the package, the
+bumps and anything of the chip's above M9 is outside that share and adds to
+it. The figures below are those of run Y's whole sign-off runs (Whole
+sign-off of the final layout record, sections Func and Whole shift run with
+the planted faults). The drop is static, with ideal supplies at the source
+points. The release runs of run Z10's layout will replace these figures.
+
+.. list-table:: Power and IR drop, run Y
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Power at TT
+     - Largest static IR drop (limit 2.4%)
+   * - func
+     - 185.7 mW on the func workload window, of which 120.7 mW are the
+       macros as configured
+     - VDD 1.91% (13.4 mV), VSS 2.34% (16.4 mV, at tag macro 0)
+   * - shift
+     - 22.2 mW over 400 shift cycles at 2.5 ns on the shift workload, of
+       which 8.8 mW are the macros
+     - VSS 0.43% (3.0 mV), VDD 0.36%
+
+Macro power is what the macro Liberty and the configured power per macro
+state, and the activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of the same run, so
-they agree with one another.
+``make views`` writes every view from the ECO's final layout of one run, so
+they agree with one another. The views of run Z10's layout had not been
+written for these notes, and the read-back figures below are those of run Y's
+views.
 
 .. list-table:: Views
    :header-rows: 1
@@ -164,26 +460,41 @@ they agree with one another.
    * - View
      - Content
    * - GDS
-     - the block's layout merged with the cell and macro layouts
+     - the block's layout merged with the standard cell layouts
    * - LEF
-     - abstract with the outline, signal pins on M4 to M7, M9 supply pins at the
-       bumps, and obstructions on M1 to M7 and over the macros
+     - abstract with the outline, the signal pins, the M9 supply pins and
+       obstructions over the whole outline
    * - Liberty
-     - one timing model for each corner (SS, TT, FF) and each mode (func,
-       shift), ``tanglang_l1t_MODE_CORNER.lib`` with the corners named slow,
-       typ and fast; each is written with only its corner's libraries
-       loaded, from its mode's constraints without the port driving cell, so
-       the level above adds its own driver. The models leave out path
-       exceptions given with ``-through`` or ``-to``.
+     - one timing model for each mode (func, shift) and corner (slow, typ
+       and fast, which are SS, TT and FF), ``tanglang_l1t_MODE_CORNER.lib``,
+       each written with only its corner's libraries loaded and without the
+       port driving cell, so that the level above adds its own driver
    * - Netlist
-     - the final routed netlist with scan stitched, in Verilog
+     - the final routed netlist with the scan chains, in Verilog
    * - SPEF
-     - extracted parasitics of the routed block
+     - the open extractor's parasitics of the final layout, one file for
+       every corner, since ASAP7 has one set of extraction rules
    * - SDC
-     - ``func.sdc`` and ``shift.sdc``, the constraints that signed the block off
+     - ``MODE_CORNER.sdc`` for each mode and corner, resolved as described
+       under Port budgets
    * - Chain definitions
-     - the chain file described under Test
+     - ``scan_chains.txt``, described under Scan test
 
-Timing that rests on the SRAM macros comes from their typical-only views with
-a 10% derate, so those figures are estimates. The README states the sign-off
-status of the delivered views.
+What the views leave out
+------------------------
+
+* The SRAM macros have typical-only Liberty. The constraints derate their
+  cells by 10% either way at every corner, so every timing figure through a
+  macro is an estimate.
+* The timing models drop path exceptions given with ``-through`` or ``-to``.
+  In the block's constraints these are the bounds on the crossings between
+  ``clk`` and ``pclk``, which the models therefore do not carry, so a model
+  may be tighter than the block. On run
+  Y's views the models differed from the block by 15 to 30 ps at most ports,
+  and by over 500 ps at the func scan inputs, where the model keeps a scan path
+  that func does not time because ``scan_en`` is held at 0 (Hand-off views
+  record, section Read-back checks). The models are not yet shown to agree
+  with the block, and no level above reads them here.
+* The platform ships the three SRAM masters (``fakeram_256x128``,
+  ``fakeram7_128x64``, ``fakeram7_64x256``) as empty cells in the GDS. You
+  must merge the real macro layouts before DRC, LVS and mask data.
