@@ -38,9 +38,25 @@ V    012ed1f  82    grt     +20.0     0            +6.8       1         not run 
 W    012ed1f  82    grt     0.0       0            -25.2      3         not run  not read    ``route_first.rst`` (failed)
 X    012ed1f  82    eco     +14.4     0            +7.0       2         0        15,144      ``route_first.rst``
 Y    012ed1f  82    eco     +19.2     0            +7.8       1         0        15,234      ``route_first.rst``
+Z1   012ed1f  82    eco     +0.5      0            +8.0       1         0        not read    ``closure.rst``
+Z3   012ed1f  82    eco     -158.2    -5,841.2     +8.1       3         0        14,819      ``closure.rst`` (failed)
+Z4   012ed1f  82    eco     -47.0     -76.8        +8.1       3         0        not read    ``closure.rst``
+Z5   012ed1f  82    eco     -9.4      -9.4         +7.3       1         0        not read    ``closure.rst``
+Z6   012ed1f  82    eco     -52.8     -117.5       +8.3       2         0        not read    ``closure.rst``
+Z7   eaf21e6  82    eco     +5.4      0            +8.1       3         0        not read    ``closure.rst``
+Z8   eaf21e6  82    eco     -13.6     -13.6        +7.6       5         0        not read    ``closure.rst`` (not kept)
+Z9   eaf21e6  82    eco     -52.5     -152.5       +8.3       2         0        not read    ``closure.rst`` (failed)
+Z10  eaf21e6  82    eco     +8.4      0            +8.0       1         0        15,159      ``closure.rst``
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 
-Run Y is the final database (``build/flow/results/asap7/tanglang_l1t/eco/6_final.*``), built from
+Runs Z1 to Z10 are on the specification's outline at RTL freeze. From run Z7 on the netlist is that
+of commit eaf21e6, which declares two arrays packed and gives the same gates with the registers
+renamed. Their WNS is the flow's final report on the layout constraints, where scan_en is timed at
+one core period; the negative figures of runs Z4, Z5, Z6 and Z9 are scan_en paths into the data
+macros that no mode times at that period, and those of runs Z3 and Z8 the drain path into the data
+macros (``closure.rst`` gives sign-off's own figures). Run Z10 is the final database.
+
+Run Y was the final database before them (``build/flow/results/asap7/tanglang_l1t/eco/6_final.*``), built from
 the frozen RTL with its 82 MSHR entries. ``floorplan_check.rst`` records the floorplan rules check,
 including the deliberate failure on a turned macro, and ``own_checks.rst`` the own checks on the
 final layout.
