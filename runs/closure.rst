@@ -122,7 +122,7 @@ Z4     repair_design first, trunk double width      +29.6     -47.0    +14.3    
 Z5     channels 9 um, north strip 16 um             +40.7     -9.4     not run    not run
 Z6     gates off the pin walls                      +40.7     -52.8    not run    not run
 Z7     packed arrays, ECO on the open extractor     +40.3     +5.4     +12.0      +6.2
-Z8     rows 4 um clear of side walls                +38.1     not run  not run    not run
+Z8     rows 4 um clear of side walls                +38.1     -13.6    not run    not run
 Z9     chains from the gate output                  +40.3     -52.5    not run    not run
 Z10    chains from a buffer at the gate             +40.3     +8.4     +42.7      +5.4
 =====  ===========================================  ========  =======  =========  ========
@@ -138,6 +138,6 @@ path 90 ps, and resizing the driver alone passed. Sign-off then read setup +42.7
 
 Slacks are in ps. The flow's WNS is its final report after the ECO, on the layout tool's own
 extraction and the layout constraints, which leave scan_en free and time it at one core period; the
-negative figures of runs Z4, Z6 and Z9 are scan_en paths into the data macros that no mode times at
-that period (func holds scan_en at 0, shift has 2.5 ns), lengthened by the shift hold cells. Run Z7
+negative figures of runs Z4, Z5, Z6 and Z9 are scan_en paths into the data macros that no mode times
+at that period (func holds scan_en at 0, shift has 2.5 ns), lengthened by the shift hold cells. Run Z7
 was judged after its ECO was run again with the shift hold cells before the merging cell.
