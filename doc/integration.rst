@@ -105,12 +105,11 @@ pins against the adjacent units.
 The arrivals were measured on run Z10's final layout with the open extractor's
 parasitics (the SPEF that is handed off), one session for each mode and
 corner with only that corner's libraries, the mode's constraints sourced as
-sign-off sources them, and propagated clocks::
-
-  CLOCK_DB=build/runZ10/results/asap7/tanglang_l1t/eco/6_final.odb \
-  CLOCK_SPEF=build/runZ10/results/asap7/tanglang_l1t/eco/6_final.rcx.spef \
-  CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_OUT=func_SS.tsv \
-  laypnr -threads 4 -exit scripts/clock_insertion_table.tcl
+sign-off sources them, and propagated clocks. The script
+``scripts/clock_insertion_table.tcl`` runs in the layout tool (``tools/README.rst``
+names it) with ``CLOCK_DB``, ``CLOCK_SPEF``, ``CLOCK_MODE``, ``CLOCK_CORNER`` and
+``CLOCK_OUT`` set to the layout database, its SPEF, the mode, the corner and
+the table to write.
 
 Each entry gives the earliest, mean and latest rising arrival in ps, without
 on-chip variation. Group clock times count from the ``clk`` or ``pclk`` edge
