@@ -23,6 +23,8 @@ help:
 	@echo "make faults      the planted faults of the design review, each caught by the bench"
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make signoff     the whole level from a clean build, both modes, and the own checks"
+	@echo "make views       the hand-off views of the final layout, with their manifest"
+	@echo "make view-checks each hand-off view read back against the layout and the block's timing"
 	@echo "make model       the protocol models (not part of CI)"
 
 # Testbench on the RTL

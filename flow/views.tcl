@@ -7,16 +7,18 @@ set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Read the final layout with its extracted wires
+# Read the final layout with the hand-off parasitics
 # Only this corner's libraries are loaded, because a session with several gives the fast view the
 # slow clock-to-output delays. The mode's constraints come without set_driving_cell, which would
-# count the port driver into every arc of the model.
+# count the port driver into every arc of the model. The parasitics are read before the constraints,
+# so that the mean clock arrival is taken on the extracted wires, and again after them for the loads.
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing model of this corner
 set name tanglang_l1t_${mode}_$corner
