@@ -214,3 +214,15 @@ how far they get. In the later placed database the layout moves 14 of the 22 mac
 gate, and those clock pins are what remains unproved. Two changes in the design would avoid them: the RTL could feed each unit from the
 group clock that the layout gives it, or the layout could keep every macro on the group gate of the
 RTL and move only flops, which the checker can prove.
+
+Lockup latches against the chain file
+-------------------------------------
+
+The chain check compared each chain's flops with the chain file but not its lockup latches, so a
+lockup line moved by one position still passed. It now compares the latches that it traces in the
+netlist, with the flops before each and its clock, against the file's lockup lines. On run Z10's
+final layout the check passes with the layout's own chain file, and fails on a copy whose lockup line
+of chain 19 was moved by one position::
+
+  chain check: MISS chain 19: lockup latches 567 clk_g3 in the netlist, the chain file gives 568 clk_g3 (flops before each, clock)
+  chain check: FAIL, 1 misses

@@ -246,6 +246,15 @@ for {set chain 0} {$chain < [llength $listed_chains]} {incr chain} {
     lappend misses "chain $chain: the flop order differs from the chain file from position $position\
       ([lindex $traced_names $position], listed [lindex $listed_names $position]), $outside flops not listed in this chain"
   }
+  set listed_latches {}
+  foreach latch [dict get $expected latches] {
+    lassign $latch name after clock
+    lappend listed_latches [list [expr {$after + 1}] $clock]
+  }
+  if {$listed_latches ne $latches} {
+    lappend misses "chain $chain: lockup latches [join $latches {, }] in the netlist, the chain file gives\
+      [join $listed_latches {, }] (flops before each, clock)"
+  }
   if {[dict get $expected inverted] != $inversions % 2} {
     lappend misses "chain $chain: $inversions inversions, the chain file gives inverted\
       [dict get $expected inverted]"
