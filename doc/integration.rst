@@ -487,13 +487,15 @@ What the views leave out
   macro is an estimate.
 * The timing models drop path exceptions given with ``-through`` or ``-to``.
   In the block's constraints these are the bounds on the crossings between
-  ``clk`` and ``pclk``, which the models therefore do not carry, so a model
-  may be tighter than the block. On run
-  Y's views the models differed from the block by 15 to 30 ps at most ports,
-  and by over 500 ps at the func scan inputs, where the model keeps a scan path
-  that func does not time because ``scan_en`` is held at 0 (Hand-off views
-  record, section Read-back checks). The models are not yet shown to agree
-  with the block, and no level above reads them here.
+  ``clk`` and ``pclk``, which the models therefore do not carry. On run Z7's
+  views the only port that such a bound reaches is ``scan_out[19]`` in func,
+  where the model is tighter than the block.
+* The models' clock-to-output arcs carry no on-chip variation, while their
+  setup and hold arcs do. Give the block instance the constraints' 5% derate
+  at the level above, as the read-back check does. So derated, the models on
+  run Z7 agree with the block within 0.55 ps on the optimistic side and 23 ps
+  on the pessimistic side, the latter on some inputs for a reason not yet
+  found (Hand-off views record). No level above reads them here.
 * The platform ships the three SRAM masters (``fakeram_256x128``,
   ``fakeram7_128x64``, ``fakeram7_64x256``) as empty cells in the GDS. You
   must merge the real macro layouts before DRC, LVS and mask data.
