@@ -221,3 +221,35 @@ What was not done
 * The cause of the models' input pessimism (up to 23 ps) is not settled.
 * No level above reads the models here. The model check stands in for it.
 * The sign-off command does not judge the views.
+
+Run Z10
+-------
+
+The views of run Z10, the final layout, were built and read back the same way, on a copy of its flow
+folder, at commit 5845bc1, with the manifest naming run Z10 (``make -j 3 -k views view-checks
+VIEW_RUN=Z10``, 31 minutes). The abstract, the GDS and the chain file pass, and each hand-off SDC
+reads back with exactly the block's own worst setup and hold at its corner (difference 0.000 ps in all
+six), which are also sign-off's figures for run Z10 (func typ setup 132.218 ps, func fast hold
+7.773 ps). Four of the six timing models pass; the two slow models fail the check on one port each:
+
+::
+
+  model check tanglang_l1t_func_slow: MISS scan_out[2] setup: block 155.83 ps, model 157.48 ps
+  model check tanglang_l1t_func_slow: FAIL, 1 misses
+  model check tanglang_l1t_shift_slow: MISS scan_out[2] setup: block 1131.47 ps, model 1133.12 ps
+  model check tanglang_l1t_shift_slow: FAIL, 1 misses
+
+At ``scan_out[2]`` the slow models are 1.65 ps more optimistic than the block, over the check's
+allowance of 1 ps; the cause was not looked for, and the check stands as a listed miss. The largest
+pessimistic differences are within the 25 ps allowance:
+
+========  ==============================  ==============================
+Corner    Setup, largest difference       Hold, largest difference
+========  ==============================  ==============================
+slow      -18.79 ps at ``req_offset[44]``  -18.64 ps at ``apb_pwdata[0]``
+typ       -10.97 ps at ``req_offset[69]``  -13.02 ps at ``apb_pwdata[0]``
+fast      -9.00 ps at ``req_offset[69]``   -9.65 ps at ``req_offset[10]``
+========  ==============================  ==============================
+
+The figures are the same in both modes. No port of run Z10 is bounded by an exception that the models
+leave out.
