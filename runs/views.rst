@@ -243,13 +243,13 @@ At ``scan_out[2]`` the slow models are 1.65 ps more optimistic than the block, o
 allowance of 1 ps; the cause was not looked for, and the check stands as a listed miss. The largest
 pessimistic differences are within the 25 ps allowance:
 
-========  ==============================  ==============================
-Corner    Setup, largest difference       Hold, largest difference
-========  ==============================  ==============================
-slow      -18.79 ps at ``req_offset[44]``  -18.64 ps at ``apb_pwdata[0]``
-typ       -10.97 ps at ``req_offset[69]``  -13.02 ps at ``apb_pwdata[0]``
-fast      -9.00 ps at ``req_offset[69]``   -9.65 ps at ``req_offset[10]``
-========  ==============================  ==============================
+========  ==================================  ==================================
+Corner    Setup, largest difference           Hold, largest difference
+========  ==================================  ==================================
+slow      -18.79 ps at ``req_offset[44]``     -18.64 ps at ``apb_pwdata[0]``
+typ       -10.97 ps at ``req_offset[69]``     -13.02 ps at ``apb_pwdata[0]``
+fast      -9.00 ps at ``req_offset[69]``      -9.65 ps at ``req_offset[10]``
+========  ==================================  ==================================
 
 The figures are the same in both modes. No port of run Z10 is bounded by an exception that the models
 leave out.
