@@ -76,11 +76,11 @@ ci-flow:
 	  route-check equiv-synth
 
 # Whole sign-off of both modes
-# With the MSHR file and the sector state declared as packed arrays, a whole run no longer reads
-# the RTL into 35 GB, so both variants run side by side at four jobs each. --record keeps each
-# run's main figures in runs/signoff.csv for the record check.
-SIGNOFF_WHOLE_JOBS ?= 4
-SIGNOFF_VARIANTS   ?= 2
+# The variants run one after the other at six jobs each. Side by side at four jobs each, their first
+# half hour took the machine to 45 GB, and the machine's memory ended the func variant. --record
+# keeps each run's main figures in runs/signoff.csv for the record check.
+SIGNOFF_WHOLE_JOBS ?= 6
+SIGNOFF_VARIANTS   ?= 1
 
 signoff-func:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-func

@@ -59,6 +59,16 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "the reset synchronizers stay out of the scan chains, so in shift the raw resets still reach only them"
 
+# Scan output of the chain that the APB registers close
+# In func the last scan flop's output reaches its scan_out port, which the func constraints time
+# against clk. No receiver samples a scan output outside shift, where both clocks run in phase.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan output of a chain ending on the APB registers; no receiver samples it outside shift, and in shift pclk and clk run in phase on the same edges"
+
 # Handshakes between pclk and clk
 
 [[crossing]]
