@@ -14,13 +14,16 @@ in mirrored column pairs along the north edge, the tag and waiter macros in the 
 around them, the clock trunk from the east clock pin, and the clock and reset pins on the east edge.
 
 **Status: not yet signed off on the final layout.** Run Z10, the final layout on the specification's
-freeze outline, passes sign-off's slack and electrical checks in both modes (setup +42.7 ps at SS,
-hold +5.38 ps at FF; `runs/closure.rst`) and every own check (chains, shift simulation of the final
+freeze outline, passes every check of the sign-off command in a whole run but one: the shift variant's
+whole run from a clean checkout of commit d6f8c67 passed 27 checks and failed crossings on one unlisted
+crossing, the scan output of the chain that the APB registers close, timed against clk in func. That
+crossing is listed with its reason at commit 4b2530c, and the crossings check then passes on run Z10.
+The func variant of that run was ended by the machine's memory in its first half hour, when both
+variants ran side by side (45.2 GB); its power and IR drop were read on the same layout with
+`--only power,ir` and pass. Every own check passes on run Z10 (chains, shift simulation of the final
 netlist, reset, insertion 378.9 ps, utilization 65.3%, SLVT share, hold cells, floorplan and scan
-rules). The whole sign-off runs of both variants on it, from a clean checkout of commit d6f8c67 with
-`make signoff`, are under way; until they end, the whole-run rows below are open. The earlier whole
-runs that passed on run Y no longer apply, since the outline, the clock trees and the chains have
-changed. One item stays open in `signoff/pending` (`route_overflow`).
+rules). `runs/signoff_final.rst` (Release run of run Z10) records the runs. One item stays open in
+`signoff/pending` (`route_overflow`).
 
 ## Targets and results
 
@@ -30,24 +33,24 @@ arrays declared packed, 82 MSHR entries) on the freeze outline, unless the row n
 
 | Target | Limit | Measured | Run and record |
 |---|---|---|---|
-| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | sign-off bench check at commit bed576a's bench |
+| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | whole shift run of the release (commit d6f8c67), bench check |
 | Hit latency, port to port (`hit_latency_max`) | at most 7 cycles | 6 | same |
 | Fill to first waiter (`fill_latency_max`) | at most 6 cycles | 6 | same |
 | Testbench runs on the RTL | all pass | 10 of 10 runs pass (BENCH PASS), 14 of 14 items | same |
-| Line and branch coverage | at least 90% | above 90% (99.75% of lines and branches before the new case; not yet read at d6f8c67) | same |
-| Mutants caught, all modules | at least 85% of 30 | 87% (26 of 30) | sign-off mutants check with the new case; `runs/mutants.rst` |
+| Line and branch coverage | at least 90% | 99.75% of lines (798 of 800), 99.75% of branches (406 of 407) | same |
+| Mutants caught, all modules | at least 85% of 30 | 87% (26 of 30) | same; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | same |
-| Planted faults of the review findings | each caught by its named run | 28 of 28 caught (faults check on the packed RTL) | `make faults` at commit 710f39c; `runs/faults.rst` |
+| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | same; `runs/faults.rst` |
 | Protocol models | no error, every planted fault caught | both models complete their whole state space with no error (messages 1,561,816 states, saturated pipeline 4,992,626); each of the six runs with a planted fault stops on its error | `make model`; the protocol models document, Results |
 | Cells, synthesis | nearest 85,000 | 85,421 at 82 entries (91,646 at 128 in the first synthesis) | `runs/synthesis_size.rst` |
-| Die area at RTL freeze (locked goal) | 69,900 to 71,300 um2 | 70,598 um2 (354.78 x 198.99 um) | sign-off goals check in the whole runs (under way) |
+| Die area at RTL freeze (locked goal) | 69,900 to 71,300 um2 | 70,598 um2 (354.78 x 198.99 um) | same, goals check |
 | Func setup at SS after placement | at least -42 ps | +40.3 ps (flow, ideal clocks) | run Z10 placement |
 | Setup, both modes, SS/TT/FF | no violation; the block's own aim +10 ps at SS | +42.7 ps at SS (func), +200.3 ps at SS (shift) | sign-off slack check on run Z10; `runs/closure.rst` |
 | Hold, both modes, SS/TT/FF | no violation; the block's own aim +5 ps at FF | +5.38 ps at FF (shift), +7.8 ps at FF (func) | same |
-| Static IR drop, func workload | at most 2.4% (locked limit) | under way (run Y: VDD 1.91%, VSS 2.34%) | sign-off ir check, func variant of the release run |
-| Static IR drop, shift workload | at most 2.4% (locked limit) | under way (run Y: 0.43%) | sign-off ir check, shift variant of the release run |
-| Power, func workload at TT | reported | under way (run Y: 185.7 mW) | sign-off power check, func variant |
-| Power, shift workload at TT | reported | under way (run Y: 22.2 mW) | sign-off power check, shift variant |
+| Static IR drop, func workload | at most 2.4% (locked limit) | VDD 2.02%, VSS 2.25% | sign-off ir check on run Z10 (`--only power,ir`, commit 4b2530c) |
+| Static IR drop, shift workload | at most 2.4% (locked limit) | VDD 0.26%, VSS 0.47% | whole shift run of the release, ir check |
+| Power, func workload at TT | reported | 183.5 mW (120.7 mW of it macros, as stated in the configuration) | sign-off power check on run Z10 (`--only power,ir`, commit 4b2530c) |
+| Power, shift workload at TT | reported | 22.1 mW over 400 shift cycles at 2.5 ns | whole shift run of the release, power check |
 | Insertion delay, both modes | at most 380 ps; the block's own aim 370 ps | 378.9 ps nominal at SS (397.9 ps with the 5% derate), on the open extractor's wires, by the own check; aim missed | own insertion check, run Z10; `runs/closure.rst` |
 | Hold buffers | under 7% of cell area | 0.93% (2,177 cells) | own cell check, run Z10 |
 | SLVT share of cells | at most 35% | 16.3% | own cell check, run Z10 |
@@ -57,8 +60,8 @@ arrays declared packed, 82 MSHR entries) on the freeze outline, unless the row n
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks, run Z10 |
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check, run Z10 |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; the ECO's final netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` with `EQUIV_RESULTS` on the ECO of run Z10 |
-| Whole sign-off, func | SIGNOFF PASS | under way | release run at commit d6f8c67 |
-| Whole sign-off, shift | SIGNOFF PASS | under way | same |
+| Whole sign-off, func | SIGNOFF PASS | not reached: ended by the machine's memory beside the shift variant; a second try is under way at commit 4b2530c | `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, crossings failed on the unlisted scan output crossing (listed since 4b2530c, passes); a second try is under way | same |
 
 `signoff/pending` lists every open item with its figure.
 
@@ -95,7 +98,7 @@ Closed:
 - Insertion delay under the specification's 380 ps (378.9 ps at SS).
 - No scan chain starts in the pclk domain, so the scan ports' func budget no longer meets an APB register.
 - The whole sign-off no longer needs swap files or paused processes: with the two arrays packed, its
-  RTL read takes 1 GB in place of 35 GB, and `make signoff` runs both variants side by side.
+  RTL read takes 1 GB in place of 35 GB, and the shift variant ran in 126 minutes in place of 4 h 25 min.
 - The layout rebuilds from a clean checkout byte for byte (the release run's final DEF equals run Z10's).
 
 Open:
@@ -109,7 +112,12 @@ Open:
 - Six mutants of the new draw survive; the bars pass, and `runs/mutants.rst` says why no run sees them.
 - Parts of two review fixes are seen by no run alone (the starvation counter of row 26 and the bank
   exclusion at a replay edge of row 29), since another part of the same fix covers the case.
+- The rtl check proves all but three of its compare points; the top bit of three tag-array pending
+  registers rests on random runs without a difference.
 - The sign-off DRC deck runs on 144 of the die's 720 windows, as the command draws them.
+- The view checks of run Z10 fail on the two slow timing models, which are 1.65 ps more optimistic than
+  the block at `scan_out[2]` against an allowance of 1 ps; some inputs read up to 19 ps more
+  pessimistic in the models, for a reason not yet found (`runs/views.rst`).
 - The equivalence of the routed netlist holds after one round of both clocks and one clk tick, not from
   power-up: the checker keeps a group gate's latch as state where a macro hangs on it.
 - The flow's own final report times scan_en at one core period under the layout constraints, which no
@@ -117,9 +125,12 @@ Open:
   the block's; sign-off's is.
 - No level above reads the hand-off views here. Release 1.0 is not declared while `signoff/pending` has
   a row, since a release run needs nothing open.
-- The test command was not run whole at the closing commit on this machine (the release run held the
-  machine); its function checks passed in parts (bench, mutants) as `runs/mutants.rst` records.
-- The whole sign-off runs of both variants on run Z10 are under way (release run at commit d6f8c67).
+- Neither variant has a whole run with SIGNOFF PASS on run Z10 yet. The release run's shift variant
+  failed only crossings, which is listed since 4b2530c; its func variant was ended by the machine's
+  memory when both ran side by side, so `make signoff` now runs them one after the other (about two
+  hours each). Both are being run again, side by side at three jobs each, at commit 4b2530c.
+- The test command was not run whole at the closing commit; its parts ran (bench, coverage, mutants,
+  faults, the early checks of both modes, the floorplan check and both equivalence proofs).
 
 ## Building and testing
 
@@ -134,7 +145,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 | `make bench` | the testbench on the RTL through sign-off's bench check |
 | `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, where its bench run must fail (outside CI, about 15 minutes) |
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
-| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants side by side (their wall time and the machine's peak memory in `build/signoff/whole.usage`), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
+| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants one after the other (their wall time and the machine's peak memory in `build/signoff/whole.usage`), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
 | `make own-checks` | the floorplan and scan rules, chains, cells, insertion, shift simulation and reset checks on the ECO's layout |
 | `make scan-checks` | the own checks on the last layout stage |
 | `make views` | the hand-off views of the final layout: GDS, abstract, netlist, SPEF, a timing model and plain SDC constraints for each mode and corner, the chain definitions, and their manifest (`runs/views.rst`) |
