@@ -13,9 +13,7 @@ The ports, registers and their rules are given in the Tanglang-L1T interface
 document, and the design and its budgets in the Tanglang-L1T specification.
 These notes give what the chip must provide and what it gets. The final
 layout is run Z10 after its ECO (the Closure on the freeze outline record),
-and every figure below names the run that gave it. Power and IR drop are
-still those of run Y, the earlier final layout of the same RTL, until the
-release runs of run Z10's layout replace them.
+and every figure below names the run that gave it.
 
 Pins
 ----
@@ -69,7 +67,7 @@ M9     vertical    1.6 um    10 um     5.34 um
 =====  ==========  ========  ========  ==========
 
 The abstract obstructs the whole outline on every layer from M1 to M9 (as
-read back on run Y's abstract), so you must route nothing over the block, on
+read back on run Z10's abstract), so you must route nothing over the block, on
 M8 and M9 included, and place no cell inside the die. The chip connects to
 the block only at the signal pins on the die edge and at the supply bumps on
 M9. Inside the block, the macros have a 2 um halo, the 9 um channels between
@@ -419,12 +417,12 @@ The block's own share of the static IR drop is at most 3% of the supply at
 1.25 times its heaviest load in each mode, from its M9 bump points down to the
 cells, which is 2.4% at the heaviest load itself. The drop in the package, the
 bumps and anything of the chip's above M9 is outside that share and adds to
-it. The figures below are those of run Y's whole sign-off runs (Whole
-sign-off of the final layout record, sections Func and Whole shift run with
-the planted faults). The drop is static, with ideal supplies at the source
-points. The release runs of run Z10's layout will replace these figures.
+it. The figures below were read on run Z10's layout: the shift workload in the
+shift variant of its release run, and the func workload with the power and IR
+checks alone (Whole sign-off of the final layout record, section Release run
+of run Z10). The drop is static, with ideal supplies at the source points.
 
-.. list-table:: Power and IR drop, run Y
+.. list-table:: Power and IR drop, run Z10
    :header-rows: 1
    :widths: 14 40 46
 
@@ -432,13 +430,13 @@ points. The release runs of run Z10's layout will replace these figures.
      - Power at TT
      - Largest static IR drop (limit 2.4%)
    * - func
-     - 185.7 mW on the func workload window, of which 120.7 mW are the
+     - 183.5 mW on the func workload window, of which 120.7 mW are the
        macros as configured
-     - VDD 1.91% (13.4 mV), VSS 2.34% (16.4 mV, at tag macro 0)
+     - VDD 2.02% (14.1 mV), VSS 2.25% (15.8 mV)
    * - shift
-     - 22.2 mW over 400 shift cycles at 2.5 ns on the shift workload, of
+     - 22.1 mW over 400 shift cycles at 2.5 ns on the shift workload, of
        which 8.8 mW are the macros
-     - VSS 0.43% (3.0 mV), VDD 0.36%
+     - VSS 0.47% (3.3 mV), VDD 0.26% (1.8 mV)
 
 Macro power is what the macro Liberty and the configured power per macro
 state, and the activity comes from a simulation without cell delays, so
@@ -448,9 +446,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the ECO's final layout of one run, so
-they agree with one another. The views of run Z10's layout had not been
-written for these notes, and the read-back figures below are those of run Y's
-views.
+they agree with one another. The views of run Z10 were written and read back
+(Hand-off views record, section Run Z10).
 
 .. list-table:: Views
    :header-rows: 1
