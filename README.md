@@ -100,6 +100,11 @@ Closed:
 - The whole sign-off no longer needs swap files or paused processes: with the two arrays packed, its
   RTL read takes 1 GB in place of 35 GB, and the shift variant ran in 126 minutes in place of 4 h 25 min.
 - The layout rebuilds from a clean checkout byte for byte (the release run's final DEF equals run Z10's).
+- Hand-off views of run Z10 with a manifest: GDS, abstract, netlist, SPEF, a timing model and a plain
+  SDC for each mode and corner, and the chain file, each read back in a session of its own
+  (`runs/views.rst`); the abstract, GDS, chain and SDC checks pass, the model check as listed below.
+- Integration notes from run Z10's layout, with its insertion delay per clock and corner, port
+  references, pins, keep-outs, and power and IR drop in both modes (`doc/integration.rst`).
 
 Open:
 - Global routing leaves one overflowing gcell edge of one track, so detailed routing is let past the
