@@ -134,8 +134,9 @@ Open:
   failed only crossings, which is listed since 4b2530c; its func variant was ended by the machine's
   memory when both ran side by side, so `make signoff` now runs them one after the other (about two
   hours each). Both are being run again, side by side at three jobs each, at commit 4b2530c.
-- The test command was not run whole at the closing commit; its parts ran (bench, coverage, mutants,
-  faults, the early checks of both modes, the floorplan check and both equivalence proofs).
+- The test command was not run whole at the closing commit. Its parts ran: its function checks with
+  the test command's time-outs at commit 82ec3eb (lock, design, bench, coverage and mutants pass), and
+  on run Z10 the early checks of both modes, the floorplan check and both equivalence proofs.
 
 ## Building and testing
 
