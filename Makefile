@@ -76,11 +76,11 @@ ci-flow:
 	  route-check equiv-synth
 
 # Whole sign-off of both modes
-# The variants run one after the other at six jobs each. Side by side at four jobs each, their first
-# half hour took the machine to 45 GB, and the machine's memory ended the func variant. --record
-# keeps each run's main figures in runs/signoff.csv for the record check.
-SIGNOFF_WHOLE_JOBS ?= 6
-SIGNOFF_VARIANTS   ?= 1
+# The variants run side by side at three jobs each, which took 163 minutes and 37.9 GB at most.
+# At four jobs each their first half hour took the machine to 45 GB, and the machine's memory ended
+# the func variant. --record keeps each run's main figures in runs/signoff.csv for the record check.
+SIGNOFF_WHOLE_JOBS ?= 3
+SIGNOFF_VARIANTS   ?= 2
 
 signoff-func:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-func

@@ -13,17 +13,15 @@ on the specification's outline at RTL freeze (die 354.78 x 198.99 um): the data 
 in mirrored column pairs along the north edge, the tag and waiter macros in the middle band, logic
 around them, the clock trunk from the east clock pin, and the clock and reset pins on the east edge.
 
-**Status: not yet signed off on the final layout.** Run Z10, the final layout on the specification's
-freeze outline, passes every check of the sign-off command in a whole run but one: the shift variant's
-whole run from a clean checkout of commit d6f8c67 passed 27 checks and failed crossings on one unlisted
-crossing, the scan output of the chain that the APB registers close, timed against clk in func. That
-crossing is listed with its reason at commit 4b2530c, and the crossings check then passes on run Z10.
-The func variant of that run was ended by the machine's memory in its first half hour, when both
-variants ran side by side (45.2 GB); its power and IR drop were read on the same layout with
-`--only power,ir` and pass. Every own check passes on run Z10 (chains, shift simulation of the final
-netlist, reset, insertion 378.9 ps, utilization 65.3%, SLVT share, hold cells, floorplan and scan
-rules). `runs/signoff_final.rst` (Release run of run Z10) records the runs. One item stays open in
-`signoff/pending` (`route_overflow`).
+**Status: both variants are signed off on the final layout.** The whole sign-off runs of the func and the
+shift variants on run Z10's final layout, built from a clean checkout of commit d6f8c67 (the layout is
+byte for byte run Z10's), each end in SIGNOFF PASS with 28 checks passed, the planted faults of the
+design review and the locked die-area goal included. They read the configuration of commit 4b2530c,
+which lists the scan output crossing that the first release run found, and ran side by side at three
+jobs each with `make signoff-whole` in 163 minutes, with at most 37.9 GB in use on the machine and no
+swap or paused process (`runs/signoff_final.rst`, Release run of run Z10). Every own check passes on
+run Z10. One item stays open in `signoff/pending` (`route_overflow`, the flow's own overflow stop),
+under which no check of either run fails.
 
 ## Targets and results
 
@@ -60,8 +58,8 @@ arrays declared packed, 82 MSHR entries) on the freeze outline, unless the row n
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks, run Z10 |
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check, run Z10 |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; the ECO's final netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` with `EQUIV_RESULTS` on the ECO of run Z10 |
-| Whole sign-off, func | SIGNOFF PASS | not reached: ended by the machine's memory beside the shift variant; a second try is under way at commit 4b2530c | `runs/signoff_final.rst` |
-| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, crossings failed on the unlisted scan output crossing (listed since 4b2530c, passes); a second try is under way | same |
+| Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock, frozen, antenna, rebuilt, levels and record not applicable) | second release run, configuration of 4b2530c; `runs/signoff_final.rst` |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS, 28 passed; the first release run at d6f8c67 failed crossings on the scan output crossing listed since | same |
 
 `signoff/pending` lists every open item with its figure.
 
@@ -97,8 +95,10 @@ Closed:
   ECO timing on the same extraction as sign-off (`runs/closure.rst`).
 - Insertion delay under the specification's 380 ps (378.9 ps at SS).
 - No scan chain starts in the pclk domain, so the scan ports' func budget no longer meets an APB register.
+- Both variants' whole sign-off runs pass (SIGNOFF PASS, 28 checks each) on run Z10.
 - The whole sign-off no longer needs swap files or paused processes: with the two arrays packed, its
-  RTL read takes 1 GB in place of 35 GB, and the shift variant ran in 126 minutes in place of 4 h 25 min.
+  RTL read takes 1 GB in place of 35 GB, and both variants ran side by side in 163 minutes in place of
+  4 h 25 min each.
 - The layout rebuilds from a clean checkout byte for byte (the release run's final DEF equals run Z10's).
 - Hand-off views of run Z10 with a manifest: GDS, abstract, netlist, SPEF, a timing model and a plain
   SDC for each mode and corner, and the chain file, each read back in a session of its own
@@ -130,10 +130,9 @@ Open:
   the block's; sign-off's is.
 - No level above reads the hand-off views here. Release 1.0 is not declared while `signoff/pending` has
   a row, since a release run needs nothing open.
-- Neither variant has a whole run with SIGNOFF PASS on run Z10 yet. The release run's shift variant
-  failed only crossings, which is listed since 4b2530c; its func variant was ended by the machine's
-  memory when both ran side by side, so `make signoff` now runs them one after the other (about two
-  hours each). Both are being run again, side by side at three jobs each, at commit 4b2530c.
+- `make signoff` has not yet run whole, unattended, from one clean checkout of the closing commit: the
+  signed-off runs read the configuration of 4b2530c on the layout that the clean checkout of d6f8c67
+  built (the flow is the same in both), and the own checks and views ran on run Z10 beside them.
 - The test command was not run whole at the closing commit. Its parts ran: its function checks with
   the test command's time-outs at commit 82ec3eb (lock, design, bench, coverage and mutants pass), and
   on run Z10 the early checks of both modes, the floorplan check and both equivalence proofs.
@@ -151,7 +150,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 | `make bench` | the testbench on the RTL through sign-off's bench check |
 | `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, where its bench run must fail (outside CI, about 15 minutes) |
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
-| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants one after the other (their wall time and the machine's peak memory in `build/signoff/whole.usage`), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
+| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants side by side at three jobs each (their wall time and the machine's peak memory in `build/signoff/whole.usage`), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
 | `make own-checks` | the floorplan and scan rules, chains, cells, insertion, shift simulation and reset checks on the ECO's layout |
 | `make scan-checks` | the own checks on the last layout stage |
 | `make views` | the hand-off views of the final layout: GDS, abstract, netlist, SPEF, a timing model and plain SDC constraints for each mode and corner, the chain definitions, and their manifest (`runs/views.rst`) |
