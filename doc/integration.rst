@@ -203,11 +203,22 @@ uncertainty, derates, driving cell (``BUFx2_ASAP7_75t_R``), loads (4 fF) and
 exceptions are those of ``constraints/``. The Hand-off views record, section
 Hand-off constraints, gives how the files are written and read back.
 
+In func the case analysis on ``scan_en`` holds the five group clock gates open
+through their test enable. The clock gate cells (``ICGx*``) of the kit's
+sequential Liberty carry the condition ``when : "(ENA) + (!ENA * SE)"`` on
+their falling arc, and with it OpenSTA passes no clock edge through those
+gates. Every register behind them is then left untimed, and OpenSTA neither
+reports a path into them nor lists them as unconstrained endpoints. Time the
+func files in OpenSTA with a copy of the sequential Liberty from which that
+condition is deleted, as the views' own sessions do. With any other timer,
+check that it reports paths into the registers behind the group gates.
+
 On run Z10 the six files were written this way in sessions of their own
-(the views' constraint writer on the final layout and the hand-off SPEF),
-and the block's worst setup and hold slack in each session equal sign-off's
-at the same mode and corner. They name these reference registers. The mean
-arrival is the one that the clock tables above were measured with.
+(the views' constraint writer on the final layout and the hand-off SPEF, with
+the sequential Liberty so edited), and the block's worst setup and hold slack
+in each session equal sign-off's at the same mode and corner. They name these
+reference registers. The mean arrival is the one that the clock tables above
+were measured with.
 
 .. list-table:: Reference registers, run Z10
    :header-rows: 1
@@ -271,7 +282,8 @@ Resets
 
 Both resets are active low and asserted asynchronously. The block releases
 each through its own two-flop synchronizer, so you need not align the release
-to a clock. Both clocks must run while either reset is low. The interface
+to a clock. Both clocks must run at all times in functional operation and
+while either reset is low, and a stopped clock is not supported. The interface
 document derives the length and gives what each reset does alone.
 
 The path from each reset pin to its synchronizer is bounded by one core period
@@ -296,10 +308,13 @@ The L2 interface shares the core reset. It must meet the following:
 
 The block takes every fill that arrives and cannot hold one off. A fill that
 names no pending sector is dropped and flagged in STATUS.FILL_ERROR. Up to
-``MSHR_ENTRIES`` entries (82) can have misses outstanding, with ids 0 to 81,
-which covers a 328-cycle round trip at one fill a cycle, and the 512-cycle
-round trip at up to five fills in eight cycles. The latency bounds hold while
-fills come at most one in four cycles.
+``MSHR_ENTRIES`` entries (82) can have misses outstanding, with ids 0 to 81.
+Each entry holds four sectors for the L2 round trip, from the miss transfer to
+its fills, and stays in use a few cycles beyond it. In RTL simulation with a
+load to a new line offered every cycle, the 82 entries sustain 0.97 fills a
+cycle at a 328-cycle round trip, and at 512 cycles they keep up with an L2 that
+returns five fills in eight cycles (0.625 a cycle). The latency bounds hold
+while fills come at most one in four cycles.
 
 Scan test
 ---------
@@ -493,6 +508,9 @@ What the views leave out
   run Z7 agree with the block within 0.55 ps on the optimistic side and 23 ps
   on the pessimistic side, the latter on some inputs for a reason not yet
   found (Hand-off views record). No level above reads them here.
+* The views include no standard cell Liberty. Time the func SDC with the
+  sequential Liberty edited as given under Port budgets, or the registers
+  behind the group clock gates are left untimed.
 * The platform ships the three SRAM masters (``fakeram_256x128``,
   ``fakeram7_128x64``, ``fakeram7_64x256``) as empty cells in the GDS. You
   must merge the real macro layouts before DRC, LVS and mask data.

@@ -292,10 +292,11 @@ Miss and fill contract
 ----------------------
 
 A miss request is sent at an edge at which ``miss_valid`` and ``miss_ready`` are
-both high. While ``miss_valid`` is high and ``miss_ready`` is low, the block
-holds ``miss_line``, ``miss_sectors`` and ``miss_id`` unchanged. ``miss_ready``
-may stay low for any time. Misses are sent in the order in which they were
-decided, up to one a cycle.
+both high. Once ``miss_valid`` is high, it stays high until the transfer or a
+core reset, and while ``miss_ready`` is low the block holds ``miss_line``,
+``miss_sectors`` and ``miss_id`` unchanged. ``miss_ready`` may stay low for any
+time. Misses are sent in the order in which they were decided, up to one a
+cycle.
 
 ``miss_id`` names an MSHR entry. An entry is allocated by one load, which sends
 the entry's first miss, and a later load that merges into it can send a further
@@ -366,13 +367,19 @@ its response, and the testbench reports the maxima as figures.
 
 A load is a hit for these figures when the cache decides it as a hit or a late
 hit. At the ports, a load is certain to be one when, at its acceptance, every
-needed sector of its line was filled at least one cycle earlier, every sector
-ever requested for the line since its last invalidate has been filled, no
-invalidate of the line has been accepted since those misses, and the line has
-not been evicted. A resident line is evicted only to allocate another line of
-its set when every way of the set that is not awaiting a fill holds a valid
-sector. The way chosen then is a pseudo-LRU choice that you should not predict,
-so a testbench that keeps at most four lines of a set in use knows every hit.
+needed sector of its line was filled at least one cycle earlier for a miss
+decided after the line's last invalidate (kind 2 of the line, or kind 3), or
+after reset if there was none, every sector of the line's misses decided since
+then has been filled, and the line has not been evicted. Only those misses
+count, because the fills of a miss decided before an invalidate set no valid
+sector, even when the miss is sent after it. For an invalidate accepted at
+edge a, a miss decided before it is among the first ten misses sent after edge
+a. It is sent by edge a+10 when ``miss_ready`` is high at every edge after a,
+and while ``miss_ready`` is low it can be sent at any later edge. A resident
+line is evicted only to allocate another line of its set when every way of the
+set that is not awaiting a fill holds a valid sector. The way chosen then is a
+pseudo-LRU choice that you should not predict, so a testbench that keeps at
+most four lines of a set in use knows every hit.
 
 The first waiter of an entry is the load that allocated it. The last fill of
 an entry is the fill that completes it, which is the last fill with its id
@@ -466,7 +473,9 @@ outcome is as follows.
 
 A retried load is decided again once its cause may have cleared, and every
 cause clears through fills, drains or the miss port. A retry therefore never
-deadlocks while L2 answers every miss.
+deadlocks while L2 answers every miss. The time from the fill, response or miss
+transfer that clears the cause to the new decision is free, and the load may
+retry again.
 
 Resets
 ------
@@ -475,8 +484,10 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer in its
 own domain, and the logic behind it then resets synchronously. The domain
 leaves reset at the second or third edge of its own clock after the pin rises.
-Both clocks must run while either reset is asserted. The minimum length of each reset is
-4 ``pclk`` periods (40 ns).
+Both clocks must run at all times in functional operation and while either
+reset is asserted. A stopped clock is not supported, because the wait states
+and crossing times in this document count on both clocks running. The minimum
+length of each reset is 4 ``pclk`` periods (40 ns).
 
 .. list-table:: Effect of one reset alone
    :header-rows: 1
@@ -499,8 +510,10 @@ Both clocks must run while either reset is asserted. The minimum length of each 
      - ``apb_pready`` falls when ``presetn`` falls and stays low until
        release, so no transfer completes. APB registers take
        their reset values and an access in flight is abandoned.
-     - The core goes on serving traffic with its last configuration. After
-       release it takes the reset values of CONTROL and MSHR_LIMIT.
+     - The core goes on serving traffic with its last configuration, which
+       it keeps until it takes the reset values of CONTROL and MSHR_LIMIT,
+       within 80 ns after ``presetn`` rises. A request accepted in that time
+       may see either configuration.
 
 The four outputs are cleared through their reset synchronizer's asynchronous
 path, which timing bounds at one core period (833 ps) from the reset pin to the
@@ -517,9 +530,12 @@ The L2 interface shares the core reset. L2 must forget every miss sent before
 ``req_ready`` is high within 4 ``clk`` cycles after ``rst_n`` is released. An
 APB access that starts in the first ``pclk`` cycle after ``presetn`` is
 released is held with ``apb_pready`` low until the APB domain leaves reset, and
-then completes normally. A core-side access that starts later than 4 ``pclk``
-periods after ``rst_n`` is released completes normally. One that starts
-earlier may still complete with ``apb_pslverr``.
+then completes normally. A core-side access whose setup phase is sampled later
+than 4 ``pclk`` periods after ``rst_n`` is released completes normally. One
+sampled earlier may still complete with ``apb_pslverr``, and a write whose
+setup phase is sampled from one ``pclk`` period before the release until
+4 ``pclk`` periods after it may take effect even when it ends with
+``apb_pslverr``.
 
 The 40 ns minimum covers the slowest of the steps that a reset must complete
 before it ends:
@@ -654,10 +670,14 @@ Access timing and errors
      - normal
    * - Core-side register, core seen in reset by the APB domain
      - 2 to 4
-     - ``apb_pslverr``, read data 0, no effect
+     - ``apb_pslverr``, read data 0, no effect, except that a write whose
+       setup phase is sampled near the release of ``rst_n`` may take effect
+       (see Resets)
    * - Core-side register, core reset asserted during the access
      - 2 to 8
-     - ``apb_pslverr``, read data 0, the effect is not defined
+     - ``apb_pslverr``, read data 0, the effect is not defined. An access
+       that the core answered before ``rst_n`` fell may instead complete
+       normally, at the fourth ``pclk`` edge after the fall at the latest.
    * - Any register, APB domain in reset
      - held until release
      - normal after release

@@ -58,7 +58,12 @@ set out [open $::env(VIEW_OUT) w]
 puts $out "# Tanglang-L1T hand-off constraints, $mode mode, $corner corner"
 puts $out "# Times in ps and capacitances in fF. Port delays count from the clock arrival at the named"
 puts $out "# reference register, chosen on the routed layout at the $corner corner. Time this corner's"
-puts $out "# libraries with this file only."
+puts $out "# libraries with this file only. In OpenSTA, first delete the condition"
+puts $out {# when : "(ENA) + (!ENA * SE)" from the falling arc of the clock gate cells (ICG*) in a copy}
+puts $out {# of the kit's sequential Liberty. Where the case analysis on scan_en holds a group clock}
+puts $out {# gate's enable or test enable at 1, OpenSTA otherwise passes no clock edge through that gate,}
+puts $out {# and it leaves every register behind it untimed without reporting a path or an unconstrained}
+puts $out {# endpoint there. With another timer, check that it reports paths into those registers.}
 puts -nonewline $out $body
 close $out
 set delays [regexp -all {set_(input|output)_delay} $body]
