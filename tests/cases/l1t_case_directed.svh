@@ -753,6 +753,108 @@
     set_l2(100, 4);
   endtask
 
+  // A list of 250 waiters drains under a hit every cycle while loads merge into a second entry. The store
+  // has free slots outside the drain's bank for the first 5 merges only, and the rest take freed slots of
+  // that bank. Fewer than 256 loads wait, so no merge may retry or hold req_ready low.
+  task case_merges_in_drained_bank(line_t hot [$]);
+    line_t drained;
+    line_t merged;
+    bit [19:0] dests [$];
+    l1t_request request;
+    l1t_request merges [$];
+    longint retries;
+    longint retries_after;
+    longint start;
+    int offered;
+    int waited;
+    int waited_max;
+    int waiting_max;
+    note("directed: merges into the waiter bank that a long list drains from");
+    set_l2(20, 4);
+    warm_lines(hot, "resident for hits");
+    read_counter(EVENT_RETRY, retries);
+    l2.hold = 1'b1;
+    drained = make_line(28'h6500, 64);
+    merged = make_line(28'h6500, 65);
+
+    // Queue 250 waiters on one entry, then one on a second entry
+    for (int i = 0; i < 250; i++) begin
+      request = make_load(drained, 4'b1111, "waiter of a long list");
+      dests.push_back(request.dest);
+      send(request);
+    end
+    send_load(merged, 4'b1111, "allocates the merged entry");
+    wait_sent(1000);
+    wait_misses(drained, 1);
+    wait_misses(merged, 1);
+
+    // Complete the long list and keep a hit in every cycle until 40 waiters are answered
+    release_sectors(line_last_miss_id[drained], 4'b1111, cycle + 6, 4);
+    track_drain(dests);
+    start = cycle;
+    while (board.pending_for_line(drained) > 210) begin
+      while (request_queue.size() < 2) send(pool_load(hot, 4'b1111, "hit during a long drain"));
+      @(negedge pins.clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("long list: %0d of 250 waiters answered in %0d cycles", 250 - board.pending_for_line(drained),
+                       cycle - start));
+        break;
+      end
+    end
+
+    // Merge every third cycle with hits between, and note the edge at which each merge is first offered
+    waiting_max = 0;
+    offered = 0;
+    start = cycle;
+    while (offered < 60 || request_queue.size() > 0 || current_request != null) begin
+      if (offered < 60 && request_queue.size() == 0) begin
+        if (offered % 3 == 2) begin
+          request = make_load(merged, random_sectors(), "merge beside the drain");
+          merges.push_back(request);
+          send(request);
+        end else begin
+          send(pool_load(hot, 4'b1111, "hit between merges"));
+        end
+        offered++;
+      end
+      @(negedge pins.clk);
+      if (current_request != null && current_request.line == merged && current_request.offer_cycle < 0) begin
+        current_request.offer_cycle = cycle + 1;
+      end
+      if (board.pending_loads() > waiting_max) waiting_max = board.pending_loads();
+      if (cycle - start > 1000) begin
+        fail($sformatf("merges beside the drain: %0d of 60 requests offered in %0d cycles", offered, cycle - start));
+        break;
+      end
+    end
+
+    // A merge may lose at most the one edge that the block withholds for the starved drained response
+    waited_max = 0;
+    foreach (merges[i]) begin
+      waited = int'(merges[i].accept_cycle - merges[i].offer_cycle);
+      if (waited > waited_max) waited_max = waited;
+      if (waited > 1) fail($sformatf("%s waited %0d edges with req_ready low", merges[i].describe(), waited));
+    end
+    note($sformatf("directed: 20 merges with at most %0d loads waiting, each offered for at most %0d extra edges",
+                   waiting_max, waited_max));
+
+    // Let the merged entry complete and both lists drain
+    cycles(8);
+    release_sectors(line_last_miss_id[merged], 4'b1111, cycle + 4, 4);
+    l2.hold = 1'b0;
+    wait_quiet(5000, "merges beside a long drain");
+    if (drain_active) fail("not every waiter of the long list was answered");
+    drain_active = 1'b0;
+    expect_misses(drained, 1, "line of the long list");
+    expect_misses(merged, 1, "line of the merged entry");
+    read_counter(EVENT_RETRY, retries_after);
+    if (retries_after != retries) begin
+      fail($sformatf("merges beside a long drain: %0d retries with at most %0d loads waiting",
+                     retries_after - retries, waiting_max));
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_directed();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -783,6 +885,7 @@
     case_fill_during_replay();
     case_completing_fill_replay();
     case_interleaved_waiter_lists();
+    case_merges_in_drained_bank(hot);
     case_fast_fills_under_hits(hot);
     case_entry_sweep(hot);
     case_invalidate_all(hot);
