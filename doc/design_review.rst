@@ -91,11 +91,13 @@ section of their record.
      - A miss's waiter write and a drain's waiter read could meet on one
        single-port waiter macro.
      - One access per macro a cycle. The slot chosen in C avoids the bank that
-       the drain reads, and a waiter is read no earlier than the cycle after
-       its write.
+       the drain reads while another bank has a free slot. A write in that
+       bank takes the edge from the drain, and a waiter is read no earlier
+       than the cycle after its write.
      - pipeline model, one access a macro a cycle; assertion ``one_access``
        beside every waiter and data macro wrapper, in every bench run;
-       ``directed`` (``case_waiter_macro_sharing``)
+       ``directed`` (``case_waiter_macro_sharing``, and
+       ``case_merges_in_drained_bank`` for the slots of the drain's bank)
    * - 8
      - serious
      - A merge that added a sector met the entry's completing fill. The entry

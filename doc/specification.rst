@@ -250,8 +250,7 @@ A load retries in C when any of the following holds:
   has not received;
 * the load must allocate and no entry below the MSHR limit is free;
 * the load must allocate a victim and every way of the set is locked;
-* the load needs a waiter slot and no slot is free outside the bank that the
-  drain reads in the D cycle of that load;
+* the load needs a waiter slot and all 256 slots are taken;
 * the load needs a miss and the miss queue (8 entries) is full.
 
 An invalidate of a line clears the valid bits of the line's way, which is the
@@ -281,7 +280,7 @@ so a retry never delays a hit.
      - an entry frees
    * - matched entry accepts a fill in F2
      - the next edge
-   * - no waiter slot outside the bank that the drain reads
+   * - no free waiter slot
      - a drained response is sent
    * - miss queue full
      - a miss is sent
@@ -491,23 +490,31 @@ Each D edge serves one of the following, in this order of priority:
 1. the replay of the read that was in D;
 2. a first waiter at its deadline, which takes D at fill plus 5 and stalls Q,
    T and C for one cycle;
-3. a hit or late hit leaving C;
+3. a hit or late hit leaving C, or a waiter write in the bank of the drained
+   response that is ready;
 4. a drained response, first waiters in completion order before the next
    waiter of the entry at the head of the drain queue.
 
 A merge, allocation, invalidate or retry leaving C does not read the data
 macros, so its D slot is free for the drain. Each waiter macro serves one
-access a cycle. The waiter slot chosen in C avoids the bank of the drain's next
-response, which is the bank that the drain reads at the D edge of that load,
-and a waiter is read no earlier than the cycle after it is written.
+access a cycle, and a waiter is read no earlier than the cycle after it is
+written. C takes the lowest free waiter slot outside the bank of the drain's
+next response, which is the bank that the drain reads at the D edge of that
+load, and takes a slot in that bank only when no other bank has a free one.
+Every free slot is therefore usable. A waiter write in the bank of the ready
+drained response takes the D edge from it by rule 3, and the wait counter below
+counts that edge as a missed slot. When the drain reads at that edge all the
+same, by rule 1 or 2, the write is held and goes at the next edge at which the
+drain does not read its bank, and Q, T and C stall for that cycle.
 
 A replay repeats the data read only. A drained response reads its waiter at
 the edge at which its data read goes, so a response that replays reads its
 waiter once, at the repeated read, and stays the drain's next response until
-then. C excludes its bank at every edge up to that one. Replay and deadline
-edges are stall edges, at which C decides nothing and queues no waiter write,
-so a repeated or deadline read never meets a waiter write. The wrapper
-assertion of one access a cycle checks this in every bench run.
+then. C prefers the other banks at every edge up to that one. Replay and
+deadline edges are stall edges, at which C queues no new waiter write, and a
+write that is already queued is held as above, so a repeated or deadline read
+never meets a waiter write. The wrapper assertions of one access a cycle and of
+no read before the write check this in every bench run.
 
 The deadline in rule 2 is reached only when a replay has taken the slot that
 the withheld cycle made. The replay is caused by the completing fill, and the

@@ -19,6 +19,10 @@ module l1t_response
   input  logic                drain_deadline,
   output logic                drain_issue,
 
+  // Waiter write in the bank of the drain's ready response
+  input  logic                write_conflict,
+  output logic                write_hold,
+
   // Data read in D
   output logic                hit_valid,
   output logic [SET_BITS-1:0] hit_set,
@@ -75,8 +79,9 @@ module l1t_response
     end
   end
 
-  // A replay reads again first, then a first waiter at its deadline, then a hit, then the drain
-  assign drain_first = replay_q ? replay_drain_q : (!slot_valid_q || drain_deadline);
+  // A replay reads again first, then a first waiter at its deadline, then a hit or a waiter write in the
+  // drain's bank, then the drain
+  assign drain_first = replay_q ? replay_drain_q : ((!slot_valid_q && !write_conflict) || drain_deadline);
   assign drain_issue_request = drain_ready && drain_first;
 
   assign hit_valid = slot_valid_q;
@@ -85,7 +90,8 @@ module l1t_response
   assign hit_columns = slot_columns_q;
   assign drain_read = drain_issue_request;
   assign drain_issue = drain_issue_request && !replay;
-  assign stall = replay || (drain_issue_request && slot_valid_q);
+  assign stall = replay || (drain_issue_request && (slot_valid_q || write_conflict));
+  assign write_hold = drain_issue_request && write_conflict;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

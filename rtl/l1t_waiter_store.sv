@@ -7,7 +7,7 @@ module l1t_waiter_store
   input  logic                    core_reset_n,
   input  logic                    scan_en,
 
-  // Slot choice for C, away from the bank that the drain reads next
+  // Slot choice for C, away from the bank that the drain reads next while another bank has a free slot
   input  logic                    drain_bank_valid,
   input  logic [1:0]              drain_bank,
   output logic                    slot_available,
@@ -25,6 +25,10 @@ module l1t_waiter_store
   input  logic [SLOT_BITS-1:0]    first_slot,
   input  logic [SLOT_BITS-1:0]    walk_slot,
 
+  // A waiter write in the bank of the drain's ready response, and the write held back for it
+  output logic                    write_conflict,
+  input  logic                    write_hold,
+
   // Next pointers for the drain's registers
   input  logic [SLOT_BITS-1:0]    complete_slot,
   output logic [SLOT_BITS-1:0]    complete_next,
@@ -41,22 +45,33 @@ module l1t_waiter_store
   payload_t             write_payload_q;
   logic [1:0]           read_bank_q;
   logic [3:0]           bank_free;
+  logic [3:0]           bank_apart;
   logic [5:0]           bank_first [4];
   logic [255:0]         bank_data [4];
   logic [SLOT_BITS-1:0] read_slot;
   logic [WAITERS-1:0]   read_vector;
 
-  // Find the lowest free row of each bank, away from the drain's bank
+  // Find the lowest free row of each bank, and the banks other than the drain's
   for (genvar b = 0; b < 4; b++) begin : g_free
     assign bank_first[b] = 6'(encode(lowest_set(256'(free_q[64*b +: 64]))));
-    assign bank_free[b] = |free_q[64*b +: 64] && !(drain_bank_valid && drain_bank == 2'(b));
+    assign bank_free[b] = |free_q[64*b +: 64];
+    assign bank_apart[b] = bank_free[b] && !(drain_bank_valid && drain_bank == 2'(b));
   end
 
+  // Take the lowest free slot outside the drain's bank, and the drain's bank only when no other has one.
+  // Every free slot is usable: a write in the drain's bank takes that bank's edge from the drain.
   always_comb begin
     slot = '0;
     for (int b = 3; b >= 0; b--) begin
       if (bank_free[b]) begin
         slot = {2'(b), bank_first[b]};
+      end
+    end
+    if (|bank_apart) begin
+      for (int b = 3; b >= 0; b--) begin
+        if (bank_apart[b]) begin
+          slot = {2'(b), bank_first[b]};
+        end
       end
     end
   end
@@ -67,6 +82,10 @@ module l1t_waiter_store
   assign walk_next = next_q[walk_slot];
   assign after_next = next_q[after_slot];
   assign read_slot = read_first ? first_slot : walk_slot;
+
+  // The drain reads its ready response's bank at the edge at which the queued write would go. It gives
+  // way to the write, except for a first waiter at its deadline or a replay, which hold the write back.
+  assign write_conflict = write_valid_q && write_slot_q[7:6] == read_slot[7:6];
 
   for (genvar i = 0; i < WAITERS; i++) begin : g_read
     assign read_vector[i] = read_first ? first_slot == SLOT_BITS'(i) : walk_slot == SLOT_BITS'(i);
@@ -85,7 +104,7 @@ module l1t_waiter_store
           free_q[i] <= 1'b1;
         end
       end
-      write_valid_q <= append_valid;
+      write_valid_q <= write_hold || append_valid;
     end
   end
 
@@ -96,10 +115,12 @@ module l1t_waiter_store
     end
   end
 
-  // Write the payload in D
+  // Write the payload in D, or at the first edge after that at which the drain does not read its bank
   always_ff @(posedge clk) begin
-    write_slot_q    <= slot;
-    write_payload_q <= append_payload;
+    if (!write_hold) begin
+      write_slot_q    <= slot;
+      write_payload_q <= append_payload;
+    end
     if (read_valid) begin
       read_bank_q <= read_slot[7:6];
     end
@@ -109,7 +130,7 @@ module l1t_waiter_store
     logic write_here;
     logic read_here;
 
-    assign write_here = write_valid_q && write_slot_q[7:6] == 2'(b);
+    assign write_here = write_valid_q && !write_hold && write_slot_q[7:6] == 2'(b);
     assign read_here = read_valid && read_slot[7:6] == 2'(b);
 
     l1t_sram_waiter u_sram (
@@ -127,5 +148,10 @@ module l1t_waiter_store
   end
 
   assign read_payload = bank_data[read_bank_q][PAYLOAD_BITS-1:0];
+
+  // Check that a waiter is read only after its write, and that a held write meets no new one
+  read_after_write: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !(read_valid && write_valid_q && read_slot == write_slot_q));
+  hold_alone: assert property (@(posedge clk) disable iff (!core_reset_n) !(write_hold && append_valid));
 
 endmodule

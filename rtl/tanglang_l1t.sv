@@ -298,6 +298,8 @@ module tanglang_l1t
   logic [SET_BITS-1:0]     free_set;
   logic [1:0]              free_way;
   logic                    drain_bank_valid;
+  logic                    write_conflict;
+  logic                    write_hold;
   logic [1:0]              drain_bank;
   logic                    withhold_first;
   logic                    withhold_tag;
@@ -516,6 +518,8 @@ module tanglang_l1t
     .read_first       (read_first),
     .first_slot       (drain_first_waiter),
     .walk_slot        (drain_walk_waiter),
+    .write_conflict   (write_conflict),
+    .write_hold       (write_hold),
     .complete_slot    (f2_head),
     .complete_next    (drain_complete_next),
     .walk_next        (drain_walk_next),
@@ -659,6 +663,8 @@ module tanglang_l1t
     .drain_ready    (drain_ready),
     .drain_deadline (drain_deadline),
     .drain_issue    (drain_issue),
+    .write_conflict (write_conflict),
+    .write_hold     (write_hold),
     .hit_valid      (hit_valid),
     .hit_set        (hit_set),
     .hit_way        (hit_way),
