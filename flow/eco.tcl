@@ -155,42 +155,47 @@ proc branch_input {pins} {
   return [lindex $pins 2]
 }
 
-report_state "shift mode before its hold repair"
-set shift_hold_cells 0
-for {set round 0} {$round < 6} {incr round} {
-  set targets {}
-  foreach end [find_timing_paths -path_delay min -slack_max [shift_hold_threshold $round 1] \
-                 -group_path_count 500 -endpoint_path_count 1] {
-    set pins [[$end path] pins]
-    set endpoint [lindex $pins 0]
-    set macro [string match fakeram* [[[$endpoint instance] cell] name]]
-    set target $endpoint
-    if {$macro} {
-      set target [branch_input $pins]
+proc repair_shift_hold {aims later} {
+  set cells 0
+  foreach aim $aims round [lsearch -all $aims *] {
+    set targets {}
+    foreach end [find_timing_paths -path_delay min -slack_max $aim -group_path_count 500 -endpoint_path_count 1] {
+      set pins [[$end path] pins]
+      set endpoint [lindex $pins 0]
+      set target $endpoint
+      if {[string match fakeram* [[[$endpoint instance] cell] name]]} {
+        set target [branch_input $pins]
+      }
+      set slack [expr {[$end slack] * 1e12}]
+      if {$slack >= $aim} {
+        continue
+      }
+      if {![dict exists $targets $target] || $slack - $aim < [lindex [dict get $targets $target] 1]} {
+        dict set targets $target [list [get_full_name $target] [expr {$slack - $aim}]]
+      }
     }
-    set threshold [shift_hold_threshold $round $macro]
-    set slack [expr {[$end slack] * 1e12}]
-    if {$slack >= $threshold} {
-      continue
+    if {[dict size $targets] == 0} {
+      break
     }
-    if {![dict exists $targets $target] || $slack - $threshold < [lindex [dict get $targets $target] 1]} {
-      dict set targets $target [list [get_full_name $target] [expr {$slack - $threshold}]]
+    dict for {pin entry} $targets {
+      lassign $entry name miss
+      set cell [shift_hold_cell [expr {$later ? 1 : $round}] $miss]
+      puts [format "ECO: %s before %s, %.1f ps under the aim" $cell $name [expr {-$miss}]]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold \
+        -net_name shift_hold_net
+      incr cells
     }
+    puts "ECO: shift hold round $round, [dict size $targets] pins under the aim of $aim ps"
   }
-  if {[dict size $targets] == 0} {
-    break
-  }
-  dict for {pin entry} $targets {
-    lassign $entry name miss
-    set cell [shift_hold_cell $round $miss]
-    puts [format "ECO: %s before %s, %.1f ps under the aim" $cell $name [expr {-$miss}]]
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold \
-      -net_name shift_hold_net
-    incr shift_hold_cells
-  }
-  puts "ECO: shift hold round $round, [dict size $targets] pins under the aim"
+  return $cells
 }
-puts "ECO: $shift_hold_cells shift hold cells"
+
+report_state "shift mode before its hold repair"
+set aims [list [shift_hold_threshold 0 1]]
+for {set round 1} {$round < 6} {incr round} {
+  lappend aims [shift_hold_threshold $round 1]
+}
+puts "ECO: [repair_shift_hold $aims 0] shift hold cells"
 
 # Mend the slew limits that the shift hold cells may break
 repair_design -slew_margin 10 -cap_margin 10
@@ -274,19 +279,26 @@ proc upsize_slew_drivers {} {
 }
 
 # Mend on the extracted wires what the new routes break
-# The changed nets come out longer than their estimates (run Z10: a hold cell's net 34 ps over the
-# slew limit at sign-off), so the routed layout is extracted and its limits repaired once more.
+# The changed nets come out longer than their estimates, so the routed layout is extracted and its
+# slew limits and shift hold repaired once more, and again if that round's routes break them. On
+# run Z10 a hold cell's net was 34 ps over the slew limit at sign-off, and on run Z11 a scan_en
+# branch into a data macro's chip enable missed shift hold by 2.9 ps at sign-off, against -0.4 ps
+# here on the estimates. Every pin under 8 ps then gets a small buffer.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_routed.spef
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_routed.spef
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  set before [cell_places $block]
+  global_route -start_incremental
+  upsize_slew_drivers
+  set routed_hold_cells [repair_shift_hold {8.0} 1]
+  puts "ECO: $routed_hold_cells shift hold cells on the routed wires"
+  route_changes $block $before $reports
 }
-report_check_types -max_slew -max_capacitance -violators
-set before [cell_places $block]
-global_route -start_incremental
-upsize_slew_drivers
-route_changes $block $before $reports
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
@@ -297,3 +309,43 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 estimate_parasitics -global_routing
 report_state "after, shift mode, by global route estimates"
+
+# Time the final layout in both modes on its extracted wires
+# The final report keeps the layout constraints, which time scan_en at one core period as no mode
+# does, so the setup and hold of each mode and corner are printed here from the block's own
+# constraints. The CI slack gate reads these lines.
+proc worst_slack_ps {delay scene} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 992 "No $delay path is timed in scene $scene."
+  }
+  return $worst
+}
+proc report_final_slack {mode scenes} {
+  foreach corner {slow fast} scene $scenes {
+    puts [format "ECO final %s %s: setup %.1f ps, hold %.1f ps" $mode $corner \
+      [worst_slack_ps max $scene] [worst_slack_ps min $scene]]
+  }
+}
+set final_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final_spef
+}
+report_final_slack shift {slow fast}
+
+# Time the func mode in scenes of its own, with scan_en held low by its constraints
+set_mode func
+read_spef -name final $final_spef
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES) -spef final
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES) -spef final
+source [file join [file dirname $::env(LAYOUT_SDC)] func.sdc]
+set_propagated_clock [all_clocks]
+report_final_slack func {func_slow func_fast}
