@@ -14,8 +14,8 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_PACE   ?= whole
 
 .DEFAULT_GOAL := help
-.PHONY: help ci bench function faults flow-slack early floorplan-check route-check signoff signoff-func signoff-shift \
-        signoff-whole own-checks
+.PHONY: help ci bench function faults flow-slack early floorplan-check route-check eco-check gate-tests signoff \
+        signoff-func signoff-shift signoff-whole own-checks
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -50,14 +50,43 @@ floorplan-check: place
 
 # Setup slack that the flow reports after placement, against the pending list
 # Hold is not gated here: before the clock tree the clocks are ideal and no hold repair has run, and
-# the placed figure has moved between -3.9 and +0.1 ps over the recorded runs. Hold is judged on the routed
-# layout by sign-off.
+# the placed figure has moved between -3.9 and +0.1 ps over the recorded runs. Hold is gated on the
+# ECO's layout (eco-check).
 flow-slack: place
 	python3 scripts/check_flow_slack.py $(FLOW_WORK)/logs/asap7/tanglang_l1t/base/3_5_place_dp.log --stage place \
 	  --kinds setup
 
-# Detailed routing at full size, for continuous integration
+# Overflow of the full global route and markers of the detailed router, against the pending list
+# Every gate runs, and the target fails after them if one failed.
+ROUTE_REPORTS = $(FLOW_WORK)/reports/asap7/tanglang_l1t/base
+ROUTE_LOGS    = $(FLOW_WORK)/logs/asap7/tanglang_l1t/base
 route-check: route
+	status=0; \
+	python3 scripts/check_route.py overflow $(ROUTE_REPORTS)/congestion_final.rpt || status=1; \
+	python3 scripts/check_route.py drc $(ROUTE_REPORTS)/5_route_drc.rpt --log $(ROUTE_LOGS)/5_2_route.log || status=1; \
+	exit $$status
+
+# Markers of the ECO's detailed route, and the setup and hold of its layout, which is the one signed off
+# The ECO times its final layout on the extracted wires in each mode at both corners, and the worst
+# corner of each mode is gated. The flow's final report is not, because it keeps the layout
+# constraints, which time scan_en at one core period as no mode does. The ECO is made in the recipe,
+# after the route check, so that its make never runs the stock flow beside another.
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/tanglang_l1t/eco
+ECO_LOGS    = $(FLOW_WORK)/logs/asap7/tanglang_l1t/eco
+eco-check: route-check
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	python3 scripts/check_route.py drc $(ECO_REPORTS)/eco_route_drc.rpt --log $(ECO_LOGS)/6_0_eco.log \
+	  --key eco_route_drc || status=1; \
+	python3 scripts/check_flow_slack.py $(ECO_LOGS)/6_0_eco.log --stage eco_func --corner-lines "ECO final func" \
+	  || status=1; \
+	python3 scripts/check_flow_slack.py $(ECO_LOGS)/6_0_eco.log --stage eco_shift --corner-lines "ECO final shift" \
+	  || status=1; \
+	exit $$status
+
+# Each gate on small good and bad inputs, where every bad one must fail
+gate-tests:
+	python3 tests/gates/run_gate_tests.py
 
 # The function checks go side by side with the flow, its checks and the synthesis netlist's proof.
 # The function checks are the longest step, so the rest runs at a lower CPU priority (nice 10), which
@@ -72,8 +101,8 @@ ci:
 ci-parallel: function ci-flow
 
 ci-flow:
-	nice -n $(CI_NICE) $(MAKE) --no-print-directory -j 3 --output-sync=target flow-slack early floorplan-check \
-	  route-check equiv-synth
+	nice -n $(CI_NICE) $(MAKE) --no-print-directory -j 3 --output-sync=target gate-tests flow-slack early \
+	  floorplan-check route-check eco-check equiv-synth
 
 # Whole sign-off of both modes
 # The variants run side by side at three jobs each, which took 163 minutes and 37.9 GB at most.

@@ -73,8 +73,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -verbose
 export POST_FINAL_REPORT_TCL  = $(flow_dir)/final_report.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(flow_dir)/route_check.tcl
 
-# Let detailed routing start on the two single-track overflows that global routing still leaves
-# This is a waiver of the rule that detailed routing starts without overflow. The last edges moved
-# between the waiter pin walls and the channel mouths in nine runs (runs/route_first.rst), and
-# detailed routing closes them with no violation. Remove the line once a run routes clean.
-export ALLOW_ROUTE_OVERFLOW   = 1
+# Let detailed routing start on as many overflowing gcell edges as the route_overflow row of
+# signoff/pending gives as its first figure, and on none without that row
+# This is a waiver of the rule that detailed routing starts without overflow, and the CI route check
+# holds the route to the same figure.
+export ROUTE_OVERFLOW_WAIVER := $(shell sed -n 's/^route_overflow[[:space:]]\{1,\}\([0-9]\{1,\}\)[[:space:]].*/\1/p' \
+                                  $(flow_dir)/../signoff/pending)
