@@ -95,6 +95,56 @@ proc buffer_unbuffered_ports {block} {
 }
 buffer_unbuffered_ports $block
 
+# Take one pad buffer out of the clock of each macro that the routed tree clocks past 375 ps
+# The macro pads are set on placement estimates, and the long chains to the far data columns come
+# out slower once routed: on run Z12 both macros of data column 6 were clocked at 380.4 ps at SS,
+# 24 ps after their group's mean, over the 380 ps limit. A pad is 14 to 30 ps. The arrivals are read
+# without on-chip variation, as the insertion check reads them, and the constraints are read again
+# after.
+proc macro_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 993 "No rising clk arrival at $pin."
+  }
+  return $late
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set macro_clock_aim 375.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set pin "[$inst getName]/clk"
+  set arrival [macro_clock_arrival $pin]
+  if {$arrival <= $macro_clock_aim} {
+    continue
+  }
+  set leaf [[[$inst findITerm clk] getNet] getFirstOutput]
+  set leaf_input [[$leaf getInst] findITerm A]
+  set pad [[$leaf_input getNet] getFirstOutput]
+  if {$pad eq "NULL" || ![string match clk_pad_macro_* [[$pad getInst] getName]]} {
+    puts [format "ECO: %s clocked at %.1f ps, with no pad to take out" $pin $arrival]
+    continue
+  }
+  set pad [$pad getInst]
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm Y] getNet]
+  $leaf_input disconnect
+  $leaf_input connect $input_net
+  puts [format "ECO: %s clocked at %.1f ps, pad %s taken out" $pin $arrival [$pad getName]]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+}
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
