@@ -301,9 +301,13 @@ foreach group {0 1 2 3} {
 }
 
 # Check that scan_en reaches every scan flop through a buffer tree
+# The timing repair and the hold cells leave the tree over 20 cells deep at some flops, so the walk
+# stops only at 200 cells, which no tree of buffers reaches and a loop does.
 set enable_port [$block findBTerm scan_en]
 set enable_misses 0
 set widest 0
+set deepest 0
+set depth_limit 200
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
@@ -311,7 +315,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm SE] getNet]
   set depth 0
   set inversions 0
-  while {$net ne "NULL" && [lsearch -exact [$net getBTerms] $enable_port] < 0 && $depth < 20} {
+  while {$net ne "NULL" && [lsearch -exact [$net getBTerms] $enable_port] < 0 && $depth < $depth_limit} {
     set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
     set driver [net_driver $net]
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
@@ -325,11 +329,12 @@ foreach inst [$block getInsts] {
     set net [[[$driver getInst] findITerm A] getNet]
     incr depth
   }
-  if {$net eq "NULL" || $depth == 20 || $inversions % 2} {
+  set deepest [expr {max($deepest, $depth)}]
+  if {$net eq "NULL" || $depth == $depth_limit || $inversions % 2} {
     incr enable_misses
   }
 }
-puts "chain check: scan_en reaches the scan flops through buffers, widest net $widest loads"
+puts "chain check: scan_en reaches the scan flops through buffers, widest net $widest loads, deepest $deepest cells"
 if {$enable_misses > 0} {
   lappend misses "$enable_misses scan flops whose SE is not driven by scan_en through buffers or inverter pairs"
 }
