@@ -15,9 +15,10 @@ Running the models
 You run every check from the repository root with ``make model`` (the top
 Makefile includes ``model/model.mk``) or with ``make -f model/model.mk
 model``. A single run is ``make -f model/model.mk model-NAME``. Each run writes
-its variant, its generated C and its log to ``build/model/``, and prints one
-result line with its states, rules fired and time. The ``model`` target runs
-them one after another, prints a summary and fails if any run failed.
+its variant, its generated C and its log to ``build/model/``, or to the folder
+given as ``MODEL_BUILD``, and prints one result line with its states, rules
+fired and time. The ``model`` target runs them one after another, prints a
+summary and fails if any run failed.
 
 A run passes only in two cases. A run of the design must end its search with
 no error. A run with a planted fault must end on the property that the fault
@@ -66,13 +67,14 @@ half:
 
 * the skid register, Q, T with its held registers (tag row, match vector,
   allocation bypass, valid, lock and LRU bits), the read register feeding D,
-  and the waiter write in D;
+  and the waiter write queued for D with its hold flag;
 * the tag row of two ways with whole-row writes and a queue of pending writes,
   each with its own copy of the row;
 * one data macro per sector, single ported, the one-entry fill buffer with
   forwarding, and replays;
 * three waiter slots in two single-port banks (two slots in bank 0, one in
-  bank 1), the smallest split in which a drain read and a waiter write can meet;
+  bank 1), the smallest split in which C can be left with free slots only in
+  the bank that the drain reads;
 * two MSHR entries with lists, the drain queue and drain engine with the
   first-waiter counter and its deadline, a retry queue of three, a miss queue
   of two, and F0, F1 and F2;
@@ -82,11 +84,12 @@ The model starts from reset. The tag macros and the line fields of free
 entries are not reset, so they start undefined, and rumur stops with an error
 if the model ever reads them. L2 accepts every miss in the next cycle and
 delivers any accepted sector at any later edge that the fill rate allows. At
-most three loads are outstanding and at most one invalidate is in the front
-end. The retry queue of three therefore never fills before the load limit
-does, so it behaves as the queue of six. A response is checked when its read
-is performed, so R is implied one edge later. Data carries its line, so a
-response with another line's data is caught.
+most three loads are outstanding (five in the streaming and crowded runs) and
+at most one invalidate is in the front end. With three loads the retry queue
+of three never fills before the load limit does, so it behaves as the queue of
+six. A response is checked when its read is performed, so R is implied one
+edge later. Data carries its line, so a response with another line's data is
+caught.
 
 Freshness uses a watched invalidate. The environment may mark any one
 invalidate, every copy of that line's data then existing (macros, buffer, F0,
@@ -108,8 +111,9 @@ Reducing the state
 Each reduction below leaves the reachable behavior of the design as it is.
 
 * Lines, ways, entries, sectors and waiter slots are scalarsets. A slot carries
-  its bank as a field. A free slot is taken from bank 0 before bank 1, as in
-  the design, and two free slots of one bank hold nothing else.
+  its bank as a field, and C searches the banks in order, as the design does.
+  Within a bank the first free slot found stands for the lowest-numbered one,
+  because two free slots of one bank hold nothing else.
 * At the end of every edge the model undefines what no later step can read. A
   way's tag is dead while the way is unlocked and empty, or locked by an entry
   that is dropped or whose tag write is pending, and every copy of a dead tag
@@ -190,6 +194,9 @@ Properties
    * - no data, waiter or tag macro takes two accesses in a cycle
      - no macros
      - yes
+   * - a waiter is read only after its write
+     - 
+     - yes
    * - an unlocked valid sector holds the line in its tag
      - 
      - yes
@@ -247,12 +254,19 @@ RTL must follow them.
 #. A first waiter reaches its deadline when its counter reaches 4 at the edge
    at which it would be issued, so that it takes D at fill plus 5. It then
    takes the D slot and stalls Q, T and C for one cycle, but only if C holds a
-   hit or late hit. Otherwise it takes the free slot without a stall. A replay
+   hit or late hit. Otherwise it takes the slot without that stall, and a
+   waiter write queued in its bank is held back as in decision 10. A replay
    still goes first.
 #. Hits and late hits point the LRU bit away from the way that they read.
-#. A waiter slot is taken outside the bank that the drain reads at the next
-   edge, from bank 0 first. If every free slot is in the drain's bank, the
-   load retries as if the store were full.
+#. C takes a waiter slot outside the bank of the drained response that is
+   next in line, from bank 0 first, and a slot in that bank only when no
+   other bank has a free one. A load retries for a waiter slot only when
+   every slot is taken. A waiter write in the bank of that response takes the
+   D edge from it, and the wait counter of rule e counts the edge as missed. A
+   replay or a first waiter at its deadline reads all the same and holds the
+   write back. The write then goes at the first later edge at which the drain
+   does not read its bank, and Q, T and C stall at every edge at which it is
+   held.
 #. A withheld cycle is either free (for a first waiter, a starving drain or a
    tag write at completion) or for a retry. A free cycle is never used by a
    retry, free cycles go first, and a withhold asked for while the skid
@@ -270,9 +284,10 @@ RTL must follow them.
 Results
 -------
 
-The runs below used 4 threads. Every run of the design explored its whole
-state space from reset. Times are wall-clock times on a shared machine and
-vary with its load.
+The figures below are those of one ``make model`` run of the models as they
+are now, with rumur 2025.02.02 and 4 threads. Every run of the design explored
+its whole state space from reset. Times are wall-clock times on a shared
+machine that was busy with other jobs, and they vary with its load.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -292,21 +307,21 @@ vary with its load.
      - no error
    * - without_resident
      - messages, no allocation on the resident way
-     - 4,819
-     - 12,842
+     - 3,717
+     - 9,847
      - 0 s
      - line in two ways
    * - sustained
      - one fill in four, latency checks, no watch
-     - 996,527
-     - 2,782,651
+     - 997,951
+     - 2,788,333
      - 27 s
      - no error
    * - saturated
      - one fill a cycle, watch on both invalidate kinds
-     - 4,992,626
-     - 17,209,571
-     - 171 s
+     - 5,007,013
+     - 17,281,480
+     - 165 s
      - no error
    * - streaming
      - five loads, full-line loads only, no invalidates, latency checks
@@ -314,52 +329,65 @@ vary with its load.
      - 50,331
      - 1 s
      - no error
+   * - crowded
+     - five loads, one fill a cycle, no invalidates
+     - 6,602,077
+     - 20,543,791
+     - 202 s
+     - no error
    * - without_a
      - rule a off
-     - 70
-     - 141
+     - 613
+     - 961
      - 0 s
      - pending tag write stale (CE1)
    * - without_b
      - rule b off
-     - 2,407
-     - 3,847
+     - 2,560
+     - 4,215
      - 0 s
      - F1 fields stale (CE2)
    * - without_c
      - rule c off
-     - 136,235
-     - 280,319
-     - 3 s
+     - 136,634
+     - 287,465
+     - 2 s
      - match on another line (CE3)
    * - without_d
      - rule d off, one fill a cycle
-     - 565,943
-     - 1,402,272
-     - 13 s
+     - 530,729
+     - 1,245,463
+     - 11 s
      - held state stale (CE4)
    * - without_e
      - rule e off, streaming
-     - 16,143
-     - 38,810
-     - 0 s
+     - 18,962
+     - 46,911
+     - 1 s
      - drained response starves (CE5)
 
 The runs with a planted fault stop at the first error, so their counts cover
 only the states that the breadth-first search reached before it, and they vary
 from run to run with the order of the threads.
 
-With the rule checks turned off (``RULE_CHECKS`` false), the runs without
-rules a, b and c go on to an end effect. Without rule a or b an unlocked valid
-sector no longer holds its line in the tag (83,386 and 171,351 states, 2 s and
-3 s). Without rule c a response carries another line's data (1,275,511 states,
-31 s). Without rule d at one fill a cycle the search ends with no error
-(4,993,761 states, 167 s), so at this size only the rule check shows that the
-rule is missing.
+With the rule checks turned off (``RULE_CHECKS`` false, variants built by
+hand), the runs without rules a, b and c go on to an end effect. Without rule
+a or b an unlocked valid sector no longer holds its line in the tag (137,402
+and 47,785 states, 2 s and 1 s). Without rule c a response carries data older
+than an invalidate accepted before its load (1,835,004 states, 41 s). Without
+rule d at one fill a cycle the search ends with no error (5,008,148 states,
+160 s), so at this size only the rule check shows that the rule is missing.
 
-The streaming run is the only one with more than three loads in flight. It
-is needed for the drain wait, because with three loads an entry with waiters
-leaves too few loads for a hit every cycle.
+The streaming and crowded runs are the only ones with more than three loads in
+flight. The streaming run is needed for the drain wait, because with three
+loads an entry with waiters leaves too few loads for a hit every cycle. The
+crowded run is needed for the held waiter write. In it two fills of one entry
+arrive at consecutive edges, and the forecast in F1 does not count the fill
+then in F2, so no cycle is withheld for the first waiter. Hits take D at the
+next two edges, and at the deadline edge C allocates while the only free slot
+is in the first waiter's bank. The sustained and saturated runs also reach a
+waiter write in the drain's bank, to which the drain gives way, but no held
+write.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -402,7 +430,15 @@ What the models leave out
 * The MSHR limit register, a second set and a second row half.
 * The nearly-full withhold of the pending tag writes, because the model's queue
   holds one write per entry and cannot overflow.
-* More than three loads in flight, except in the streaming run, and more than
-  one invalidate in the front end at a time.
-* A choice of free waiter slot other than bank 0 first.
+* More than three loads in flight, except in the streaming and crowded runs,
+  and more than one invalidate in the front end at a time.
+* Waiter banks 2 and 3, and any choice of waiter slot other than the
+  design's.
+* A waiter write held for a replay or for more than one edge, and a held
+  write at one fill in four cycles. No run reaches these, so the latency bounds
+  are never checked across a held write.
+* The design's completion forecast in F1 counts the fill then in F2, and the
+  model's does not. The crowded run reaches its held write only through two
+  fills at consecutive edges that get no withheld cycle, a path that the design
+  does not take, so no run shows a held write on one of the design's own paths.
 * Resets, the APB side and the counters.

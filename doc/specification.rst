@@ -1146,15 +1146,16 @@ fix:
   stall closes this case.
 
 The models also fix points on which the plan is silent. A deadline stall is
-taken only when C holds a hit or late hit, and otherwise the first waiter
-takes the free slot. The victim is the first empty unlocked way, or else the
+taken only when a hit or late hit, or a waiter write in the first waiter's
+bank, would take that D edge, and otherwise the first waiter takes the free
+slot. The victim is the first empty unlocked way, or else the
 pseudo-LRU way. Hits and late hits point the LRU bit away from their way. A
 free waiter slot is taken from bank 0 first, outside the bank that the drain
-reads. The fill bypass never changes a decision, because a fill writes a
-locked way and a locked way never matches on its tag.
+reads while another bank has one. The fill bypass never changes a decision,
+because a fill writes a locked way and a locked way never matches on its tag.
 
 The models leave out miss backpressure, the MSHR limit register, a second set
 or row half, the nearly-full tag-write withhold, more than three loads in
-flight (five in one streaming run), more than one invalidate in the front end,
+flight (five in the streaming and crowded runs), more than one invalidate in the front end,
 resets and the APB side. The stall cases of the testbench use the MSHR limit
 register and miss backpressure instead.

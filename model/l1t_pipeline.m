@@ -157,6 +157,7 @@ type
   write_t: record
     valid: boolean;
     slot: slot_t;
+    held: boolean;
   end;
 
   pipe_t: record
@@ -416,6 +417,8 @@ var
   read_way: way_t;
   replay: boolean;
   deadline: boolean;
+  write_waits: boolean;
+  write_goes: boolean;
   stall: boolean;
   buffer_writes: boolean;
   fill_writes: boolean;
@@ -441,6 +444,9 @@ var
   alloc_entry: entry_t;
   is_hit: boolean;
   new_write: write_t;
+  next_write: write_t;
+  read_bank: bank_t;
+  conflict: boolean;
   new_miss: boolean;
   new_miss_rec: miss_rec;
   drain_found: boolean;
@@ -529,11 +535,13 @@ begin
     assert access <= 1 "data macro takes two accesses in one cycle";
   end;
 
-  -- Check the waiter macros
-  if o.waiter_write.valid & o.read.kind = DRAIN & !replay then
+  -- Write the waiter unless it is held back, and check the waiter macros
+  write_waits := o.waiter_write.valid & o.waiter_write.held;
+  write_goes := o.waiter_write.valid & !o.waiter_write.held;
+  if write_goes & o.read.kind = DRAIN & !replay then
     assert o.slots[o.waiter_write.slot].bank != o.slots[o.read.slot].bank "waiter macro takes two accesses in one cycle";
   end;
-  if o.waiter_write.valid then
+  if write_goes then
     p.slots[o.waiter_write.slot].written := true;
   end;
 
@@ -599,13 +607,12 @@ begin
     end;
     if drain_found then
       drain_slot := p.entries[drain_entry].list[0];
-      deadline := p.entries[drain_entry].first_age >= FIRST_LIMIT - 2 &
-                  (o.slots[drain_slot].written | (o.waiter_write.valid & o.waiter_write.slot = drain_slot));
+      deadline := p.entries[drain_entry].first_age >= FIRST_LIMIT - 2;
     end;
   end;
 
   -- Search the MSHR for the request in C
-  consider := o.t.kind != NONE & !replay;
+  consider := o.t.kind != NONE & !replay & !write_waits;
   matched := false;
   if consider & o.t.kind != INVALIDATE_ALL then
     for e: entry_t do
@@ -702,8 +709,8 @@ begin
     is_hit := outcome = 1 | outcome = 2;
   end;
 
-  -- Stall Q, T and C for a replay, or for a first waiter at its deadline that displaces a hit
-  stall := replay;
+  -- Stall Q, T and C for a replay, a held waiter write, or a first waiter at its deadline that displaces a hit
+  stall := replay | write_waits;
   if deadline & is_hit then
     stall := true;
     is_hit := false;
@@ -834,23 +841,23 @@ begin
   end;
   if drain_found then
     drain_slot := p.entries[drain_entry].list[0];
-    if !(o.slots[drain_slot].written | (o.waiter_write.valid & o.waiter_write.slot = drain_slot)) then
-      drain_found := false;
-    end;
   end;
-  drain_issued := drain_found & !replay & !is_hit;
 
-  -- Take a waiter slot away from the bank that the drain reads
+  -- Take a waiter slot outside the drain's bank, from bank 0 first, and in the drain's bank only when no other has one
   if outcome = 3 | outcome = 4 | outcome = 5 then
     slot_found := false;
     for b: bank_t do
       for k: slot_t do
-        if !slot_found & !o.slots[k].used & o.slots[k].bank = b then
-          if !(drain_issued & b = o.slots[drain_slot].bank) then
-            slot_found := true;
-            slot_pick := k;
-          end;
+        if !slot_found & !o.slots[k].used & o.slots[k].bank = b & !(drain_found & b = o.slots[drain_slot].bank) then
+          slot_found := true;
+          slot_pick := k;
         end;
+      end;
+    end;
+    for k: slot_t do
+      if !slot_found & !o.slots[k].used then
+        slot_found := true;
+        slot_pick := k;
       end;
     end;
     if !slot_found then
@@ -927,9 +934,37 @@ begin
     p.entries[target_entry].count := p.entries[target_entry].count + 1;
     progress := true;
   end;
-  p.waiter_write := new_write;
-  if !new_write.valid then
+
+  -- Queue the waiter write for the next edge, where a held write stays
+  if write_waits then
+    assert !new_write.valid "a new waiter write meets a held one";
+    next_write := o.waiter_write;
+  else
+    next_write := new_write;
+  end;
+
+  -- Let a waiter write in the drain's bank take the edge, unless a replay or a first waiter at its deadline reads there
+  conflict := false;
+  if replay then
+    drain_issued := false;
+    if o.read.kind = DRAIN then
+      read_bank := o.slots[o.read.slot].bank;
+      conflict := next_write.valid & o.slots[next_write.slot].bank = read_bank;
+    end;
+  else
+    if drain_found then
+      read_bank := o.slots[drain_slot].bank;
+      conflict := next_write.valid & o.slots[next_write.slot].bank = read_bank;
+    end;
+    drain_issued := drain_found & (deadline | (!is_hit & !conflict));
+    conflict := conflict & drain_issued;
+  end;
+  p.waiter_write := next_write;
+  if next_write.valid then
+    p.waiter_write.held := conflict;
+  else
     undefine p.waiter_write.slot;
+    undefine p.waiter_write.held;
   end;
 
   -- Load the read register

@@ -11,7 +11,7 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_STREAMING := SECTOR_LOADS=false INVALIDATES=false INVALIDATES_ALL=false LOAD_LIMIT=5
 
 # Runs: source, constant settings, expected result. Every run explores its whole state space.
-model_runs := messages sustained saturated streaming \
+model_runs := messages sustained saturated streaming crowded \
   without_resident without_a without_b without_c without_d without_e
 
 messages_source := l1t_messages
@@ -33,6 +33,11 @@ saturated_expect := pass
 streaming_source := l1t_pipeline
 streaming_settings := $(MODEL_STREAMING)
 streaming_expect := pass
+
+# Five loads at one fill a cycle, which reach a waiter write held back by a first waiter at its deadline
+crowded_source := l1t_pipeline
+crowded_settings := LOAD_LIMIT=5 FILL_GAP=1 CHECK_LATENCY=false INVALIDATES=false INVALIDATES_ALL=false
+crowded_expect := pass
 
 without_a_source := l1t_pipeline
 without_a_settings := RULE_A=false
