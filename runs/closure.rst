@@ -85,7 +85,10 @@ Global-route overflow
 ---------------------
 
 In every run global routing left one to five overflowing gcell edges of one track, and detailed
-routing ended with no violation. The edges moved between the waiter pin walls, the north mouths of
+routing ended with no violation. The figures after a full route below are the markers in the
+router's congestion report, which repeats the last incremental route's edges when the full route
+is clean. On run Z10 the router's own table for that route read no overflow (Waiter store mend
+and the gated layout record, section Overflow). The edges moved between the waiter pin walls, the north mouths of
 the data channels and the south mouth of the lookup gap. Each change below was made for the edges
 that the run before it showed, and none removed the last one, so ``ALLOW_ROUTE_OVERFLOW`` stays and
 the item stands in ``signoff/pending``.
