@@ -47,6 +47,9 @@ Z7   eaf21e6  82    eco     +5.4      0            +8.1       3         0       
 Z8   eaf21e6  82    eco     -13.6     -13.6        +7.6       5         0        not read    ``closure.rst`` (not kept)
 Z9   eaf21e6  82    eco     -52.5     -152.5       +8.3       2         0        not read    ``closure.rst`` (failed)
 Z10  eaf21e6  82    eco     +8.4      0            +8.0       1         0        15,159      ``closure.rst``
+Z11  bebcc1f  82    eco     not read  not read     not read   1         0        not read    ``waiter_mend.rst`` (failed)
+Z12  bebcc1f  82    eco     +11.7     0            +8.0       0         0        not read    ``waiter_mend.rst`` (failed)
+Z13  bebcc1f  82    eco     +25.9     0            +8.0       0         0        15,501      ``waiter_mend.rst``
 ===  =======  ====  ======  ========  ===========  =========  ========  =======  ==========  =============================
 
 Runs Z1 to Z10 are on the specification's outline at RTL freeze. From run Z7 on the netlist is that
@@ -54,7 +57,9 @@ of commit eaf21e6, which declares two arrays packed and gives the same gates wit
 renamed. Their WNS is the flow's final report on the layout constraints, where scan_en is timed at
 one core period; the negative figures of runs Z4, Z5, Z6 and Z9 are scan_en paths into the data
 macros that no mode times at that period, and those of runs Z3 and Z8 the drain path into the data
-macros (``closure.rst`` gives sign-off's own figures). Run Z10 is the final database.
+macros (``closure.rst`` gives sign-off's own figures). Runs Z11 to Z13 lay out the RTL of commit
+bebcc1f, which mends the waiter store; their overflow is that of the router's own table for the
+full route. Run Z13 is the final database.
 
 Run Y was the final database before them (``build/flow/results/asap7/tanglang_l1t/eco/6_final.*``), built from
 the frozen RTL with its 82 MSHR entries. ``floorplan_check.rst`` records the floorplan rules check,

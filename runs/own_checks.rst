@@ -35,6 +35,34 @@ printed beside it.
 Results
 -------
 
+Run Z13
+~~~~~~~
+
+``make own-checks`` was run in the clean clone of commit ``c9555e1`` in which run Z13 was built
+(the chain check's walk of the scan_en tree is that commit's change), on run Z13's final database
+after its ECO, with the chain file that run Z13's stitching wrote. It ends with
+``scan checks: PASS on 6_final``, and the floorplan check with ``floorplan: 36 passed, 0 failed``:
+
+====================  ==========================================================
+Check                 Run Z13, final after ECO
+====================  ==========================================================
+Chains                PASS, 24 chains, 18,417 scan flops, 767 to 768 flops, 0.13%
+Flops per shift edge  25.00% on each edge (limit 30%)
+scan_en tree          reaches every scan flop through buffers, deepest 20 cells
+SLVT share            14.8% of 115,122 cells (limit 35%)
+Hold buffers          0.87% of cell area (2,102 cells, 135.5 um2)
+Utilization           65.8% routed (cells 15,500.9 um2, macros 29,418.4 um2, core
+                      68,224.0 um2), 64.8% placed, against 63% within 3 points
+Insertion, func       376.5 ps on clk (395.3 ps with derates), 304.2 ps on pclk
+Insertion, shift      376.5 ps on clk_g1, 357.5 ps on clk_g2 (limit 380 ps)
+Scan shift            PASS, 24 chains, 1,544 shifts a chain, 0 errors
+Reset X check         PASS on the RTL and ``6_final.v``
+====================  ==========================================================
+
+``make equiv`` with ``EQUIV_RESULTS`` on the same ECO results proved the synthesis netlist
+equivalent to the RTL, and the ECO's final netlist equivalent in two steps with scan_en at 0,
+after one round of both clocks and one clk tick (``equiv: PASS in two steps``).
+
 Run Y
 ~~~~~
 
