@@ -253,3 +253,27 @@ fast      -9.00 ps at ``req_offset[69]``      -9.65 ps at ``req_offset[10]``
 
 The figures are the same in both modes. No port of run Z10 is bounded by an exception that the models
 leave out.
+
+Run Z13
+-------
+
+The views of run Z13, the final layout, were built and read back in the clean clone of commit
+``c9555e1`` in which run Z13 was built, with the manifest naming run Z13 (``make views
+VIEW_RUN=Z13`` and ``make -k view-checks VIEW_RUN=Z13``, four threads each, beside the whole
+sign-off runs: 34 and about 60 minutes). The abstract, the GDS and the chain file pass, and each
+hand-off SDC reads back with exactly the block's own worst setup and hold at its corner (difference
+0.000 ps in all six). In func and for hold in shift these equal sign-off's figures for run Z13 (func
+slow setup 39.621 ps, shift fast hold 5.153 ps); shift setup reads lower than sign-off's (492.738
+against 505.11 ps at slow). Every timing model passes, the slow ones included, with these largest
+differences, all on the pessimistic side:
+
+========  ==================================  ==================================
+Corner    Setup, largest difference           Hold, largest difference
+========  ==================================  ==================================
+slow      -16.45 ps at ``req_offset[80]``     -19.61 ps at ``req_offset[3]``
+typ       -7.62 ps at ``req_offset[60]``      -14.01 ps at ``req_offset[3]``
+fast      -6.14 ps at ``req_offset[60]``      -10.12 ps at ``req_offset[9]``
+========  ==================================  ==================================
+
+The figures are those of func; shift gives the same ports within 0.01 ps. The cause
+of the pessimism on the request inputs was not looked for.
