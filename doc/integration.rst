@@ -12,13 +12,13 @@ directly over the block.
 The ports, registers and their rules are given in the Tanglang-L1T interface
 document, and the design and its budgets in the Tanglang-L1T specification.
 These notes give what the chip must provide and what it gets. The final
-layout is run Z10 after its ECO (the Closure on the freeze outline record),
-and every figure below names the run that gave it.
+layout is run Z13 after its ECO, and every figure below names the run that
+gave it.
 
 Pins
 ----
 
-The pins were counted on run Z10's final layout by edge and layer. Every pin
+The pins were counted on run Z13's final layout by edge and layer. Every pin
 is a single shape that touches the die edge on its layer.
 
 =====  =====  =====  =====  =====  ======  ===========================================
@@ -26,26 +26,26 @@ Edge   M4     M5     M6     M7     Total   Ports
 =====  =====  =====  =====  =====  ======  ===========================================
 North         1,024         464    1,488   ``rsp_data`` on M5, every other ``req_*``
                                            and ``rsp_*`` port on M7
-South         174           142    316     ``miss_*``, ``fill_*``
-East   76            58            134     ``apb_*``, ``scan_*``, ``clk``, ``pclk``,
+South         192           124    316     ``miss_*``, ``fill_*``
+East   77            57            134     ``apb_*``, ``scan_*``, ``clk``, ``pclk``,
                                            ``rst_n``, ``presetn``
 West                                0      none
 =====  =====  =====  =====  =====  ======  ===========================================
 
-The 1,938 signal pins are placed as follows on run Z10:
+The 1,938 signal pins are placed as follows on run Z13:
 
 * ``rsp_data`` column c (bits 128c to 128c+127) lies above data column pair c,
   and the 1,024 pins span x = 7.8 to 347.0 um.
 * The request and response metadata span x = 70.4 to 284.4 um, each request
   field beside the response field that echoes it (``req_mask`` beside
   ``rsp_mask``, and so on).
-* Miss and fill pins span x = 112.1 to 239.2 um on the south edge.
-* On the east edge, ``clk`` (M6, y = 8.40 um), ``pclk`` (M6, y = 8.02 um),
+* Miss and fill pins span x = 123.8 to 233.2 um on the south edge.
+* On the east edge, ``clk`` (M4, y = 8.27 um), ``pclk`` (M6, y = 7.89 um),
   ``rst_n`` and ``presetn`` (M4) sit with the APB pins between y = 4.0 and
-  8.7 um, except ``apb_pwdata``, which spreads up to y = 193.5 um.
-  ``scan_in`` is at the north-east corner (y = 193.6 to 194.9 um),
-  ``scan_out`` at the south-east corner (y = 4.0 to 5.6 um) and ``scan_en``
-  at y = 54.0 um.
+  8.6 um, except ``apb_pwdata``, which spreads up to y = 193.5 um.
+  ``scan_in`` is at the north-east corner (y = 193.5 to 194.9 um),
+  ``scan_out`` at the south-east corner (y = 4.2 to 5.5 um) and ``scan_en``
+  at y = 54.4 um.
 
 Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.069 um on M7,
 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6, with at least two tracks
@@ -67,7 +67,7 @@ M9     vertical    1.6 um    10 um     5.34 um
 =====  ==========  ========  ========  ==========
 
 The abstract obstructs the whole outline on every layer from M1 to M9 (as
-read back on run Z10's abstract), so you must route nothing over the block, on
+read back on run Z13's abstract), so you must route nothing over the block, on
 M8 and M9 included, and place no cell inside the die. The chip connects to
 the block only at the signal pins on the die edge and at the supply bumps on
 M9. Inside the block, the macros have a 2 um halo, the 9 um channels between
@@ -100,7 +100,7 @@ clock pins, must be at most 380 ps in both modes at SS, to match the adjacent
 units. Use the mean arrivals below to balance the chip's clock to the block
 pins against the adjacent units.
 
-The arrivals were measured on run Z10's final layout with the open extractor's
+The arrivals were measured on run Z13's final layout with the open extractor's
 parasitics (the SPEF that is handed off), one session for each mode and
 corner with only that corner's libraries, the mode's constraints sourced as
 sign-off sources them, and propagated clocks. The script
@@ -112,41 +112,43 @@ the table to write.
 Each entry gives the earliest, mean and latest rising arrival in ps, without
 on-chip variation. Group clock times count from the ``clk`` or ``pclk`` edge
 that the group passes. Clock gates and the tree's own cells are not counted as
-sinks.
+sinks. The register rows include the macros' clock pins, which the macro rows
+also give alone.
 
-Clock arrival in func (run Z10, ps):
+Clock arrival in func (run Z13, ps):
 
 ========  =========  ======  =====================  =====================  =====================
 Clock     Sinks      Count   SS                     TT                     FF
 ========  =========  ======  =====================  =====================  =====================
-``clk``   registers  18,250  331.0 / 350.6 / 378.9  264.0 / 279.8 / 307.7  227.7 / 242.2 / 270.6
-``clk``   macros     22      337.1 / 357.1 / 377.5  268.1 / 286.6 / 306.8  231.6 / 249.6 / 270.2
-``pclk``  registers  205     310.3 / 317.8 / 325.8  233.0 / 238.2 / 243.1  188.7 / 194.1 / 197.9
+``clk``   registers  18,250  312.6 / 336.3 / 376.5  248.0 / 267.3 / 299.2  213.3 / 230.6 / 261.0
+``clk``   macros     22      336.8 / 356.1 / 373.9  268.5 / 283.6 / 299.2  233.0 / 245.4 / 261.0
+``pclk``  registers  205     283.9 / 295.3 / 304.2  211.2 / 221.9 / 229.8  170.3 / 181.4 / 188.5
 ========  =========  ======  =====================  =====================  =====================
 
-Clock arrival in shift (run Z10, ps):
+Clock arrival in shift (run Z13, ps):
 
 ===========  =========  =====  =====================  =====================  =====================
 Clock        Sinks      Count  SS                     TT                     FF
 ===========  =========  =====  =====================  =====================  =====================
-``clk``      registers  8      337.2 / 345.3 / 357.1  267.8 / 274.0 / 283.6  230.2 / 235.4 / 244.4
-``clk_g0``   registers  4,604  331.0 / 342.8 / 356.9  264.0 / 273.0 / 286.5  227.7 / 235.7 / 248.9
-``clk_g1``   registers  4,623  339.3 / 354.4 / 374.9  271.2 / 283.2 / 300.2  234.7 / 245.6 / 263.1
-``clk_g1``   macros     16     343.1 / 357.7 / 371.1  274.6 / 287.0 / 300.2  238.9 / 249.9 / 263.1
-``clk_g2``   registers  4,610  336.6 / 351.4 / 378.9  267.6 / 280.1 / 307.7  229.8 / 242.5 / 270.6
-``clk_g2``   macros     6      337.1 / 355.2 / 377.5  268.1 / 285.5 / 306.8  231.6 / 248.9 / 270.2
-``clk_g3``   registers  4,405  339.1 / 354.2 / 367.1  272.4 / 282.9 / 293.1  237.2 / 245.3 / 254.0
-``pclk``     registers  3      314.8 / 320.2 / 325.8  234.1 / 237.6 / 241.3  188.7 / 191.1 / 193.8
-``pclk_g3``  registers  202    310.3 / 317.8 / 324.8  233.0 / 238.2 / 243.1  190.1 / 194.2 / 197.9
+``clk``      registers  8      316.5 / 323.9 / 333.5  249.6 / 255.1 / 262.8  213.5 / 218.0 / 224.7
+``clk_g0``   registers  4,604  312.6 / 324.9 / 340.4  248.0 / 257.5 / 272.7  213.3 / 221.6 / 236.7
+``clk_g1``   registers  4,623  340.8 / 356.1 / 376.5  270.7 / 282.5 / 299.2  233.4 / 243.4 / 261.0
+``clk_g1``   macros     16     346.7 / 359.5 / 373.9  273.5 / 286.4 / 299.2  234.6 / 247.7 / 261.0
+``clk_g2``   registers  4,611  321.0 / 335.8 / 357.5  257.3 / 268.1 / 284.2  224.2 / 233.0 / 246.7
+``clk_g2``   macros     6      336.8 / 347.2 / 357.5  268.5 / 276.2 / 284.2  233.0 / 239.2 / 246.7
+``clk_g3``   registers  4,404  315.2 / 328.2 / 340.3  251.2 / 260.6 / 271.9  216.8 / 224.2 / 235.4
+``pclk``     registers  3      283.9 / 289.1 / 294.6  211.2 / 214.7 / 218.5  170.3 / 172.8 / 175.7
+``pclk_g3``  registers  202    288.3 / 295.3 / 304.2  217.2 / 222.0 / 229.8  177.6 / 181.5 / 188.5
 ===========  =========  =====  =====================  =====================  =====================
 
-The largest arrival is 378.9 ps at SS, at ``u_lookup.retry_q[3][84]`` (on
-``clk`` in func and ``clk_g2`` in shift), which leaves 1.1 ps under the 380 ps
-limit. With the constraints' 5% on-chip variation the latest arrival at SS
-reads 397.9 ps. In shift the 16 data macros are on group 1, and the tag and
-waiter macros on group 2. The ``clk`` and ``pclk`` registers that stay on the
-ungated clocks in shift are the phase counter, the group enables and the reset
-synchronizers.
+The largest arrival is 376.5 ps at SS, at ``u_data_array.buffer_data_q[241]``
+(on ``clk`` in func and ``clk_g1`` in shift), which leaves 3.5 ps under the
+380 ps limit. The latest macro clock pin, that of
+``u_data_array.g_column[5].g_half[0].u_sram.u_macro``, reads 373.9 ps. With
+the constraints' 5% on-chip variation the latest arrival at SS reads 395.3 ps.
+In shift the 16 data macros are on group 1, and the tag and waiter macros on
+group 2. The ``clk`` and ``pclk`` registers that stay on the ungated clocks in
+shift are the phase counter, the group enables and the reset synchronizers.
 
 Port budgets
 ------------
@@ -213,14 +215,16 @@ func files in OpenSTA with a copy of the sequential Liberty from which that
 condition is deleted, as the views' own sessions do. With any other timer,
 check that it reports paths into the registers behind the group gates.
 
-On run Z10 the six files were written this way in sessions of their own
+On run Z13 the six files were written this way in sessions of their own
 (the views' constraint writer on the final layout and the hand-off SPEF, with
-the sequential Liberty so edited), and the block's worst setup and hold slack
-in each session equal sign-off's at the same mode and corner. They name these
-reference registers. The mean arrival is the one that the clock tables above
+the sequential Liberty so edited). The block's worst setup and hold slack in
+each session equal those of its own constraints, and sign-off's in func and
+for hold in shift. Shift setup reads less than sign-off's there (492.7 against
+505.1 ps at slow), with ample margin either way. They name these reference
+registers. The mean arrival is the one that the clock tables above
 were measured with.
 
-.. list-table:: Reference registers, run Z10
+.. list-table:: Reference registers, run Z13
    :header-rows: 1
    :widths: 8 8 42 10 22 10
 
@@ -232,33 +236,34 @@ were measured with.
      - Mean
    * - func
      - slow
-     - ``u_mshr.entry_q[4086]``
-     - 351.1 ps
-     - ``u_apb_regs.counter_high_q[1][5]``
-     - 318.1 ps
+     - ``u_mshr.entry_q[5220]``
+     - 336.8 ps
+     - ``u_apb_regs.read_data_q[4]``
+     - 295.6 ps
    * - func
      - typ
-     - ``u_mshr.entry_q[4830]``
-     - 280.1 ps
-     - ``u_apb_regs.counter_high_q[5][10]``
-     - 238.4 ps
+     - ``u_waiter_store.write_payload_q[121]``
+     - 267.6 ps
+     - ``u_apb_regs.read_data_q[2]``
+     - 222.1 ps
    * - func
      - fast
-     - ``u_mshr.alloc_vector_q[33]``
-     - 242.5 ps
-     - ``u_apb_regs.read_data_q[14]``
-     - 194.3 ps
+     - ``u_mshr.entry_q[2946]``
+     - 230.8 ps
+     - ``u_apb_regs.counter_high_q[6][8]``
+     - 181.5 ps
    * - shift
      - all three
-     - ``u_test_clock.group_enable_q[1]``
-     - 345.6, 274.2 and 235.6 ps
-     - ``u_apb_reset_sync.stage2_q``
-     - 320.4, 237.7 and 191.2 ps
+     - ``u_test_clock.phase_q[0]``
+     - 324.2, 255.3 and 218.2 ps
+     - ``u_apb_reset_sync.stage1_q``
+     - 289.3, 214.8 and 172.9 ps
 
 The register nearest the mean differs from corner to corner in func, which is
 why there is one file for each corner. In shift the mean of ``clk`` is taken
-over the eight registers that stay on the ungated clock, and the group
-registers that the scan ports reach have means within 10 ps of it.
+over the eight registers that stay on the ungated clock. The group means in
+the shift table above lie up to 32 ps after it (``clk_g1`` at SS), and the
+scan port budgets count from it all the same, as sign-off times them.
 
 Resets
 ------
@@ -363,12 +368,12 @@ each shift, as functional operation does.
 The block times every scan port with 1 ns outside against every shift edge of
 both clocks, so a tester that drives and strobes the ports in step with the
 2.5 ns shift clock also meets the 10 ns window of each group. The block meets
-shift hold at FF with no delay outside, with 5.4 ps to spare in run Z10's
-sign-off (``scan_en`` to a scan enable pin).
+shift hold at FF with no delay outside, with 5.15 ps to spare in sign-off's
+slack check of run Z13 (``scan_en`` to a scan enable pin).
 
-The chain assembly of run Z10 is as follows:
+The chain assembly of run Z13 is as follows:
 
-.. list-table:: Chains, run Z10
+.. list-table:: Chains, run Z13
    :header-rows: 1
    :widths: 30 70
 
@@ -424,7 +429,7 @@ y \\ x    25     75     125    175    225    275    325
 Each bump lands on the block's M9 straps of its rail under a 16 um pad, which
 covers two straps of its own net. The supply sources of the block's IR
 analysis are the three points on each of those straps under the pad, 84 for
-each rail (``flow/bumps.toml``, which run Z10's flow wrote again unchanged).
+each rail (``flow/bumps.toml``, which run Z13's flow wrote again unchanged).
 The chip's bump map must place a bump of the right rail at each of these 28
 points.
 
@@ -432,12 +437,11 @@ The block's own share of the static IR drop is at most 3% of the supply at
 1.25 times its heaviest load in each mode, from its M9 bump points down to the
 cells, which is 2.4% at the heaviest load itself. The drop in the package, the
 bumps and anything of the chip's above M9 is outside that share and adds to
-it. The figures below were read on run Z10's layout: the shift workload in the
-shift variant of its release run, and the func workload with the power and IR
-checks alone (Whole sign-off of the final layout record, section Release run
-of run Z10). The drop is static, with ideal supplies at the source points.
+it. The figures below were read on run Z13's layout in the whole sign-off runs
+of both variants (Whole sign-off of the final layout record, section Run Z13).
+The drop is static, with ideal supplies at the source points.
 
-.. list-table:: Power and IR drop, run Z10
+.. list-table:: Power and IR drop, run Z13
    :header-rows: 1
    :widths: 14 40 46
 
@@ -445,13 +449,11 @@ of run Z10). The drop is static, with ideal supplies at the source points.
      - Power at TT
      - Largest static IR drop (limit 2.4%)
    * - func
-     - 183.5 mW on the func workload window, of which 120.7 mW are the
-       macros as configured
-     - VDD 2.02% (14.1 mV), VSS 2.25% (15.8 mV)
+     - not yet read
+     - not yet read
    * - shift
-     - 22.1 mW over 400 shift cycles at 2.5 ns on the shift workload, of
-       which 8.8 mW are the macros
-     - VSS 0.47% (3.3 mV), VDD 0.26% (1.8 mV)
+     - not yet read
+     - not yet read
 
 Macro power is what the macro Liberty and the configured power per macro
 state, and the activity comes from a simulation without cell delays, so
@@ -461,8 +463,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the ECO's final layout of one run, so
-they agree with one another. The views of run Z10 were written and read back
-(Hand-off views record, section Run Z10).
+they agree with one another. The views of run Z13 were written and read back
+(Hand-off views record, section Run Z13).
 
 .. list-table:: Views
    :header-rows: 1
