@@ -855,6 +855,80 @@
     set_l2(100, 4);
   endtask
 
+  // A list of 64 waiters in waiter bank 0 drains back to back. A second entry with one waiter, in bank 1,
+  // completes in the middle of it while merges into a third entry reach C at every edge. At the edge at
+  // which that first waiter goes, C must still keep its write out of bank 0, where the walk reads next, so
+  // the walk loses only the edge that the first waiter takes.
+  task case_first_waiter_beside_walk();
+    line_t walked;
+    line_t single;
+    line_t merged;
+    l1t_request walk_loads [$];
+    l1t_request first;
+    l1t_request request;
+    longint complete;
+    longint gap;
+    int after;
+    note("directed: first waiter served in the middle of a walk, with merges at every edge");
+    set_l2(20, 4);
+    for (int round = 0; round < 3; round++) begin
+      walked = make_line(28'h6600 + round, 66);
+      single = make_line(28'h6610 + round, 67);
+      merged = make_line(28'h6620 + round, 68);
+      walk_loads.delete();
+      l2.hold = 1'b1;
+
+      // Take slots 0 to 63 for the walk, 64 for the single waiter and 65 for the merged entry
+      for (int i = 0; i < 64; i++) begin
+        request = make_load(walked, 4'b1111, "waiter of the walk");
+        walk_loads.push_back(request);
+        send(request);
+      end
+      first = make_load(single, 4'b0001, "only waiter");
+      send(first);
+      send_load(merged, 4'b0001, "allocates the merged entry");
+      wait_sent(1000);
+      wait_misses(walked, 1);
+      wait_misses(single, 1);
+      wait_misses(merged, 1);
+
+      // Complete the walk's entry, then the single waiter's about 20 waiters into the walk
+      complete = cycle + 4;
+      release_sectors(line_last_miss_id[walked], 4'b1111, complete, 1);
+      release_sectors(line_last_miss_id[single], 4'b0001, complete + 24 + round, 1);
+      for (int i = 0; i < 24; i++) send_timed(complete + 10 + i, make_load(merged, 4'b0001, "merge beside the walk"));
+      wait_sent(1000);
+      cycles(80);
+
+      // Let the merged entry complete
+      release_sectors(line_last_miss_id[merged], 4'b0001, cycle + 4, 1);
+      l2.hold = 1'b0;
+      wait_quiet(3000, "first waiter beside a walk");
+
+      // Check that the single waiter answers between two walk responses and the walk goes on at every edge
+      after = -1;
+      foreach (walk_loads[i]) begin
+        if (after < 0 && walk_loads[i].response_cycle > first.response_cycle) after = i;
+      end
+      if (after <= 0) begin
+        fail($sformatf("round %0d: the single waiter answered at %0d, outside the walk", round, first.response_cycle));
+        continue;
+      end
+      gap = walk_loads[after].response_cycle - walk_loads[after - 1].response_cycle;
+      if (gap != 2) begin
+        fail($sformatf("round %0d: walk responses %0d cycles apart around the first waiter, expected 2", round, gap));
+      end
+      for (int i = after + 1; i < walk_loads.size(); i++) begin
+        gap = walk_loads[i].response_cycle - walk_loads[i - 1].response_cycle;
+        if (gap != 1) begin
+          fail($sformatf("round %0d: walk response %0d came %0d cycles after the one before", round, i, gap));
+        end
+      end
+      note($sformatf("directed: round %0d, first waiter between walk responses %0d and %0d", round, after - 1, after));
+    end
+    set_l2(100, 4);
+  endtask
+
   task run_directed();
     line_t hot [$];
     timed_bounds = 1'b1;
@@ -886,6 +960,7 @@
     case_completing_fill_replay();
     case_interleaved_waiter_lists();
     case_merges_in_drained_bank(hot);
+    case_first_waiter_beside_walk();
     case_fast_fills_under_hits(hot);
     case_entry_sweep(hot);
     case_invalidate_all(hot);
