@@ -437,8 +437,9 @@ The block's own share of the static IR drop is at most 3% of the supply at
 1.25 times its heaviest load in each mode, from its M9 bump points down to the
 cells, which is 2.4% at the heaviest load itself. The drop in the package, the
 bumps and anything of the chip's above M9 is outside that share and adds to
-it. The figures below were read on run Z13's layout in the whole sign-off runs
-of both variants (Whole sign-off of the final layout record, section Run Z13).
+it. The figures below were read on run Z13's layout by sign-off's power and IR
+checks, run on their own in each variant (Whole sign-off of the final layout
+record, section Run Z13).
 The drop is static, with ideal supplies at the source points.
 
 .. list-table:: Power and IR drop, run Z13
@@ -449,11 +450,13 @@ The drop is static, with ideal supplies at the source points.
      - Power at TT
      - Largest static IR drop (limit 2.4%)
    * - func
-     - not yet read
-     - not yet read
+     - 184.8 mW on the func workload window, of which 120.8 mW are the
+       macros as configured
+     - VDD 1.99% (14.0 mV), VSS 2.20% (15.4 mV)
    * - shift
-     - not yet read
-     - not yet read
+     - 22.3 mW over 400 shift cycles at 2.5 ns on the shift workload, of
+       which 8.8 mW are the macros
+     - VSS 0.45% (3.1 mV), VDD 0.28% (2.0 mV)
 
 Macro power is what the macro Liberty and the configured power per macro
 state, and the activity comes from a simulation without cell delays, so

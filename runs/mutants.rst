@@ -176,3 +176,29 @@ control logic           18 of 20      18 of 20
 
 Not run: the gate-level bench (gatesim) and the coverage check with the new case, and the whole
 function sign-off.
+
+The waiter store mend
+---------------------
+
+The mend of commit ``bebcc1f`` keeps the draw, since the mutants are drawn from the RTL's logic and
+the same 30 and 20 came up, but it turned one caught mutant into a survivor. Mutant 9 keeps
+``u_drain.next_bank`` on the issuing first waiter's bank in the cycle in which it issues, in place of
+the bank of the walk's next response. Before the mend C then excluded the wrong bank, a waiter write
+met the walk's read, and the assertion of one access a cycle caught it. After the mend the bank is
+only a preference, and the mutant costs the walk one D edge, which no bound of the bench saw. The
+mutant check with the test command's time-outs on commit ``368b622`` then failed the all-modules bar::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  note: survivor 9 (all): rtl/l1t_drain.sv:230: '!first_issue' stuck at 1, in the logic of u_drain.next_bank
+
+By the specification a waiter write never takes a D edge from the drain while another bank has a free
+slot. The directed case ``case_first_waiter_beside_walk`` drains a 64-waiter list in bank 0 with no
+hits, serves a second entry's first waiter between two of its responses and appends merges to a third
+entry at every edge around it, in three rounds one cycle apart. The walk's responses around the first
+waiter must be 2 cycles apart and back to back after it; on a scratch copy with the mutation they are
+3 cycles apart in each round. With the case (commit ``bbcab8b``) the same check passes::
+
+  all pass 86.667 % (at least 85), 26 of 30 caught
+  control pass 90 % (at least 70), 18 of 20 caught
+
+The survivors are the six of the table above (4, 28, 22, 7, 103 and 104).
