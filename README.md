@@ -21,8 +21,9 @@ runs of both variants finished every check but the audit of the shift mode, whic
 than on run Z10 and could not end within the session, so both runs were stopped and give no verdict.
 Each check group was then run on its own with `--only`: slack, electrical, power, ir, bench,
 coverage, mutants, faults, size, placement, structure, grid, crossings, lvs, equiv, macros, routing,
-parasitics and corners pass; gatesim, rtl, drc and the checks that read the audit (clocks,
-constrained, exceptions, sdc) were not run on run Z13 (`runs/signoff_final.rst`, Run Z13).
+parasitics and corners pass. Gatesim, rtl and drc did their work inside the stopped whole runs,
+which printed no verdict, and were not run on their own; the checks that read the audit (clocks,
+constrained, exceptions, sdc) have no result on run Z13 (`runs/signoff_final.rst`, Run Z13).
 `signoff/pending` is empty.
 
 ## Targets and results
@@ -158,7 +159,8 @@ Open:
   empty now, but no run with the release bars (`signoff run --release`) has been made.
 - Run Z13 has no whole sign-off verdict. Its whole runs were stopped in the audit of the shift mode at SS,
   whose last phase went at about 10 ports a minute of 1,966 (82 minutes for the whole audit on run
-  Z10); the cause was not found. Gatesim, rtl, drc and the audit's checks were not run on run Z13.
+  Z10); the cause was not found. Gatesim, rtl and drc have no verdict on run Z13, and the audit's
+  checks no result.
 - `make signoff` has not run as one unattended command. In the clean clone in which run Z13 was built,
   its steps ran as targets of their own: `make eco-check` (the layout with every gate), then
   `make signoff-whole`, with `make own-checks`, `make equiv` and `make views view-checks` beside it.
