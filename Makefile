@@ -105,11 +105,16 @@ ci-flow:
 	  floorplan-check route-check eco-check equiv-synth
 
 # Whole sign-off of both modes
-# The variants run side by side at three jobs each, which took 163 minutes and 37.9 GB at most.
-# At four jobs each their first half hour took the machine to 45 GB, and the machine's memory ended
-# the func variant. --record keeps each run's main figures in runs/signoff.csv for the record check.
-SIGNOFF_WHOLE_JOBS ?= 3
-SIGNOFF_VARIANTS   ?= 2
+# Each variant runs at four jobs, and the second starts SIGNOFF_STAGGER seconds after the first, when
+# the first has passed its memory peak (23 GB alone at four jobs on run Z13). At three jobs a variant
+# timed the shift mode's exception audit only after the func mode's: the audit sessions of one mode's
+# three corners take all three jobs while they wait for the one audit that they share. The shift audit
+# is the longest step of a whole run (one path search from each of the 1,966 ports before and after the
+# exceptions, a few seconds each), so it must start beside the func audit. At four jobs each, started
+# together, the first half hour took the machine to 45 GB and its memory ended the func variant.
+# --record keeps each run's main figures in runs/signoff.csv for the record check.
+SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_STAGGER    ?= 720
 
 signoff-func:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-func
@@ -118,8 +123,9 @@ signoff-shift:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=shift -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT)/tanglang_l1t-shift
 
 signoff-whole:
-	scripts/peak_memory.sh $(SIGNOFF_OUT)/whole.usage $(MAKE) --no-print-directory -j $(SIGNOFF_VARIANTS) \
-	  --output-sync=target signoff-func signoff-shift
+	scripts/peak_memory.sh $(SIGNOFF_OUT)/whole.usage sh -c '$(MAKE) --no-print-directory signoff-func & first=$$!; \
+	  sleep $(SIGNOFF_STAGGER); $(MAKE) --no-print-directory signoff-shift; second=$$?; \
+	  wait $$first && exit $$second'
 
 # Own checks of the final layout
 own-checks: eco
