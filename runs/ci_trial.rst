@@ -88,3 +88,14 @@ command does not build. The run passed in 29.2 minutes (12:38 to 13:08 UTC) on t
 a fresh clone with an empty home folder: the mutant check took 1,448 s with the same six survivors,
 the early checks 855 s (func) and 294 s (shift), and the routed netlist was again proved in two
 steps.
+
+At ``5bb40ad`` (the layout of run Z13, whose flow and checks are unchanged since ``c9555e1``) the test
+command ``make ci`` was run in a fresh clone with an empty build folder, on the machine's own home
+folder and without the package install of ``.ci/run``, while both whole sign-off runs of run Z13 were
+in their audits beside it. It passed in 1,301 s (21.7 minutes; 12:25 to 12:47 UTC): all 22 gate tests
+behaved as expected; design, bench, coverage and mutants passed (the mutant check in 356 s); the placed
+setup gate +49.5 ps; the early checks of both modes passed (sdc, constrained, exceptions, placement);
+the full global route had no overflowing edge, and the router's and the ECO's DRC reports no marker;
+the ECO's final layout had setup +36.1 ps and hold +8.0 ps (func) and +485.0 ps and +8.0 ps (shift)
+by the flow's own timing; the synthesis netlist was proved equivalent, and the routed one in two
+steps. Its final DEF equals that of run Z13 byte for byte (SHA-256 beginning ``c5114f05``).
