@@ -219,8 +219,9 @@ On run Z13 the six files were written this way in sessions of their own
 (the views' constraint writer on the final layout and the hand-off SPEF, with
 the sequential Liberty so edited). The block's worst setup and hold slack in
 each session equal those of its own constraints, and sign-off's in func and
-for hold in shift. Shift setup reads less than sign-off's there (492.7 against
-505.1 ps at slow), with ample margin either way. They name these reference
+for hold in shift. Shift setup at slow (492.7 ps) is the recovery check of
+the core reset synchronizer, which sign-off lists apart from its setup check
+(505.1 ps). They name these reference
 registers. The mean arrival is the one that the clock tables above
 were measured with.
 
@@ -438,8 +439,9 @@ The block's own share of the static IR drop is at most 3% of the supply at
 cells, which is 2.4% at the heaviest load itself. The drop in the package, the
 bumps and anything of the chip's above M9 is outside that share and adds to
 it. The figures below were read on run Z13's layout by sign-off's power and IR
-checks, run on their own in each variant (Whole sign-off of the final layout
-record, section Run Z13).
+checks, run on their own in each variant and again in both whole sign-off runs,
+which give the same figures (Whole sign-off of the final layout record, section
+Run Z13).
 The drop is static, with ideal supplies at the source points.
 
 .. list-table:: Power and IR drop, run Z13

@@ -66,6 +66,7 @@ the frozen RTL with its 82 MSHR entries. ``floorplan_check.rst`` records the flo
 including the deliberate failure on a turned macro, and ``own_checks.rst`` the own checks on the
 final layout.
 
-``signoff_final.rst`` records the whole sign-off runs of run Y in both modes, ``mutants.rst`` the
+``signoff_final.rst`` records the whole sign-off runs of run Y in both modes, and those of runs Z10
+and Z13, the last of which pass in both variants, ``mutants.rst`` the
 mutant runs, ``faults.rst`` the planted faults of the design review findings and ``views.rst`` the
-hand-off views of run Y.
+hand-off views of runs Z7, Z10 and Z13.

@@ -63,6 +63,11 @@ Reset X check         PASS on the RTL and ``6_final.v``
 equivalent to the RTL, and the ECO's final netlist equivalent in two steps with scan_en at 0,
 after one round of both clocks and one clk tick (``equiv: PASS in two steps``).
 
+``make own-checks`` was run again on the same layout, rebuilt in the clean clone of commit ``f343a93``
+in which both whole sign-off runs of run Z13 passed (the final DEF is byte for byte the same). It ends
+with ``scan checks: PASS on 6_final`` and ``floorplan: 36 passed, 0 failed``, with every figure of the
+table above; the test command proved both netlists again at commit ``5bb40ad``.
+
 Run Y
 ~~~~~
 

@@ -263,8 +263,9 @@ VIEW_RUN=Z13`` and ``make -k view-checks VIEW_RUN=Z13``, four threads each, besi
 sign-off runs: 34 and about 60 minutes). The abstract, the GDS and the chain file pass, and each
 hand-off SDC reads back with exactly the block's own worst setup and hold at its corner (difference
 0.000 ps in all six). In func and for hold in shift these equal sign-off's figures for run Z13 (func
-slow setup 39.621 ps, shift fast hold 5.153 ps); shift setup reads lower than sign-off's (492.738
-against 505.11 ps at slow). Every timing model passes, the slow ones included, with these largest
+slow setup 39.621 ps, shift fast hold 5.153 ps). Shift setup at slow (492.738 ps) is the recovery
+check of the core reset synchronizer, which sign-off lists apart from its setup item (recovery
+492.74 ps, setup 505.11 ps), so the two agree. Every timing model passes, the slow ones included, with these largest
 differences, all on the pessimistic side:
 
 ========  ==================================  ==================================
@@ -277,3 +278,9 @@ fast      -6.14 ps at ``req_offset[60]``      -10.12 ps at ``req_offset[9]``
 
 The figures are those of func; shift gives the same ports within 0.01 ps. The cause
 of the pessimism on the request inputs was not looked for.
+
+The views were built and read back again in the clean clone of commit ``f343a93``, on the same layout
+(``make views`` and ``make -k view-checks`` at eight threads, beside the whole sign-off runs, from
+12:53 to 14:15 UTC together with the own checks). Every view check passes with the same figures: the
+six hand-off SDCs read back with the block's own worst setup and hold (difference 0.000 ps), and the
+six timing models give the largest differences of the table above.

@@ -13,46 +13,42 @@ on the specification's outline at RTL freeze (die 354.78 x 198.99 um): the data 
 in mirrored column pairs along the north edge, the tag and waiter macros in the middle band, logic
 around them, the clock trunk from the east clock pin, and the clock and reset pins on the east edge.
 
-**Status: run Z13 is the final layout, and it is not signed off: its whole sign-off runs did not end.**
-Run Z13 lays out the mended RTL on the freeze outline. In a clean clone of commit c9555e1 its layout
-was built with every route and slack gate passing (`make eco-check`), and every own check, both
-equivalence proofs, the hand-off views and all their read-back checks pass on it. The whole sign-off
-runs of both variants finished every check but the audit of the shift mode, which ran far longer
-than on run Z10 and could not end within the session, so both runs were stopped and give no verdict.
-Each check group was then run on its own with `--only`: slack, electrical, power, ir, bench,
-coverage, mutants, faults, size, placement, structure, grid, crossings, lvs, equiv, macros, routing,
-parasitics and corners pass. Gatesim, rtl and drc did their work inside the stopped whole runs,
-which printed no verdict, and were not run on their own; the checks that read the audit (clocks,
-constrained, exceptions, sdc) have no result on run Z13 (`runs/signoff_final.rst`, Run Z13).
+**Status: run Z13 is the final layout, signed off in both variants: SIGNOFF PASS for
+`tanglang_l1t-func` and `tanglang_l1t-shift`.** Run Z13 lays out the mended RTL on the freeze outline.
+In a clean clone of commit f343a93 its layout was built with every route and slack gate passing
+(`make eco-check`, the final DEF byte for byte that of the first build), and the whole sign-off of
+both variants passed there, each with 28 checks passed and none open; every own check, the hand-off
+views and all their read-back checks pass in the same clone, and the test command passes whole at
+commit 5bb40ad (`runs/signoff_final.rst`, Whole runs of run Z13; `runs/ci_trial.rst`).
 `signoff/pending` is empty.
 
 ## Targets and results
 
 Figures are from run Z13, the build of commit bebcc1f's RTL (the frozen RTL with the two arrays declared
 packed and the waiter store mended, 82 MSHR entries) on the freeze outline with the flow of commit
-df733d6, unless the row names another run. `runs/waiter_mend.rst` records the runs that led to it,
+df733d6, as the whole sign-off runs of commit f343a93 read it, unless the row names another run. `runs/waiter_mend.rst` records the runs that led to it,
 `runs/closure.rst` those before, and the other records in `runs/` the earlier ones.
 
 | Target | Limit | Measured | Run and record |
 |---|---|---|---|
-| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | bench check on run Z13's commit 368b622 (`--only`, the test command's time-outs); `runs/signoff_final.rst`, Run Z13 |
+| Sustained requests a cycle (`sustained_rpc`) | at least 0.8 | 0.936 | whole sign-off of run Z13 (commit f343a93); `runs/signoff_final.rst`, Whole runs of run Z13 |
 | Hit latency, port to port (`hit_latency_max`) | at most 7 cycles | 6 | same |
 | Fill to first waiter (`fill_latency_max`) | at most 6 cycles | 6 | same |
 | Testbench runs on the RTL | all pass | 10 of 10 runs pass (BENCH PASS), 14 of 14 items | same |
 | Line and branch coverage | at least 90% | 99.75% of lines (803 of 805), 99.52% of branches (411 of 413) | same |
-| Mutants caught, all modules | at least 85% of 30 | 86.7% (26 of 30) with the bench of commit bbcab8b; 83.3% (25 of 30, failing) with that of 368b622 | mutant check (`--only`, the test command's time-outs); `runs/mutants.rst` |
+| Mutants caught, all modules | at least 85% of 30 | 86.7% (26 of 30) | whole sign-off of run Z13 (commit f343a93); `runs/signoff_final.rst`, Whole runs of run Z13; `runs/mutants.rst` |
 | Mutants caught, control logic | at least 70% of 20 | 90% (18 of 20) | same |
-| Planted faults of the review findings | each caught by its named run | 28 of 28 caught | faults check on the bench of commit bebcc1f; `runs/faults.rst` |
+| Planted faults of the review findings | each caught by its named run | 28 of 28 caught, in each variant | whole sign-off of run Z13 (commit f343a93); `runs/signoff_final.rst`, Whole runs of run Z13; `runs/faults.rst` |
 | Protocol models | no error, every planted fault caught | every run of the design completes its whole state space with no error (messages 1,561,816 states, saturated pipeline 5,007,013, crowded 6,602,077); each of the six runs with a planted fault stops on its error | `make model` at commit 8c6fe2e; the protocol models document, Results |
 | Cells, synthesis | nearest 85,000 | 87,440 at 82 entries (85,421 at RTL freeze, 91,646 at 128 in the first synthesis) | synthesis of commit bebcc1f; `runs/synthesis_size.rst` |
 | Die area at RTL freeze (locked goal) | 69,900 to 71,300 um2 | 70,598 um2 (354.78 x 198.99 um) | same outline; goals check |
 | Func setup at SS after placement | at least -42 ps | +49.5 ps (flow, ideal clocks) | run Z13 placement |
-| Setup, both modes, SS/TT/FF | no violation; the block's own aim +10 ps at SS | +39.6 ps at SS (func), +505.1 ps at SS (shift) | sign-off slack check on run Z13; `runs/waiter_mend.rst` |
+| Setup, both modes, SS/TT/FF | no violation; the block's own aim +10 ps at SS | +39.6 ps at SS (func), +505.1 ps at SS (shift; its recovery check +492.7 ps) | whole sign-off of run Z13 (commit f343a93); `runs/signoff_final.rst`, Whole runs of run Z13 |
 | Hold, both modes, SS/TT/FF | no violation; the block's own aim +5 ps at FF | +5.15 ps at FF (shift), +7.7 ps at FF (func) | same |
-| Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.99% (14.0 mV), VSS 2.20% (15.4 mV) | sign-off power and ir checks on run Z13 (`--only`, commit 368b622) |
-| Static IR drop, shift workload | at most 2.4% (locked limit) | VDD 0.28% (1.95 mV), VSS 0.45% (3.14 mV) | sign-off power and ir checks on run Z13, shift variant (`--only`, commit 368b622) |
-| Power, func workload at TT | reported | 184.8 mW (120.8 mW of it macros, as stated in the configuration) | sign-off power check on run Z13 (`--only`, commit 368b622) |
-| Power, shift workload at TT | reported | 22.3 mW over 400 shift cycles at 2.5 ns (8.8 mW of it macros) | sign-off power check on run Z13, shift variant (`--only`, commit 368b622) |
+| Static IR drop, func workload | at most 2.4% (locked limit) | VDD 1.99% (14.0 mV), VSS 2.20% (15.4 mV) | whole sign-off, func variant (commit f343a93) |
+| Static IR drop, shift workload | at most 2.4% (locked limit) | VDD 0.28% (1.95 mV), VSS 0.45% (3.14 mV) | whole sign-off, shift variant (commit f343a93) |
+| Power, func workload at TT | reported | 184.8 mW (120.8 mW of it macros, as stated in the configuration) | whole sign-off, func variant (commit f343a93) |
+| Power, shift workload at TT | reported | 22.3 mW over 400 shift cycles at 2.5 ns (8.8 mW of it macros) | whole sign-off, shift variant (commit f343a93) |
 | Insertion delay, both modes | at most 380 ps; the block's own aim 370 ps | 376.5 ps nominal at SS (395.3 ps with the 5% derate), on the open extractor's wires, by the own check; aim missed | own insertion check, run Z13; `runs/waiter_mend.rst` |
 | Hold buffers | under 7% of cell area | 0.87% (2,102 cells) | own cell check, run Z13 |
 | SLVT share of cells | at most 35% | 14.8% | own cell check, run Z13 |
@@ -62,8 +58,8 @@ df733d6, unless the row names another run. `runs/waiter_mend.rst` records the ru
 | Scan chains | 24, within 2%, at most 30% of flops per edge | 767 to 768 flops (0.13%), 25.00% per edge, shift simulation of the final netlist passes | own chain and shift checks, run Z13 |
 | Reset | no unknown control output | passes on the RTL and the final netlist | own reset check, run Z13 |
 | Equivalence, RTL to final netlist | equivalent | synthesis netlist equivalent; the ECO's final netlist equivalent in two steps with scan_en at 0, after one round of both clocks and one clk tick | `make equiv` with `EQUIV_RESULTS` on the ECO of run Z13 |
-| Whole sign-off, func | SIGNOFF PASS | not ended: stopped in its shift-mode audit, which could not end within the session; every check group run with `--only` on run Z13 passes, with gatesim, rtl, drc and the audit's checks not run | `runs/signoff_final.rst`, Run Z13 |
-| Whole sign-off, shift | SIGNOFF PASS | not ended, as above | same |
+| Whole sign-off, func | SIGNOFF PASS | SIGNOFF PASS: 28 passed; not applicable: lock (no locked copy beside a clone; it passes in the project's home), frozen, antenna, rebuilt, levels, record; 190 min | whole sign-off of run Z13 (commit f343a93); `runs/signoff_final.rst`, Whole runs of run Z13 |
+| Whole sign-off, shift | SIGNOFF PASS | SIGNOFF PASS: 28 passed, the same not applicable; 197 min | same |
 
 `signoff/pending` lists every open item with its figure.
 
@@ -94,6 +90,9 @@ holds the write back one edge (the specification's Drain engine and D slots sect
 ## What is closed and what is open
 
 Closed:
+- Whole sign-off of run Z13: SIGNOFF PASS in both variants, run in the clean clone of commit f343a93
+  at four jobs each, the second variant 12 minutes after the first (190 and 197 minutes, at most
+  40.3 GB in use on the machine with other work beside them), as `make signoff-whole` now runs them.
 - Specification, interface, protocol models document and design review table (`doc/`). RTL freeze is
   declared in the specification at commit 012ed1f with the measured areas; the waiter store mend of
   commit bebcc1f is in all of them.
@@ -119,11 +118,14 @@ Closed:
 - Insertion delay under the specification's 380 ps (376.5 ps at SS), with the ECO taking a pad buffer
   out of the clock of any macro that the routed tree brings past 375 ps.
 - No scan chain starts in the pclk domain, so the scan ports' func budget no longer meets an APB register.
-- The layout rebuilds from a clean checkout byte for byte (run Z13's final DEF in the clean clone of
-  commit df733d6 equals that of its first build).
+- The layout rebuilds from a clean checkout byte for byte (run Z13's final DEF in the clean clones of
+  commits df733d6, c9555e1, f343a93 and 5bb40ad equals that of its first build).
+- The test command passes whole at commit 5bb40ad in a fresh clone (21.7 minutes, `runs/ci_trial.rst`);
+  the commits after it change only documents and records, and it was not run again on them.
 - Hand-off views of run Z13 with a manifest: GDS, abstract, netlist, SPEF, a timing model and a plain
   SDC for each mode and corner, and the chain file, each read back in a session of its own
-  (`runs/views.rst`, Run Z13); every view check passes, the six timing models included.
+  (`runs/views.rst`, Run Z13); every view check passes, the six timing models included, in the clean
+  clones of commits c9555e1 and f343a93 alike.
 - Integration notes from run Z13's layout, with its insertion delay per clock and corner, port
   references, pins, keep-outs, and power and IR drop in both modes (`doc/integration.rst`).
 
@@ -156,17 +158,16 @@ Open:
   mode does, so its worst setup figure (+25.9 ps on run Z13) is not the block's; the ECO's final lines
   and sign-off's are.
 - No level above reads the hand-off views here. Release 1.0 is not declared: `signoff/pending` is
-  empty now, but no run with the release bars (`signoff run --release`) has been made.
-- Run Z13 has no whole sign-off verdict. Its whole runs were stopped in the audit of the shift mode at SS,
-  whose last phase went at about 10 ports a minute of 1,966 (82 minutes for the whole audit on run
-  Z10); the cause was not found. Gatesim, rtl and drc have no verdict on run Z13, and the audit's
-  checks no result.
-- `make signoff` has not run as one unattended command. In the clean clone in which run Z13 was built,
-  its steps ran as targets of their own: `make eco-check` (the layout with every gate), then
-  `make signoff-whole`, with `make own-checks`, `make equiv` and `make views view-checks` beside it.
-- The test command was not run whole at the closing commit. Its parts ran on run Z13: the flow with the
-  route and slack gates in a clean clone (`make eco-check`), the gate tests and the bench; the function
-  checks with the test command's time-outs last ran whole at commit 82ec3eb.
+  empty and both whole runs pass, but no run with the release bars (`signoff run --release`) has been
+  made.
+- `make signoff` has not run as one unattended command. In the clean clone of commit f343a93 its steps
+  ran as targets of their own: `make eco-check` (the layout with every gate), the two whole variants
+  (`make signoff-func` and `make signoff-shift` at four jobs, started 12 minutes apart by hand, as
+  `make signoff-whole` of commit 5bb40ad starts them), then `make own-checks`, `make views` and
+  `make -k view-checks` beside them.
+- Why the shift-mode audit of the whole runs takes about 2 h 33 min on run Z13, against 82 minutes on
+  run Z10, was not looked into beyond its rate per port (`runs/signoff_final.rst`, Whole runs of run
+  Z13); it is the longest step of a whole run.
 
 ## Building and testing
 
@@ -184,7 +185,7 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 | `make bench` | the testbench on the RTL through sign-off's bench check |
 | `make faults` | sign-off's faults check: each planted fault of the design review applied to a copy, where its bench run must fail (outside CI, about 15 minutes) |
 | `make place`, `make route`, `make eco` | the flow up to placement, routing, or the ECO's final layout and GDS |
-| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants side by side at three jobs each (their wall time and the machine's peak memory in `build/signoff/whole.usage`), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
+| `make signoff` | the level from a clean build to the ECO's GDS, the whole sign-off runs of both variants at four jobs each, the second started 12 minutes after the first (their wall time and the machine's peak memory in `build/signoff/whole.usage`; about 3 h 30 min on run Z13), the own checks, then the hand-off views; each step is a target of its own (`eco`, `signoff-whole`, `own-checks`, `views`) |
 | `make own-checks` | the floorplan and scan rules, chains, cells, insertion, shift simulation and reset checks on the ECO's layout |
 | `make scan-checks` | the own checks on the last layout stage |
 | `make views` | the hand-off views of the final layout: GDS, abstract, netlist, SPEF, a timing model and plain SDC constraints for each mode and corner, the chain definitions, and their manifest (`runs/views.rst`) |
@@ -193,4 +194,4 @@ names them, their versions and which tool runs each step. The layout flow is Ope
 
 `build/` holds every output and is never committed. The test command runs its function checks beside the
 flow, with its own sign-off time-outs (`signoff/pace_ci.toml`); run whole in a fresh clone on commit
-b1fb6c7 it passed in 29 minutes (`runs/ci_trial.rst`).
+5bb40ad it passed in 21.7 minutes (`runs/ci_trial.rst`).
